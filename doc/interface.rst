@@ -96,16 +96,16 @@ gives the fields.
 
 .. table:: Table 3. Grid beat
 
-   ======================== ============ ========================================
-   Bits                     Field        Format
-   ======================== ============ ========================================
-   grid_tdata[64j+31:64j]   I of point j signed 32-bit accumulator
+   ========================= ============ ========================================
+   Bits                      Field        Format
+   ========================= ============ ========================================
+   grid_tdata[64j+31:64j]    I of point j signed 32-bit accumulator
    grid_tdata[64j+63:64j+32] Q of point j signed 32-bit accumulator
-   grid_tlast               last beat    set on beat 31 of every plane
-   grid_tuser[7:0]          plane        plane index, 0 to 255
-   grid_tuser[8]            last plane   set on every beat of the tile's last plane
-   grid_tuser[9]            after reset  set on every beat of the first plane sent after rst_n
-   ======================== ============ ========================================
+   grid_tlast                last beat    set on beat 31 of every plane
+   grid_tuser[7:0]           plane        plane index, 0 to 255
+   grid_tuser[8]             last plane   set on every beat of the tile's last plane
+   grid_tuser[9]             after reset  set on every beat of the first plane sent after rst_n
+   ========================= ============ ========================================
 
 Every plane from the configured first plane to the configured last plane (the
 PLANES register) leaves exactly once per tile, in increasing order. A plane that
@@ -291,27 +291,29 @@ sets STATUS.refused.
 
 .. table:: Table 9. Commands
 
-   =========================== ================= ===============================================
-   Command                     Status            Effect
-   =========================== ================= ===============================================
-   WRITE CONTROL 1, ready      OK                start: the clk domain takes PLANES, clears
-                                                 LATE_COUNT, SEEK_COUNT and the late and
-                                                 refused flags, and starts seeking a first sample
-   WRITE CONTROL 1, not ready  REFUSED           none
-   WRITE CONTROL 0, running    OK                stop at the next tile boundary (section 6.3)
-   WRITE CONTROL 0, not running OK               none
-   WRITE PLANES, not running   OK                PLANES takes the data word
-   WRITE PLANES, running       REFUSED           none
-   WRITE other address         REFUSED           none
-   READ 0x00 to 0x05           OK                data word replaced by the register
-   READ other address          REFUSED           data word replaced by 0
-   TABLE, ready                OK                phase [5:0] of the table takes taps 0 to 3
-   TABLE, not ready            REFUSED           none
-   any command, clk_reset      CLK_RESET         none (READ of STATUS and DROP_COUNT: OK)
-   =========================== ================= ===============================================
+   ============================= ========= ===============================================
+   Command                       Status    Effect
+   ============================= ========= ===============================================
+   WRITE CONTROL 1, ready        OK        start: the clk domain takes PLANES, clears
+                                           LATE_COUNT, SEEK_COUNT and the late and
+                                           refused flags, and starts seeking a first sample
+   WRITE CONTROL 1, not ready    REFUSED   none
+   WRITE CONTROL 0, running      OK        stop at the next tile boundary (section 6.3)
+   WRITE CONTROL 0, not running  OK        none
+   WRITE PLANES, not running     OK        PLANES takes the data word
+   WRITE PLANES, running         REFUSED   none
+   WRITE other address           REFUSED   none
+   READ 0x00 to 0x05             OK        data word replaced by the register
+   READ other address            REFUSED   data word replaced by 0
+   TABLE, ready                  OK        phase [5:0] of the table takes taps 0 to 3
+   TABLE, not ready              REFUSED   none
+   CONTROL or TABLE, clk_reset   CLK_RESET none
+   ============================= ========= ===============================================
 
-A start, stop or table write is BUSY while an earlier one is in flight
-(section 5.2). BUSY is checked before the other cases.
+A CONTROL or TABLE write is BUSY while an earlier one is in flight (section
+5.2). CLK_RESET is checked first, then BUSY, then the other cases. Reads and
+PLANES writes never need the clk domain, so they are answered during a clk reset
+too, with STATUS.clk_reset set.
 
 6 Operation
 ===========

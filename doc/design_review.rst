@@ -1,0 +1,70 @@
+.. ============================================================================
+.. design_review.rst - review findings of the plan and their cover
+.. ============================================================================
+
+==============================
+Trierarch-GRD design review
+==============================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added cases R-1
+to R-4. Table 1 gives each finding, its severity, the fix or the reason for none,
+and the test or run that covers it. Runs are those of the testbench (Table 6 of
+the specification) unless a flow stage is named.
+
+.. table:: Table 1. Review findings
+
+   ===== ======== ============================================ ============================================ ====================================
+   ID    Severity Failing case                                 Fix                                          Cover
+   ===== ======== ============================================ ============================================ ====================================
+   DR-01 serious  At L = 2 with x0 mod 4 = 2 the second        Each contribution carries its bank index,    hazard and edges runs at L = 2, 4
+                  half-row was rotated by the fixed x0 mod 4   and the rotation steers by it.               and 8 (bench-lanes target)
+                  and landed on x = 6 and 7.
+   DR-02 serious  A register at the macro pins would move the  The sum register drives the write port       hazard run, repeats at distances 1
+                  write to t + 4, and a hit at distance 4      (write at t + 3), and forwarding covers      to 6 for each point order
+                  would read a scrambled word.                 distances 1 to 3.
+   DR-03 minor    Retire waiting for a later sample left the   Retire starts as soon as a plane is passed,  edges run with a final tile and no
+                  last tile's planes in the slab.              also when the last sample is accepted.       later sample
+   DR-04 serious  A registered grid_tready overwrote a refused Raw grid_tready steers a two-entry output    backpressure run, toggling every
+                  beat and sent another twice.                 buffer, and a registered copy paces the      cycle and in bursts
+                                                               reads.
+   DR-05 serious  ring_rst_n released mid-packet made a data   First-word bit. After a reset or a wrong     reset_ring run, release at every
+                  word a header, possibly a table write.       length the decoder skips to the next first   word position here and upstream
+                                                               word.
+   DR-06 serious  With no stopped state, table writes collided The run state resets to stopped, and table   ring run, table write and start
+                  with reads, and samples were taken before    writes and starts are taken only while       during a run
+                  the table was loaded.                        stopped, else REFUSED.
+   DR-07 serious  rst_n just before an edge let a transfer     Synchronized assertion, sample_tready falls  reset_clk run, rst_n at each phase
+                  complete into logic in reset, and a waiting  one edge early, and grid_tuser[9] marks the  of a transfer, accesses in the first
+                  grid beat was merged with the next plane.    first plane after the reset.                 cycle after release
+   DR-08 serious  A late sample with tlast was dropped whole,  A drop removes contributions only, never     late and edges runs with tlast on
+                  so its tile never ended.                     tlast.                                       late, outside and out-of-range
+                                                                                                            samples
+   DR-09 minor    Phase-63 interpolation toward zero is exact  Superseded by R-4.                           model check of the table at phase 63
+                  only if the kernel is zero at distance 2.                                                 in the bench
+   DR-10 serious  An east band of 110 um could not hold the    Read-modify-write units sit between the      placement run, utilization per
+                  macros, the read-modify-write units and the  macro rows, and the bands are set from the   region
+                  retire column.                               first synthesis.
+   DR-11 serious  Placeholder macro power (about 131 mW)       Power views without internal and leakage     sign-off power and ir checks on the
+                  against the specification's 26 mW.           power, derived at build time, and the power  routed database
+                                                               corner at SS.
+   DR-12 serious  Gated branches were unbalanced, macros had a Macro clock pins are hung on the register    insertion and skew script after the
+                  tree of their own, and insertion reached 330 tree, gated branches are balanced, and clock first tree
+                  to 345 ps.                                   cells are SLVT.
+   DR-13 minor    The outline was set from the L = 4 netlist   Resynthesize at the chosen L before the      cell count at the chosen L and the
+                  before L was chosen, and hold buffers were   outline, with 20 to 30% for placement        starting-utilization script
+                  undercounted.                                additions.
+   DR-14 minor    The ceiling of 100,000 cells lets synthesis  Not adopted. The ceiling only stops a        none
+                  reach 150,000 cells.                         runaway synthesis, and L is sized by the
+                                                               project's own count.
+   R-1   serious  A running engine could never be stopped or   A stop request is taken during a run and     ring run, stop during a run and
+                  reconfigured except by rst_n.                acts at the next tile boundary.              restart with another plane range
+   R-2   serious  After rst_n alone, the source's leftover     Bit 80 marks a tile's first sample, and      reset_clk run with the source's old
+                  beats of the aborted tile were taken as a    after a start the engine discards beats      beat held across the reset
+                  new tile.                                    until one has it set.
+   R-3   serious  Samples just below the tile's low x or y     x and y are signed tile-local coordinates.   edges run at x and y = -0.5 and -1.5
+                  edge could not be expressed.
+   R-4   serious  The kernel is not zero at distance 2, so     At p = 63 tap k interpolates toward tap k -  model check against the analytic
+                  phase-63 interpolation toward zero was       1 of phase 0, and tap 0 toward tap 3 of      kernel, and the edges run
+                  wrong.                                       phase 0.
+   ===== ======== ============================================ ============================================ ====================================

@@ -1,0 +1,409 @@
+.. ============================================================================
+.. specification.rst - function, architecture and budgets of grd_engine
+.. ============================================================================
+
+===============================
+Trierarch-GRD specification
+===============================
+
+1 Design
+========
+
+Trierarch-GRD is the gridding engine of an MRI reconstruction accelerator. It
+takes a presorted stream of non-Cartesian k-space samples (3D radial or
+stack-of-spirals) and spreads each one, weighted by a separable 4 x 4 x 4 kernel,
+onto a Cartesian tile of 16 x 16 points in x and y that is swept plane by plane
+along z. Finished planes leave on a 512-bit stream. The chip carries eight
+engines, chained by a configuration ring.
+
+The top module and the sign-off level are both ``grd_engine``. The block is
+closed flat on ASAP7 with the metal stack cut at M7, at 1.0 GHz. Data flows from
+west to east, and so does the floorplan. A sample passes the input FIFO, the
+kernel evaluator, the L lanes and the lane-to-bank rotation, and is added into
+the slab buffer. The retire unit streams each finished plane out of the slab and
+clears it. The configuration ring runs on its own clock beside the clock pin.
+
+The ports, the sample and grid formats, the exact arithmetic, the ring packets
+and registers, and the outcome of every conflict are given in the Trierarch-GRD
+interface description. This document gives the architecture that implements them.
+
+2 Units
+=======
+
+Table 1 names the units. Each is one module in one file.
+
+.. table:: Table 1. Units
+
+   ================== ================= ====================================================
+   Unit               Module            Function
+   ================== ================= ====================================================
+   input FIFO         grd_input_fifo    input register at the west pins, first-sample seek,
+                                        32 x 92-bit FIFO in two 32x46 macros, registered tready
+   kernel evaluator   grd_kernel_eval   splits each coordinate, reads phases p and p+1 of the
+                                        four taps for three axes, interpolates, gives 12
+                                        weights and the base point
+   lanes              grd_lane          L copies; wx * wyz with wyz = wy * wz shared, scales
+                                        I and Q, gives 64-bit contributions with bank and address
+   slab buffer        grd_slab          lane-to-bank rotation, 16 banks of 128 x 64 with a
+                                        read-modify-write unit beside each
+   retire             grd_retire        sweep front, drain and stall, reads and clears each
+                                        passed plane, two-entry output buffer, drives grid_*
+   configuration ring grd_ring          ring stage, packet decode, registers, kernel table
+                                        load, crossings to clk
+   ================== ================= ====================================================
+
+The memories, clock gates and synchronizers sit behind wrappers:
+``grd_sram_slab``, ``grd_sram_ktab``, ``grd_sram_fifo``, ``grd_clock_gate``,
+``grd_sync`` and ``grd_reset_sync``.
+
+3 Memories
+==========
+
+Table 2 lists the 20 macros. The kit's simulation models for them are missing or
+have the wrong ports, so the project carries its own, written from the LEF pins.
+A bank model returns a scrambled word for a read of the address being written in
+the same cycle, so that a use of such a word is caught by the testbench.
+
+.. table:: Table 2. Macros
+
+   ================ ===== ===================== ============== =================
+   Use              Count Macro                 Size (um)      Ports
+   ================ ===== ===================== ============== =================
+   slab banks       16    fakeregfile_128x64    8.36 x 33.60   1R1W
+   kernel table     2     fakeram7_64x28        14.63 x 6.00   single port
+   input FIFO       2     fakeregfile_32x46     6.08 x 16.80   1R1W
+   ================ ===== ===================== ============== =================
+
+The macro area is 16 x 280.90 + 2 x 87.78 + 2 x 102.14 = 4,874 um2.
+
+3.1 Kernel table
+----------------
+
+The table holds 64 phases x 4 taps of 14-bit signed weights. Table macro 0 holds
+taps 0 and 1 and table macro 1 holds taps 2 and 3, at the address of the phase,
+with the lower tap in bits [13:0] and the higher in [27:14]. One read of both
+macros gives all four taps of one phase. The evaluator reads phases p and p + 1
+for each of the three axes, six reads a sample. At p = 63 it reads phase 0 and
+rotates the taps by one place, so that tap k interpolates toward tap k - 1 of
+phase 0 and tap 0 toward tap 3 of phase 0. Because the host loads T[k][p] with
+the kernel at distance 1 + p/64 - k, and the kernel is symmetric, this is the
+kernel at the exact distance, including 2 for tap 0. The kernel need not be zero
+at a distance of 2.
+
+The peak rate leaves 64/L cycles a sample for the six reads, so L is at most 8.
+The table is written only while the engine is stopped, so a table write never
+meets an evaluator read.
+
+3.2 Slab banks
+--------------
+
+A grid point (x, y) of plane z is held in bank 4 (y mod 4) + (x mod 4) at word
+address {z mod 8, y div 4, x div 4}, with I in bits [31:0] and Q in bits [63:32].
+Eight plane slots of 256 points fill the 16 banks of 128 words.
+
+In each cycle the lanes cover L points of the 64-point footprint: four x offsets
+by L/4 y offsets at L = 4 and 8, and half a row (two x offsets) at L = 2. The x
+offsets of one cycle are consecutive, and so are the y offsets, so one cycle's
+lanes always hit distinct banks. Each contribution carries its own bank index,
+and the rotation steers it by that index to the bank's read-modify-write unit.
+At L = 4 and 8 the rotation is fixed for a whole sample, and at L = 2 it changes
+between the two halves of a row. The rotation carries L x 64 bits, registered at
+both ends. Read data stays inside each bank's read-modify-write unit, so the
+accumulate loop never crosses the rotation.
+
+3.3 Read-modify-write and forwarding
+------------------------------------
+
+Each bank's read-modify-write unit issues the read at edge t, registers the read
+data at t + 1 and registers the sum at t + 2. The sum register drives the macro's
+write port, and the macro captures the write at t + 3, three cycles against a
+limit of five. The add and its forwarding mux sit in one cycle.
+
+A later access to the same word at distance d cycles reads stale data for d = 1
+and 2, and an undefined word for d = 3, when its read meets the write. The
+forwarding mux therefore chooses, by address match, the newest of the sum
+register (d = 1), a first copy of it loaded at t + 3 (d = 2) and a second copy
+loaded at t + 4 (d = 3). From d = 4 on, the read sees the written word. The
+design never uses the data of a same-address read during a write. A register
+added at the macro pins would move the write to t + 4, and forwarding would then
+have to reach distance 4. Repeated hits cost no cycles, because forwarding covers
+every distance, and the pipeline of a bank never stalls.
+
+3.4 Plane slots and retire
+--------------------------
+
+The retire unit tracks the sweep front F, the highest integer z accepted in the
+tile. A sample at integer z touches planes z - 1 to z + 2 and arrives at most
+four planes late, so the slab holds planes F - 5 to F + 2 in its eight slots
+(plane p in slot p mod 8). Plane p is passed once F >= p + 6, or when the tile's
+last sample has been accepted. A sample never touches a passed plane, since a
+sample that is not late touches only planes above F - 6.
+
+Retiring starts as soon as a plane is passed. For each retire, the sample that
+advanced F is held, gridding stalls, the read-modify-write pipelines drain
+(four cycles), and the unit then reads eight banks per beat for 32 beats and
+writes zeros behind the reads. The eight points of a beat (four in x, two in y)
+lie in eight distinct banks, and two consecutive beats in one bank group read
+different words, so the zero write never meets a read of its own word. A new
+plane is never touched before the plane it replaces has left. Every plane from
+the configured first to the configured last plane leaves exactly once, in order,
+and planes that no sample touched leave as zeros.
+
+The output buffer has two entries. The raw grid_tready steers it in the same
+cycle: its pointer and valid flops take grid_tready directly, which leaves about
+390 ps after the 550 ps input delay. A registered copy of grid_tready paces the
+retire reads, so that no read is issued without room for its beat.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+Table 3 gives the clocks in each mode. Uncertainty is 30 ps for setup and 10 ps
+for hold in every mode.
+
+.. table:: Table 3. Clocks
+
+   ========== ===================================== ===========
+   Clock      func                                  shift
+   ========== ===================================== ===========
+   clk        1.0 ns                                5.0 ns
+   ring_clk   10.0 ns, asynchronous to clk          5.0 ns
+   ========== ===================================== ===========
+
+4.2 Crossings
+-------------
+
+Every signal that crosses between clk and ring_clk passes a two-flop
+synchronizer behind ``grd_sync``, or is data held stable by a handshake whose
+control passes one. Table 4 lists them.
+
+.. table:: Table 4. Crossings
+
+   ======================= ================= ===============================================
+   Signal                  Direction         Scheme
+   ======================= ================= ===============================================
+   command request         ring_clk to clk   four-phase request, synchronized
+   command data            ring_clk to clk   held stable while the request is high
+   command acknowledge     clk to ring_clk   synchronized
+   snapshot request        ring_clk to clk   toggle, synchronized
+   snapshot data           clk to ring_clk   held stable from acknowledge to next request
+   snapshot acknowledge    clk to ring_clk   toggle, synchronized
+   rst_n                   to ring_clk       synchronized as a signal, for CLK_RESET
+   ======================= ================= ===============================================
+
+The clk side carries out a command when its synchronized request is high and its
+acknowledge is low, but only after it has seen the request low once since its own
+reset. A command that was pending when rst_n came is therefore never carried out
+after the reset. The command data registers in the ring domain have no reset, so
+a ring reset that drops the request leaves the data stable while the clk side may
+still see the request. The snapshot handshake is a toggle pair that recovers from
+a reset on either side by capturing once more.
+
+4.3 Resets
+----------
+
+Each domain has its own reset port. Both assertion and release pass a two-stage
+synchronizer behind ``grd_reset_sync``, which gives an early reset from its
+second stage and the main reset one register later. Every flop that needs a
+reset takes it synchronously from the main reset. No flop then needs an
+asynchronous reset, so every flop can be a scan flop (no ASAP7 scan flop has
+one). sample_tready takes the early reset too, so it falls one edge before the
+logic behind it. The behaviour of each reset alone is given in the interface
+description, section 6. rst_n must be held low for at least 20 ns so that the
+ring domain sees it.
+
+4.4 Run state
+-------------
+
+The clk domain is in one of four states. After rst_n it sweeps the slab to zero
+(128 cycles) and is then stopped. A start takes the configuration (the plane
+range) from the ring and runs tiles back to back. A stop request makes the run
+end at the next tile boundary, and the engine is stopped again once that tile's
+last plane has left. While stopped, sample_tready is low, and only then are
+table writes and starts accepted.
+
+4.5 Modes and scan
+------------------
+
+The modes are ``func`` (scan_en = 0) and ``shift`` (scan_en = 1). Capture runs
+at the functional clocks and is timed by ``func``. No other mode is planned.
+
+Scan is full scan in eight chains. Chains 0 to 6 hold clk flops and chain 7
+holds ring_clk flops, so no chain mixes clocks and no lock-up latch is needed.
+No chain ends on the first stage of a synchronizer. Flops are swapped for scan
+flops after the floorplan and stitched by location after global placement.
+Clock gates are ASAP7 ICG cells behind ``grd_clock_gate``, with scan_en on the
+test enable. scan_en also holds the macros' read and write enables off during
+shift.
+
+5 Size
+======
+
+L is the parameter LANES, one of 2, 4 and 8, since the banking and the 64/L
+cycle count need a power of two. Every unit and every macro is at full size at
+any L. The first synthesis counts cells at L = 4, and L is then set to the value
+that comes nearest 50,000 placed cells, counting the scan, hold and clock buffers
+that placement adds (20 to 30% on ASAP7, with about 1,470 driven macro inputs
+that each need hold buffers). The counts and the decision are recorded in the
+run records.
+
+Starting utilization is the cell area of the netlist that enters placement (scan
+flops and taps included) plus the macro area, over the core area. The target is
+52%, on a core twice as wide as it is high.
+
+6 Floorplan
+===========
+
+The die is a 2:1 rectangle, with the long side along the west-to-east data
+flow.
+
+* West band. The sample pins sit at the middle of the west edge, with the input
+  registers at the pins. The two FIFO macros and the kernel evaluator with its
+  two table macros follow.
+* Centre band. The lanes and their multipliers, and the start of the rotation.
+* East band. The 16 slab macros stand in two rows of eight, one along the north
+  edge and one along the south edge, with narrow channels on their pin sides for
+  the input registers and hold buffers. The 16 read-modify-write units and the
+  rotation fill the band between the rows. The retire column sits at the east
+  edge beside the grid pins.
+* South edge, west end. clk at the southwest corner, where the chip's clock
+  spine ends, with rst_n, ring_clk, ring_rst_n and the ring pins beside it, and
+  the ring logic just inside.
+* North edge. Scan pins.
+
+Macros keep R0 or MY, since their pins are on M4 along one side. They sit on the
+manufacturing grid with halos for pin access and room for about five hold buffers
+at each input. Pins on the west and east edges use M4 and M6, and pins on the
+north and south edges use M5 and M7.
+
+7 Power grid
+============
+
+The power grid has M1 and M2 follow-pin rails, M5 vertical straps, M6
+horizontal straps and M7 vertical straps, which are the block's supply pins.
+Macros join through M5 and M6 over their M4 pins. The chip's M7 grid meets the
+block's M7 straps at the north and south edges, so the IR analysis feeds the grid
+at those strap ends and not along whole straps. The strap pitch on M6 and M7
+leaves tracks for the clock trunk.
+
+The kit's macro views carry placeholder clock energies (1.345 pJ an edge, over
+5 mW for a slab macro at 1 GHz). The views used for power are derived from them
+at build time with the internal and leakage power removed, so that the macros
+draw exactly 1.5 mW (slab) and 0.5 mW (others) at full load, 26 mW in all.
+Timing arcs and pins are unchanged. Power and IR drop are taken at SS, like every
+other target.
+
+8 Clock tree
+============
+
+The clock has a root buffer at the pin and a trunk with a non-default rule
+(double width and spacing) on M6 and M7 from the southwest corner to the die
+centre. An H-tree takes it to eight taps, and the tree builder works below the
+taps. Clock buffers and gates are SLVT. The macro clock pins are taken off
+before the tree is built and hung on the register tree at their nearest tap,
+because the tree builder otherwise gives macros a tree of their own. The gated
+branches are balanced against the free ones after the tree is built. The
+estimate is 100 ps for the trunk, 60 ps for the H-tree and 160 ps below the taps,
+320 ps against the 350 ps limit. Skew is measured over every clk sink, the 38
+macro clock pins included.
+
+9 Budgets
+=========
+
+Table 5 gives the budgets at SS (0.63 V, 100 C) with 5% OCV. The macros have
+typical-only views, so their figures carry a 10% derate and are estimates.
+
+.. table:: Table 5. Budgets
+
+   ============================== ============================================================
+   Item                           Budget
+   ============================== ============================================================
+   sample_* pin to input register 1000 - 450 - 30 = 520 ps, setup and wire included
+   sample_tready register to pin  1000 - 450 - 30 = 520 ps, clock-to-output included
+   output register to grid_* pin  1000 - 550 - 30 = 420 ps, clock-to-output included
+   grid_tready pin to buffer flop 1000 - 550 - 30 = 420 ps, about 390 ps after setup
+   slab macro read to register    240 ps clock-to-output (218 ps + 10%), at most 650 ps after
+   add and forwarding mux         one cycle, 32-bit add and 4:1 mux
+   register to macro input        55 ps setup and 55 ps hold
+   lanes to banks                 registered at both ends, one cycle across about 110 um
+   ring ports                     4 ns of 10 ns each way, 5.97 ns left inside
+   clk insertion and skew         at most 350 ps and 80 ps
+   static IR drop                 3% of 0.63 V = 18.9 mV per rail, with 26 mW of macro power
+   SLVT cells                     at most 25% of cells
+   ============================== ============================================================
+
+Both directions of an interface take its figure. Inputs are driven by
+BUFx4_ASAP7_75t_L. The grid stream drives 10 fF and every other output 4 fF.
+
+The peak rate is L/64 samples a cycle. Retiring a plane costs about 40 cycles
+(32 beats and the drain). At 80% of peak a tile therefore needs at least
+4 x 40 / 16 = 10 samples a plane at L = 4, and 20 at L = 8.
+
+The block is one level, closed flat, so the IR-drop limit of 3% is the block's
+own share. The chip's grid above M7 takes its own share of the chip's budget.
+
+10 Verification
+===============
+
+The reference model is bit-exact and comes from this document and the interface
+description. The testbench is self-checking, drives only the ports and checks
+every grid beat against the model. Its runs are listed in Table 6.
+
+.. table:: Table 6. Testbench runs
+
+   =============== ===========================================================================
+   Run             Content
+   =============== ===========================================================================
+   workload        sustained stack-of-spirals (section 10.1), source always valid, sink
+                   always ready; prints FIGURE sample_rate_pct
+   radial          3D radial spokes, sorted by z, many repeated hits near the centre
+   hazard          repeated hits at distances 1 to 6 cycles for each point order and x0 mod 4
+   late            samples four planes late (kept) and five late (dropped), tlast on a late one
+   edges           points around the tile edges and the plane range ends, final tile with no
+                   later sample, first plane above last plane, tiles back to back
+   backpressure    grid_tready toggling every cycle and in random bursts
+   ring            refused writes and starts during a run, stop and restart, wrong-length and
+                   unknown packets, forwarding, every register, BUSY, the first-sample seek
+   reset_clk       rst_n at each phase of a transfer and while a grid beat waits, commands
+                   during the reset, accesses in the first cycle after it, stale source beats
+   reset_ring      ring_rst_n released at every word position, here and upstream
+   random          random tiles, coordinates, plane ranges and backpressure (several seeds)
+   =============== ===========================================================================
+
+The workload figure is 100 x samples x (64/L) / cycles, counted from the first
+accepted sample to the last grid beat.
+
+10.1 Workload
+-------------
+
+The workload is one tile of a stack-of-spirals acquisition, on a grid
+oversampled twice. It has 12 planes (PLANES 0 to 11), with stack k at z = k +
+0.5. Each stack has four interleaved Archimedean arms about the tile centre
+(8.0, 8.0), 2.0 grid units apart across the arms, which is the Nyquist spacing
+for a grid oversampled twice. Samples lie every 1.5 grid units along each arm,
+out to a radius of 11.5, so that the sampling along the readout is finer than
+across it, as in a real spiral readout. Each stack is turned by 0.3 rad from the
+one below, and only samples whose footprint touches the tile are sent. This
+density is that of a fully sampled spiral stack, neither undersampled nor
+oversampled, so the sample count per plane is typical of the product's
+acquisitions. The kernel is Kaiser-Bessel, of width 4 with beta = 7.
+
+11 Sign-off
+===========
+
+There is one level, ``grd_engine``, closed flat, so flat timing across a
+hierarchy does not apply. The sign-off configuration includes the specification's
+limits: the clocks by mode, the port budgets, drivers and loads, the planned
+cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
+macros' power with the power corner at SS, and the goal of a sustained workload
+at 80% of peak. The technology files for the seven-layer stack are derived from
+the installed kit at build time by removing layers and vias only.
+
+The project's own scripts cover what the sign-off command does not measure: a
+scan shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, utilization and outline, insertion delay
+and skew over every clk sink, the SLVT share, pin sides, macro orientation,
+routing layers, and the absence of any M8, M9, V7 or V8 shape in the GDS and the
+LEF.
