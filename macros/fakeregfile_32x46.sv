@@ -1,0 +1,46 @@
+// ============================================================================
+// fakeregfile_32x46.sv - simulation model of the 32x46 1R1W macro
+// ============================================================================
+
+module fakeregfile_32x46 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [4:0]  raddr_in,
+    output logic [45:0] rdata_out,
+
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [4:0]  waddr_in,
+    input  logic [45:0] wdata_in,
+    input  logic [45:0] wmask_in
+);
+
+    localparam logic [45:0] SCRAMBLE = 46'h0F0_96E1_5A3C;
+
+    logic [45:0] mem [0:31];
+    logic [45:0] merged_word;
+    logic        read_during_write;
+
+    // Masked write
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // A read of the word being written returns old ^ new ^ SCRAMBLE, so that
+    // any use of it is caught. The write is sampled on rclk, which matches the
+    // macro only while rclk and wclk are one net, as they are in this design.
+    assign merged_word       = (mem[raddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    assign read_during_write = wen_in && (waddr_in == raddr_in);
+
+    // Registered read
+    always_ff @(posedge rclk) begin
+        if (ren_in && read_during_write) begin
+            rdata_out <= mem[raddr_in] ^ merged_word ^ SCRAMBLE;
+        end else if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule
