@@ -1,0 +1,73 @@
+# ============================================================================
+# tools.mk - tool names, options and commands of the build
+# ============================================================================
+
+# ============================================================================
+# Tools
+# ============================================================================
+
+GATESYN := gatesyn
+LAYPNR  := laypnr
+POPPY   := poppy
+EQCHECK := eqcheck
+
+TOOL_THREADS ?= 4
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+# The SDC sources the sign-off helper for port budgets, so gatesyn may read there
+define SYNTHESIZE
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl \
+	    out        $(SYNTH_DIR) \
+	    threads    $(TOOL_THREADS) \
+	    lanes      $(LANES) \
+	    rtl        "$(RTL_FILES)" \
+	    libs       "$(SLOW_LIB_FILES)" \
+	    macro_libs "$(MACRO_LIB_FILES)" \
+	    lefs       "$(SYNTH_LEF_FILES)" \
+	    dont_use   "$(DONT_USE_CELLS)" \
+	    sdc        $(SDC_FUNC) \
+	    sdc_dir    /opt/signoff \
+	    2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQCHECK_TOOL_FILES := tools/tools.mk tools/eqcheck.yaml tools/remove_port.tcl
+
+comma   := ,
+empty   :=
+space   := $(empty) $(empty)
+liberty_list = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(1),'$(realpath $(file))')))
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder behind build/eqcheck with its inputs in in/.
+# scan_out is taken off both designs, since scan stitching rewires it.
+define PROVE_EQUIVALENCE
+	rm -rf $(EQCHECK_RUN)
+	mkdir -p $(EQCHECK_RUN)/in
+	$(GATESYN) ref \
+	    --top $(DESIGN) \
+	    -D GRD_LANES=$(LANES) \
+	    $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
+	    --remove-port scan_out \
+	    --findings $(EQCHECK_RUN)/in/reference.findings \
+	    -o $(EQCHECK_RUN)/in/reference.v \
+	    $(RTL_FILES)
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQCHECK_RUN)/in/reference.findings || true
+	tclsh tools/remove_port.tcl $(DESIGN) scan_out $(NETLIST) $(EQCHECK_RUN)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_RUN)/in/stages
+	sed -e "s|@TOP@|$(DESIGN)|" \
+	    -e "s|@LIBERTY@|$(call liberty_list,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES))|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    tools/eqcheck.yaml > $(EQCHECK_RUN)/job.yaml
+	cd $(EQCHECK_RUN) && $(EQCHECK) --config job.yaml
+endef
