@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile - build, checks and hand-off views of grd_engine
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Design
+# ============================================================================
+
+DESIGN    := grd_engine
+LANES     ?= 4
+RTL_FILES := rtl/grd_pkg.sv $(filter-out rtl/grd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC  := constraints/grd_engine_func.sdc
+SDC_SHIFT := constraints/grd_engine_shift.sdc
+
+$(if $(filter $(LANES),2 4 8),,$(error LANES must be 2, 4 or 8, not $(LANES)))
+
+# ============================================================================
+# Build folders
+# ============================================================================
+
+# build/ is a link into a cache on the team's machines and a plain folder elsewhere
+BUILD     := build
+$(shell mkdir -p $(BUILD))
+BUILD_DIR := $(realpath $(BUILD))
+$(if $(BUILD_DIR),,$(error $(BUILD) is neither a folder nor a link to one))
+
+SYNTH_DIR   := $(BUILD)/synth
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_RUN := $(BUILD_DIR)/eqcheck/run
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+-include tech/tech.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      ?= $(PLATFORM_DIR)/lef
+
+# Slow corner (SS, 0.63 V, 100 C) in each threshold that synthesis may use
+SYNTH_VT ?= LVT SLVT
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIB_FILES ?= $(foreach vt,$(SYNTH_VT),$(call slow_libs,$(vt)))
+
+MACROS          := fakeregfile_128x64 fakeram7_64x28 fakeregfile_32x46
+MACRO_LIB_FILES ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEF_FILES ?= $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+SYNTH_LEF_FILES ?= $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(MACRO_LEF_FILES)
+
+# Cells that synthesis and repair may not use: the kit's bars against
+# congestion, scan flops and clock gates (placed by the scan stage and the
+# RTL), flops with no scan twin (DFFHQx4 and DFFLQx4 give Q where the scan
+# flops give QN, DFFASRHQN has asynchronous controls) and latches
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                  DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# ============================================================================
+# Content hashes
+# ============================================================================
+
+# A stage's hash file holds the sha256 of its input files and settings and is
+# rewritten only when that changes, so a stage reruns on new content and
+# never on a new date alone
+define update_hash
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Tools and stages
+# ============================================================================
+
+include tools/tools.mk
+-include flow/flow.mk
+-include checks/checks.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) /opt/signoff/sdc.tcl \
+                $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_LEF_FILES) $(SYNTH_TOOL_FILES)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call update_hash,$(SYNTH_INPUTS),lanes=$(LANES) dont_use=$(DONT_USE_CELLS))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.hash
+	$(SYNTHESIZE)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Any netlist of the design, by default the synthesized one; the hints of
+# synthesis guide the proof of later netlists too
+NETLIST        ?= $(SYNTH_DIR)/$(DESIGN).v
+EQCHECK_INPUTS := $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) \
+                  $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(EQCHECK_TOOL_FILES)
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_DIR)/proved
+
+$(EQCHECK_DIR)/inputs.hash: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call update_hash,$(EQCHECK_INPUTS),lanes=$(LANES) netlist=$(NETLIST))
+
+$(EQCHECK_DIR)/proved: $(EQCHECK_DIR)/inputs.hash
+	rm -f $@
+	$(PROVE_EQUIVALENCE)
+	echo "$(NETLIST)" > $@
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)/*

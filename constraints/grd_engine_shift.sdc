@@ -1,0 +1,107 @@
+# ============================================================================
+# grd_engine_shift.sdc - scan shift mode constraints of grd_engine
+# ============================================================================
+# Units are ps and fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk      -period 5000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode: every flop takes its scan input, clock gates are open and the
+# macro enables are held off
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 4  [all_outputs]
+set_load 10 [get_ports {grid_tvalid grid_tlast grid_tdata[*] grid_tuser[*]}]
+
+# OCV on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have typical views only, so they carry twice the derate
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_arrival  [at_mean_arrival clk]
+set ring_arrival [at_mean_arrival ring_clk]
+
+# ============================================================================
+# clk
+# ============================================================================
+
+# Scan chains 0 to 6, from and to the tester
+set clk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$clk_arrival -max 2000 $clk_scan_in
+set_input_delay  {*}$clk_arrival -min 0    $clk_scan_in
+set_output_delay {*}$clk_arrival -max 2000 $clk_scan_out
+set_output_delay {*}$clk_arrival -min 0    $clk_scan_out
+
+# Sample and grid streams, held by the tester like the scan pins
+set stream_inputs  [get_ports {sample_tvalid sample_tlast sample_tdata[*] grid_tready}]
+set stream_outputs [get_ports {sample_tready grid_tvalid grid_tlast grid_tdata[*] grid_tuser[*]}]
+set_input_delay  {*}$clk_arrival -max 2000 $stream_inputs
+set_input_delay  {*}$clk_arrival -min 0    $stream_inputs
+set_output_delay {*}$clk_arrival -max 2000 $stream_outputs
+set_output_delay {*}$clk_arrival -min 0    $stream_outputs
+
+# ============================================================================
+# ring_clk
+# ============================================================================
+
+# Scan chain 7, from and to the tester
+set_input_delay  {*}$ring_arrival -max 2000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_arrival -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_arrival -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_arrival -min 0    [get_ports {scan_out[7]}]
+
+# Configuration ring, held by the tester like the scan pins
+set ring_inputs  [get_ports {ring_in_valid ring_in_first ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_first ring_out_data[*]}]
+set_input_delay  {*}$ring_arrival -max 2000 $ring_inputs
+set_input_delay  {*}$ring_arrival -min 0    $ring_inputs
+set_output_delay {*}$ring_arrival -max 2000 $ring_outputs
+set_output_delay {*}$ring_arrival -min 0    $ring_outputs
+
+# ============================================================================
+# Crossings and asynchronous resets
+# ============================================================================
+
+# The tester's two clocks are asynchronous like the functional ones, and the
+# crossings keep their functional bound of one clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound from ring_clk to clk, for the configuration and its handshake
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Each reset is launched by its own clock, so that the bound below has a start
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# The resets are asynchronous and enter only their reset synchronizers,
+# so they are bounded to one clk period instead of timed to a clock
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The synchronizers resolve reset edges at any time, so no hold applies
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
