@@ -11,6 +11,9 @@ LAYPNR  := laypnr
 POPPY   := poppy
 EQCHECK := eqcheck
 
+# Layout stages are OpenROAD Tcl, which the layout tool runs
+PNR := $(LAYPNR)
+
 TOOL_THREADS ?= 4
 
 # ============================================================================
