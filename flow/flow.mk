@@ -1,0 +1,118 @@
+# ============================================================================
+# flow.mk - floorplan, power grid, scan and placement of grd_engine
+# ============================================================================
+# Included by the Makefile, which gives DESIGN, BUILD, SYNTH_DIR, SDC_FUNC,
+# PLATFORM_DIR, LIB_DIR, LEF_DIR, the macro files, tech.mk and update_hash.
+
+# PNR, the layout tool, comes from tools/tools.mk
+OPENROAD ?= openroad
+
+FLOW_DIR     := $(BUILD)/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+
+# Technology views of the seven-layer stack, derived by tech/tech.mk
+FLOW_TECH_DIR ?= $(TECH_DIR)
+
+FLOW_TECH_FILES := $(FLOW_TECH_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH_DIR)/setRC.tcl
+FLOW_KIT_FILES  := $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
+                   $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
+FLOW_COMMON     := flow/flow.mk flow/settings.tcl flow/libraries.tcl $(FLOW_TECH_FILES) $(FLOW_KIT_FILES)
+
+export FLOW_BUILD    = $(FLOW_DIR)
+export FLOW_NETLIST
+export PLATFORM_DIR
+export TECH_LEF      = $(FLOW_TECH_DIR)/lef/asap7_tech_1x_201209.lef
+export SET_RC_TCL    = $(FLOW_TECH_DIR)/setRC.tcl
+export MACRO_LIB_DIR = $(LIB_DIR)
+export SDC_FUNC
+
+# Runs one stage script with its log. A constraint that names nothing only
+# warns, so such a warning fails the stage.
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(PNR) -exit -no_splash $(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(FLOW_DIR)/logs/$(2).log
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: floorplan place
+
+floorplan: $(FLOW_DIR)/scan.odb
+
+place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/placed.png
+
+# Die, rows, macros, taps and pins
+$(FLOW_DIR)/floorplan.hash: $(FLOW_COMMON) $(FLOW_NETLIST) $(SDC_FUNC) FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_NETLIST) $(SDC_FUNC) /opt/signoff/sdc.tcl)
+
+$(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/floorplan.hash
+	$(call run_stage,flow/floorplan.tcl,floorplan)
+
+# Power grid
+$(FLOW_DIR)/grid.hash: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/power_grid.tcl $(FLOW_DIR)/floorplan.odb)
+
+$(FLOW_DIR)/grid.odb $(FLOW_DIR)/grid.def &: $(FLOW_DIR)/grid.hash
+	$(call run_stage,flow/power_grid.tcl,grid)
+
+# Scan flops in place of the flops
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/grid.odb FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/scan_insert.tcl $(FLOW_DIR)/grid.odb)
+
+$(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def &: $(FLOW_DIR)/scan.hash
+	$(call run_stage,flow/scan_insert.tcl,scan)
+
+# Global placement, stitched chains, repair and legal placement
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/scan.odb $(SDC_FUNC))
+
+$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/place.hash
+	$(call run_stage,flow/place.tcl,place)
+
+$(FLOW_DIR)/report.hash: $(FLOW_DIR)/placed.odb FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/report_placed.tcl $(FLOW_DIR)/placed.odb $(SDC_FUNC))
+
+$(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/report.hash
+	$(call run_stage,flow/report_placed.tcl,report_placed)
+
+# OpenROAD draws the picture, from the DEF
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/placed_image.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/placed_image.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/logs/placed_image.log
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+CHECK_FLOORPLAN_ENV = CHECK_START_DEF=$(FLOW_DIR)/scan.def
+
+.PHONY: check-floorplan check-floorplan-cases
+
+check-floorplan: check-floorplan-cases $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan.def
+	$(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(FLOW_DIR)/placed.def \
+	    $(PNR) -exit -no_splash checks/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+# Each bad layout must fail the check on the item that its generator broke
+FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+
+check-floorplan-cases: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan.def
+	@mkdir -p $(FLOW_DIR)/cases
+	test -n "$(FLOORPLAN_CASES)" || { echo "no bad floorplan cases in tests/cases"; exit 1; }
+	for case in $(FLOORPLAN_CASES); do \
+	    expected=$$(sed -n 's/^# Expected miss: //p' tests/cases/$$case.tcl); \
+	    test -n "$$expected" || { echo "$$case: no expected miss"; exit 1; }; \
+	    CASE_IN=$(FLOW_DIR)/placed.def CASE_OUT=$(FLOW_DIR)/cases/$$case.def \
+	        $(PNR) -exit -no_splash tests/cases/$$case.tcl > $(FLOW_DIR)/cases/$$case.make.log 2>&1 \
+	        || { echo "$$case: the generator failed"; exit 1; }; \
+	    if $(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(FLOW_DIR)/cases/$$case.def \
+	        $(PNR) -exit -no_splash checks/check_floorplan.tcl > $(FLOW_DIR)/cases/$$case.log 2>&1; then \
+	        echo "$$case: the check passed a bad layout"; exit 1; \
+	    fi; \
+	    grep -q "^MISS $$expected:" $(FLOW_DIR)/cases/$$case.log \
+	        || { echo "$$case: the check failed, but not on $$expected"; exit 1; }; \
+	    echo "$$case: fails on $$expected, as it must"; \
+	done

@@ -1,0 +1,109 @@
+# ============================================================================
+# report_placed.tcl - timing, area and cell count of the placed grd_engine
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+
+source $flow_dir/libraries.tcl
+read_db $build_dir/placed.odb
+read_sdc $sdc_func
+source $rc_script
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# ============================================================================
+# Constraints, supplies and legality
+# ============================================================================
+
+if {![check_setup -verbose]} {
+    error "report_placed: the functional constraints leave ends or ports untimed"
+}
+
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    error "report_placed: [llength $floating] supply pins are not on a supply net, such as [lindex $floating 0]"
+}
+
+check_placement
+
+# ============================================================================
+# Timing in func at the slow corner, ideal clocks
+# ============================================================================
+
+# The worst path of each path group in full, worst first, then the 20 worst
+# ends of each group
+set report $build_dir/reports/placed_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set setup_ends [sta::endpoint_violation_count max]
+
+# ============================================================================
+# Area and cells
+# ============================================================================
+
+report_design_area
+report_cell_usage -verbose > $build_dir/reports/placed_cells.rpt
+
+set cells      0
+set taps       0
+set slvt       0
+set flops      0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        incr taps
+        set cell_area [expr {$cell_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+        if {[string match SDF* [$master getName]]} {
+            incr flops
+        }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+
+set summary [open $build_dir/reports/placed_summary.txt w]
+foreach {label value} [list \
+    "setup WNS func SS (ps)"          [format %.1f $wns] \
+    "setup TNS func SS (ps)"          [format %.1f $tns] \
+    "setup failing endpoints"         $setup_ends \
+    "placed cells (no taps)"          $cells \
+    "scan flops"                      $flops \
+    "tap and endcap cells"            $taps \
+    "SLVT cells (%)"                  [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    "cell area, taps included (um2)"  [format %.1f $cell_area] \
+    "macro area (um2)"                [format %.1f $macro_area] \
+    "core area (um2)"                 [format %.1f $core_area] \
+    "utilization (%)"                 [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+    puts $summary [format "%-32s %s" $label $value]
+    puts [format "report_placed: %-32s %s" $label $value]
+}
+close $summary
