@@ -74,3 +74,10 @@ define PROVE_EQUIVALENCE
 	    tools/eqcheck.yaml > $(EQCHECK_RUN)/job.yaml
 	cd $(EQCHECK_RUN) && $(EQCHECK) --config job.yaml
 endef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# Four-state runs of the bench: timescale, LANES, top and sources
+SIM_FOUR_STATE = $(POPPY) sim --threads $(TOOL_THREADS) --timescale $(1) -DGRD_LANES=$(2) --top $(3) $(4)
