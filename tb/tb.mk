@@ -1,0 +1,90 @@
+# ============================================================================
+# tb.mk - testbench builds and runs of grd_engine
+# ============================================================================
+
+# The simulator command lines come from tools/tools.mk. The two-state
+# defaults serve a checkout without it. SIM_FOUR_STATE is a function of the
+# timescale, LANES, the top and the sources, and has no default.
+SIM_VERILATOR   ?= verilator
+VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4
+
+TB_DIR    := build/tb
+TB_LANES  ?= 4
+TB_TOP    := grd_tb
+
+# Files and runs as design.json lists them, the macro models in macros/
+# and a model of the kit's clock gate cell
+TB_DESIGN      := python3 -c "import json; d = json.load(open('design.json')); print
+TB_RTL_FILES   := $(shell $(TB_DESIGN)(' '.join(d['files']))")
+TB_BENCH_FILES := $(shell $(TB_DESIGN)(' '.join(d['bench']['files']))")
+TB_TIMESCALE   := $(shell $(TB_DESIGN)(d['bench']['timescale'])")
+TB_MACRO_FILES := $(wildcard macros/*.sv)
+TB_CELL_FILES  := tb/cells/ICGx1_ASAP7_75t_SL.sv
+TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES)
+
+.PHONY: bench bench-lanes bench-poppy bench-table-check
+
+# ============================================================================
+# Build
+# ============================================================================
+
+$(TB_DIR)/lanes_%/V$(TB_TOP): $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) design.json
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) $(VERILATOR_FLAGS) --timescale $(TB_TIMESCALE) -DGRD_LANES=$* \
+	    --top-module $(TB_TOP) -Mdir $(@D) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	    || { tail -40 $(@D)/build.log; exit 1; }
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# Every plusargs entry of design.json, with the clock period that sign-off
+# appends; a run passes when its last line is BENCH PASS.
+define TB_RUN_ALL
+	@$(TB_DESIGN)(*d['bench']['plusargs'], sep=chr(10))" | \
+	{ failed=0; total=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	    log=$(1)/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(2) $$args +period_ns=1 > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    total=$$(echo "$$total + $$seconds" | bc); \
+	    result=$$(grep -v '^- ' $$log | tail -1); \
+	    printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$result"; \
+	    grep -h '^FIGURE' $$log || true; \
+	    [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  done; \
+	  printf '%-24s %6.2f s  %d failed\n' "all runs" "$$total" "$$failed"; \
+	  [ $$failed -eq 0 ]; }
+endef
+
+bench: $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
+	$(call TB_RUN_ALL,$(TB_DIR)/lanes_$(TB_LANES),$<)
+
+# The bench at every planned lane count, outside sign-off
+bench-lanes: $(TB_DIR)/lanes_2/V$(TB_TOP) $(TB_DIR)/lanes_4/V$(TB_TOP) $(TB_DIR)/lanes_8/V$(TB_TOP)
+	@status=0; \
+	for lanes in 2 4 8; do \
+	  echo "LANES = $$lanes"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench TB_LANES=$$lanes || status=1; \
+	done; \
+	exit $$status
+
+# An asymmetric kernel must fail the phase-63 table check
+bench-table-check: $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
+	@$< +test=table_check +period_ns=1 > $(TB_DIR)/lanes_$(TB_LANES)/table_check.log 2>&1; \
+	if grep -v '^- ' $(TB_DIR)/lanes_$(TB_LANES)/table_check.log | tail -1 | grep -q '^BENCH FAIL'; then \
+	  echo "table check rejects an asymmetric kernel"; \
+	else \
+	  echo "table check passed an asymmetric kernel"; exit 1; \
+	fi
+
+# ============================================================================
+# Four-state runs
+# ============================================================================
+
+bench-poppy:
+	@test -n "$(value SIM_FOUR_STATE)" || { echo "SIM_FOUR_STATE is not set; tools/tools.mk gives it"; exit 1; }
+	@mkdir -p $(TB_DIR)/four_state
+	$(call TB_RUN_ALL,$(TB_DIR)/four_state,$(call SIM_FOUR_STATE,$(TB_TIMESCALE),$(TB_LANES),$(TB_TOP),$(TB_SOURCES)))
