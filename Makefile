@@ -12,7 +12,7 @@ SHELL         := /bin/bash
 # ============================================================================
 
 DESIGN    := grd_engine
-LANES     ?= 4
+LANES     ?= 8
 RTL_FILES := rtl/grd_pkg.sv $(filter-out rtl/grd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  := constraints/grd_engine_func.sdc
 SDC_SHIFT := constraints/grd_engine_shift.sdc

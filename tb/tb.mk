@@ -9,7 +9,7 @@ SIM_VERILATOR   ?= verilator
 VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4
 
 TB_DIR    := build/tb
-TB_LANES  ?= 4
+TB_LANES  ?= 8
 TB_TOP    := grd_tb
 
 # Files and runs as design.json lists them, the macro models in macros/

@@ -1,0 +1,19 @@
+// ============================================================================
+// grd_clock_gate.sv - integrated clock gate with scan enable
+// ============================================================================
+
+module grd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_SL u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+// grd_sync.sv - two-flop synchronizer for one asynchronous bit
+// ============================================================================
+
+module grd_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule
