@@ -9,7 +9,7 @@ Trierarch-GRD design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases R-1
 to R-4. Table 1 gives each finding, its severity, the fix or the reason for none,
-and the test or run that covers it. Runs are those of the testbench (Table 6 of
+and the test or run that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
 
 .. table:: Table 1. Review findings

@@ -179,7 +179,7 @@ the additions cannot be seen.
 --------
 
 The peak rate is one sample every 64/L cycles, where L is the number of lanes
-(the parameter LANES, 2, 4 or 8; 4 in this release). Each passed plane costs
+(the parameter LANES, 2, 4 or 8; 8 in this release). Each passed plane costs
 about 40 cycles of gridding time. The grid stream sends one beat a cycle while
 grid_tready is high.
 
@@ -304,16 +304,19 @@ sets STATUS.refused.
    WRITE PLANES, running         REFUSED   none
    WRITE other address           REFUSED   none
    READ 0x00 to 0x05             OK        data word replaced by the register
+   READ 0x02 or 0x04, clk_reset  OK        data word replaced by the register
    READ other address            REFUSED   data word replaced by 0
    TABLE, ready                  OK        phase [5:0] of the table takes taps 0 to 3
    TABLE, not ready              REFUSED   none
-   CONTROL or TABLE, clk_reset   CLK_RESET none
+   other command, clk_reset      CLK_RESET none; a READ returns 0
    ============================= ========= ===============================================
 
-A CONTROL or TABLE write is BUSY while an earlier one is in flight (section
-5.2). CLK_RESET is checked first, then BUSY, then the other cases. Reads and
-PLANES writes never need the clk domain, so they are answered during a clk reset
-too, with STATUS.clk_reset set.
+During a clk reset only READs of STATUS and DROP_COUNT are answered OK, and
+the engine's copy of the clk-domain state reads as zero. CLK_RESET is checked
+first, then BUSY, then the other cases. A CONTROL or TABLE write is BUSY while
+an earlier one is in flight (section 5.2), and after either reset until a fresh
+copy of the clk-domain state has arrived. A READ is never BUSY. WRITE CONTROL 0
+while not running sends nothing to the clk domain.
 
 6 Operation
 ===========

@@ -56,8 +56,8 @@ The memories, clock gates and synchronizers sit behind wrappers:
 ``grd_sram_slab``, ``grd_sram_ktab``, ``grd_sram_fifo``, ``grd_clock_gate``,
 ``grd_sync`` and ``grd_reset_sync``.
 
-3 Memories
-==========
+3 Memories and data path
+========================
 
 Table 2 lists the 20 macros. The kit's simulation models for them are missing or
 have the wrong ports, so the project carries its own, written from the LEF pins.
@@ -149,10 +149,63 @@ plane is never touched before the plane it replaces has left. Every plane from
 the configured first to the configured last plane leaves exactly once, in order,
 and planes that no sample touched leave as zeros.
 
-The output buffer has two entries. The raw grid_tready steers it in the same
-cycle: its pointer and valid flops take grid_tready directly, which leaves about
-390 ps after the 550 ps input delay. A registered copy of grid_tready paces the
-retire reads, so that no read is issued without room for its beat.
+The output buffer has two entries, an output register that drives grid_tdata
+and a skid register behind it. The raw grid_tready steers it in the same cycle,
+but reaches only the two valid flops and the clock-gate enables of the two data
+registers, which leaves about 390 ps after the 550 ps input delay. A pointer
+buffer with a mux in front of grid_tdata was first planned, and the mux missed
+the 420 ps output budget in synthesis, so the data path has no mux after the
+output register. The retire reads are paced by the registered skid-valid flag,
+and a read beat that cannot move on is held in the slab macros' output
+registers, which keep their data while the read enable is low. A gridding
+sample waits until the last retire beat has left those registers.
+
+3.5 Pipeline
+------------
+
+Table 3 gives the pipeline of one sample, from the edge A at which the input
+register takes it. C is 64/L, the number of cycles that the lanes spend on one
+sample (8 at L = 8). S is the edge at which the kernel evaluator starts the
+sample, and E the edge at which the footprint walk starts.
+
+.. table:: Table 3. Pipeline
+
+   ========== ==================================================================
+   Edge       Register or event
+   ========== ==================================================================
+   A          input register at the pins, with the seek and tile state
+   A + 1      FIFO macro write
+   A + 2      FIFO read; the macro's output register holds the FIFO head
+   S >= A + 3 evaluator takes the coordinate fields and fractions
+   S + 1 to 6 table address: x p, x p + 1, y p, y p + 1, z p, z p + 1
+   S + 2 to 7 table macro reads
+   S + 3 to 8 phase-p taps, then the difference to phase p + 1 (rotated at p = 63)
+   S + 5 to 9 interpolated x, y and z weights; the entry is full after S + 9
+   E >= S+10  sweep front and pass check; the footprint walk starts
+   E + 1      wy * wz partial products, wx select, point steering, I and Q
+   E + 2      wyz
+   E + 3      wx * wyz partial products, in each lane
+   E + 4      w, and the lane-side point register
+   E + 5      bank request register (bank side of the rotation)
+   E + 6      read issued; cI and cQ (lane side of the rotation)
+   E + 7      read data, contribution and forwarding selects
+   E + 8      sum register (4:1 forwarding mux and 32-bit add)
+   E + 9      macro captures the write; first copy of the sum
+   E + 10     second copy of the sum
+   ========== ==================================================================
+
+A new evaluator start is allowed every six cycles, and two result entries let
+it run one sample ahead of the lanes. The footprint walk issues L points a cycle
+for C cycles. From acceptance to the first bank write takes 22 edges when the
+pipeline is empty. The forwarding selects are computed one stage ahead of the
+add. At distance 3 the bank read is suppressed, since its word is forwarded, so
+no same-address read during a write is ever issued. The first retire read
+follows the last walk cycle of the sample before it by nine edges (the drain).
+A plane passed at edge X gives its first grid beat at X + 3, and each further
+plane of a run of passed planes costs 33 cycles. A plane costs the lanes about
+41 cycles in all.
+
+Late samples skip the lanes and do not move the sweep front.
 
 4 Clocks, resets and modes
 ==========================
@@ -160,10 +213,10 @@ retire reads, so that no read is issued without room for its beat.
 4.1 Clocks
 ----------
 
-Table 3 gives the clocks in each mode. Uncertainty is 30 ps for setup and 10 ps
+Table 4 gives the clocks in each mode. Uncertainty is 30 ps for setup and 10 ps
 for hold in every mode.
 
-.. table:: Table 3. Clocks
+.. table:: Table 4. Clocks
 
    ========== ===================================== ===========
    Clock      func                                  shift
@@ -177,9 +230,9 @@ for hold in every mode.
 
 Every signal that crosses between clk and ring_clk passes a two-flop
 synchronizer behind ``grd_sync``, or is data held stable by a handshake whose
-control passes one. Table 4 lists them.
+control passes one. Table 5 lists them.
 
-.. table:: Table 4. Crossings
+.. table:: Table 5. Crossings
 
    ======================= ================= ===============================================
    Signal                  Direction         Scheme
@@ -246,8 +299,10 @@ cycle count need a power of two. Every unit and every macro is at full size at
 any L. The first synthesis counts cells at L = 4, and L is then set to the value
 that comes nearest 50,000 placed cells, counting the scan, hold and clock buffers
 that placement adds (20 to 30% on ASAP7, with about 1,470 driven macro inputs
-that each need hold buffers). The counts and the decision are recorded in the
-run records.
+that each need hold buffers). The first synthesis gave about 31,000 cells at
+L = 4 and 38,000 at L = 8, and the routed layout at L = 4 held about 42,000
+standard cells, so L = 8 comes nearest 50,000 placed cells and is the value of
+this release. The counts and the decision are recorded in the run records.
 
 Starting utilization is the cell area of the netlist that enters placement (scan
 flops and taps included) plus the macro area, over the core area. The target is
@@ -312,10 +367,10 @@ macro clock pins included.
 9 Budgets
 =========
 
-Table 5 gives the budgets at SS (0.63 V, 100 C) with 5% OCV. The macros have
+Table 6 gives the budgets at SS (0.63 V, 100 C) with 5% OCV. The macros have
 typical-only views, so their figures carry a 10% derate and are estimates.
 
-.. table:: Table 5. Budgets
+.. table:: Table 6. Budgets
 
    ============================== ============================================================
    Item                           Budget
@@ -349,9 +404,9 @@ own share. The chip's grid above M7 takes its own share of the chip's budget.
 
 The reference model is bit-exact and comes from this document and the interface
 description. The testbench is self-checking, drives only the ports and checks
-every grid beat against the model. Its runs are listed in Table 6.
+every grid beat against the model. Its runs are listed in Table 7.
 
-.. table:: Table 6. Testbench runs
+.. table:: Table 7. Testbench runs
 
    =============== ===========================================================================
    Run             Content
@@ -388,7 +443,9 @@ across it, as in a real spiral readout. Each stack is turned by 0.3 rad from the
 one below, and only samples whose footprint touches the tile are sent. This
 density is that of a fully sampled spiral stack, neither undersampled nor
 oversampled, so the sample count per plane is typical of the product's
-acquisitions. The kernel is Kaiser-Bessel, of width 4 with beta = 7.
+acquisitions. The tile holds 1,476 samples, 118 to 126 a plane, against the 20 a
+plane that 80% of peak needs at L = 8. I and Q are pseudo-random within +-8191.
+The kernel is Kaiser-Bessel, of width 4 with beta = 7.
 
 11 Sign-off
 ===========
