@@ -81,3 +81,6 @@ endef
 
 # Four-state runs of the bench: timescale, LANES, top and sources
 SIM_FOUR_STATE = $(POPPY) sim --threads $(TOOL_THREADS) --timescale $(1) -DGRD_LANES=$(2) --top $(3) $(4)
+
+# Four-state runs of a gate-level netlist: top and sources
+SIM_NETLIST = $(POPPY) sim --threads $(TOOL_THREADS) -nospecify --top $(1) $(2)
