@@ -92,6 +92,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include checks/scan.mk
 
 # ============================================================================
 # Synthesis
@@ -129,6 +130,27 @@ $(EQCHECK_DIR)/proved: $(EQCHECK_DIR)/inputs.hash
 	rm -f $@
 	$(PROVE_EQUIVALENCE)
 	echo "$(NETLIST)" > $@
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_THREADS     ?= 8
+
+# The bench and its coverage and mutants on the RTL, the flow through global
+# placement (which fails on an unconstrained endpoint, an unmatched constraint,
+# an illegal macro or a loose supply pin), the placed netlist proved equal to
+# the RTL, the constraints and taps of the placed design, and the project's own
+# floorplan, scan and stack checks with their bad inputs
+.PHONY: ci
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
+	$(MAKE) place
+	$(MAKE) eqcheck NETLIST=$(BUILD)/flow/placed.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
+	$(MAKE) check-floorplan check-scan check-stack-selftest
 
 # ============================================================================
 # Housekeeping
