@@ -91,6 +91,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include checks/checks.mk
 -include checks/scan.mk
 

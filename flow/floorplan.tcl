@@ -341,12 +341,14 @@ for {set pass 1} {1} {incr pass} {
     }
 
     set centre_y [expr {round(($core_y0 + $core_h / 2) / $pin_grid) * $pin_grid}]
-    set fifo_y   [expr {$centre_y - $fifo_h}]
-    set table_y  [expr {$centre_y - $table_h}]
-    foreach inst $fifo_macros y [list $fifo_y $centre_y] {
+    set half_gap [expr {round($macro_gap / 2 / $pin_grid) * $pin_grid}]
+    set upper_y  [expr {$centre_y + $half_gap}]
+    set fifo_y   [expr {$centre_y - $half_gap - $fifo_h}]
+    set table_y  [expr {$centre_y - $half_gap - $table_h}]
+    foreach inst $fifo_macros y [list $fifo_y $upper_y] {
         place_macro -macro_name [$inst getName] -location [list $fifo_x $y] -orientation R0
     }
-    foreach inst $table_macros y [list $table_y $centre_y] {
+    foreach inst $table_macros y [list $table_y $upper_y] {
         place_macro -macro_name [$inst getName] -location [list $table_x $y] -orientation R0
     }
 

@@ -77,6 +77,10 @@ set tap_distance          25.0
 # Rows stop this far from every macro edge, which keeps its M4 pins reachable
 set macro_halo            0.54
 
+# Stacked macro pairs stand apart by two halos. Abutted, a pin near the
+# shared edge is within spacing of the other macro's obstruction.
+set macro_gap             1.08
+
 # Hold repair puts about five buffers before every register-driven macro
 # input, and channels beside the pins are filled to channel_fill
 set hold_per_input        5

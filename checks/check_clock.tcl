@@ -1,0 +1,143 @@
+# ============================================================================
+# check_clock.tcl - clk insertion delay and skew over every sink
+# ============================================================================
+#
+# Reads CLOCK_CHECK_DB (routed .odb) and CLOCK_CHECK_SPEF (slow corner), and
+# CLOCK_CHECK_LIMITS, a Tcl file that may set other limits, if given.
+
+proc fail {message} {
+    puts "check_clock: FAIL $message"
+    exit 1
+}
+
+if {[catch {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+} message]} {
+    fail "settings: $message"
+}
+
+set max_insertion_ps 350.0
+set max_skew_ps      80.0
+if {[info exists ::env(CLOCK_CHECK_LIMITS)] && $::env(CLOCK_CHECK_LIMITS) ne ""} {
+    if {[catch {source $::env(CLOCK_CHECK_LIMITS)} message]} {
+        fail "limits: $message"
+    }
+}
+
+foreach name {CLOCK_CHECK_DB CLOCK_CHECK_SPEF} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        fail "$name does not name a readable file"
+    }
+}
+
+# ============================================================================
+# Design at the slow corner
+# ============================================================================
+
+# One corner alone, the slow one of the settings, as sign-off times it
+if {[catch {
+    source $flow_dir/libraries.tcl
+    read_db $::env(CLOCK_CHECK_DB)
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    read_spef $::env(CLOCK_CHECK_SPEF)
+} message]} {
+    fail "reading the design: $message"
+}
+
+set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+    fail "the database holds [$block getName], not $design"
+}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+# Register clock pins and macro clock pins; clock gates are part of the tree
+set sinks      {}
+set unreached  {}
+set macro_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin  [sta::db_to_sta_pin $iterm]
+        set port [get_property $pin liberty_port]
+        if {$port eq ""} {
+            continue
+        }
+        if {[$master isBlock]} {
+            set is_sink [get_property $port is_clock]
+        } else {
+            set is_sink [get_property $port is_register_clock]
+        }
+        if {!$is_sink} {
+            continue
+        }
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {![llength $clocks]} {
+            lappend unreached [get_full_name $pin]
+            continue
+        }
+        if {$clock_pin ni $clocks} {
+            continue
+        }
+        lappend sinks $pin
+        if {[$master isBlock]} {
+            incr macro_pins
+        }
+    }
+}
+
+if {[llength $unreached]} {
+    fail "[llength $unreached] register or macro clock pins reached by no clock, such as [lrange $unreached 0 4]"
+}
+if {![llength $sinks]} {
+    fail "no sink of $clock_pin found"
+}
+if {$macro_pins == 0} {
+    fail "no macro clock pin on $clock_pin"
+}
+
+# ============================================================================
+# Insertion and skew
+# ============================================================================
+
+# Late arrival of the rising clock edge at each pin, derates included
+set earliest {}
+set latest   {}
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e20 || $arrival > 1e20} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+    }
+}
+set insertion [lindex $latest 0]
+set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+puts [format "check_clock: %d sinks of %s, %d of them macro clock pins" [llength $sinks] $clock_pin $macro_pins]
+puts [format "check_clock: earliest %.1f ps at %s" {*}$earliest]
+puts [format "check_clock: latest   %.1f ps at %s" {*}$latest]
+
+set failed {}
+if {$insertion > $max_insertion_ps} {
+    lappend failed [format "insertion %.1f ps over %.1f ps" $insertion $max_insertion_ps]
+}
+if {$skew > $max_skew_ps} {
+    lappend failed [format "skew %.1f ps over %.1f ps" $skew $max_skew_ps]
+}
+if {[llength $failed]} {
+    fail [join $failed ", "]
+}
+puts [format "check_clock: PASS insertion %.1f ps of at most %.1f, skew %.1f ps of at most %.1f" \
+    $insertion $max_insertion_ps $skew $max_skew_ps]
+exit 0
