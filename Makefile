@@ -94,6 +94,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include checks/checks.mk
 -include checks/scan.mk
+-include tb/tb.mk
 
 # ============================================================================
 # Synthesis
@@ -152,6 +153,43 @@ ci:
 	$(MAKE) eqcheck NETLIST=$(BUILD)/flow/placed.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
 	$(MAKE) check-floorplan check-scan check-stack-selftest
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_THREADS ?= 8
+SOURCES_BUILT   := $(BUILD)/backend/grd_engine_sources.toml
+
+# The feed points are committed for the sign-off configuration and must equal
+# the ones that the routed layout gives
+.PHONY: check-sources
+check-sources: $(BUILD)/backend/final.def
+	tclsh flow/power_sources.tcl $< $(SOURCES_BUILT)
+	diff -u signoff/grd_engine_sources.toml $(SOURCES_BUILT)
+
+# Every level from the checkout to GDS and the hand-off views, the sign-off
+# command, and the project's own checks. Each step runs even when an earlier
+# one failed, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views \
+                      check-scan-routed check-scan-selftest bench-poppy bench-lanes bench-table-check
+
+.PHONY: check-stack-views check-scan-routed signoff
+check-stack-views: finish
+	$(MAKE) check-stack STACK_GDS=$(BUILD)/backend/$(DESIGN).gds STACK_LEF=$(BUILD)/backend/views/$(DESIGN).lef
+
+check-scan-routed: finish
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/backend/views/$(DESIGN).v
+
+signoff:
+	$(MAKE) finish views
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ============================================================================
 # Housekeeping
