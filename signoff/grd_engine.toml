@@ -89,3 +89,49 @@ name = "FF"
 role = "fast"
 rc   = "min"
 rcx  = "build/tech/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------------
+# Structure and crossings
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sample_tdata[81]", "sample_tdata[82]", "sample_tdata[83]", "sample_tdata[84]", "sample_tdata[85]",
+          "sample_tdata[86]", "sample_tdata[87]", "sample_tdata[88]", "sample_tdata[89]", "sample_tdata[90]",
+          "sample_tdata[91]", "sample_tdata[92]", "sample_tdata[93]", "sample_tdata[94]", "sample_tdata[95]",
+          "sample_tdata[96]", "sample_tdata[97]", "sample_tdata[98]", "sample_tdata[99]", "sample_tdata[100]",
+          "sample_tdata[101]", "sample_tdata[102]", "sample_tdata[103]", "sample_tdata[104]", "sample_tdata[105]",
+          "sample_tdata[106]", "sample_tdata[107]", "sample_tdata[108]", "sample_tdata[109]", "sample_tdata[110]",
+          "sample_tdata[111]", "sample_tdata[112]", "sample_tdata[113]", "sample_tdata[114]", "sample_tdata[115]",
+          "sample_tdata[116]", "sample_tdata[117]", "sample_tdata[118]", "sample_tdata[119]", "sample_tdata[120]",
+          "sample_tdata[121]", "sample_tdata[122]", "sample_tdata[123]", "sample_tdata[124]", "sample_tdata[125]",
+          "sample_tdata[126]", "sample_tdata[127]"]
+reason = "bits 127 to 81 of a sample beat are reserved and ignored by the interface description"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.command_ack", "u_control.snapshot_ack", "u_ring.command_req", "u_ring.snapshot_req"]
+reason = "request and acknowledge of the command and snapshot handshakes, each through grd_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.u_sync.first_stage"]
+reason = "ring-domain reset, synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.first_stage", "u_ring.u_clk_reset_sync.first_stage"]
+reason = "clk-domain reset, synchronized into clk as the reset and into ring_clk as a signal for CLK_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.snapshot"]
+to     = ["u_ring.copy"]
+reason = "held by the clk domain from its acknowledge until the next request; the ring takes it when the synchronized acknowledge equals the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.command_data", "u_ring.command_kind"]
+reason = "held unchanged by the ring domain while the request is high; the clk domain takes it on the synchronized request"

@@ -136,7 +136,9 @@ module grd_tb;
         else if (tbif.grid_tdata !== held_data || tbif.grid_tlast !== held_last || tbif.grid_tuser !== held_user)
           env.fail("grid beat changed while grid_tready was low");
       end
-      grid_take = (tbif.grid_tvalid === 1'b1) && (tbif.grid_tready === 1'b1);
+      // Outputs are judged only once the first reset has acted, since a
+      // netlist starts from random state
+      grid_take = reset_applied && (tbif.grid_tvalid === 1'b1) && (tbif.grid_tready === 1'b1);
       if (grid_take) begin
         message = env.model.check_beat(tbif.grid_tdata, tbif.grid_tlast, tbif.grid_tuser);
         if (message != "")
@@ -144,10 +146,10 @@ module grd_tb;
         env.grid_beats++;
         env.last_beat_cycle = env.cycle;
         last_progress_cycle = env.cycle;
-      end else if (tbif.grid_tvalid === 1'b1 && rst_low_edges <= RESET_EDGES && !env.model.beat_due()) begin
+      end else if (reset_applied && tbif.grid_tvalid === 1'b1 && rst_low_edges <= RESET_EDGES && !env.model.beat_due()) begin
         env.fail("grid_tvalid is high with no passed plane due");
       end
-      grid_wait = (tbif.grid_tvalid === 1'b1) && (tbif.grid_tready !== 1'b1);
+      grid_wait = reset_applied && (tbif.grid_tvalid === 1'b1) && (tbif.grid_tready !== 1'b1);
       held_data = tbif.grid_tdata;
       held_last = tbif.grid_tlast;
       held_user = tbif.grid_tuser;
