@@ -147,7 +147,7 @@ CI_THREADS     ?= 8
 # the RTL, the constraints and taps of the placed design, and the project's own
 # floorplan, scan and stack checks with their bad inputs
 .PHONY: ci
-ci:
+ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) eqcheck NETLIST=$(BUILD)/flow/placed.v
