@@ -1,0 +1,33 @@
+.. ============================================================================
+.. runs.rst - table of the layout and sign-off runs of grd_engine
+.. ============================================================================
+
+==================
+Trierarch-GRD runs
+==================
+
+Table 1 lists the runs that decided something. Slacks are the worst over all
+endpoints at SS (setup) and FF (hold) in both modes, in ps; TNS was 0 wherever
+the slack is positive. Area is the standard-cell area without fill, taps and
+macros. The records beside this file give the details.
+
+.. table:: Table 1. Runs
+
+   ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
+   Run  Stage reached          L       WNS (ps)  TNS   Hold   Overflow DRC   Area (um2)  Record
+   ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
+   1    synthesis              4, 8    +2, 0     0     n/a    n/a      n/a   9,758 (*)   lanes_choice.rst
+   2    global placement       4       +45.6     0     n/a    0        n/a   n/a         lanes_choice.rst
+   3    detailed route         4       +10.9     0     +6.6   0        1     6,549.6     lanes_choice.rst
+   4    global placement       8       +31.0     0     n/a    n/a      n/a   7,165.2 (t) lanes_choice.rst
+   5    detailed route         8       +34.9     0     +8.6   0        1     7,727.6     first_signoff.rst
+   6    detailed route, gap    8       +36.2     0     +7.5   0        0     7,716.8     first_signoff.rst
+   7    whole sign-off, FAIL   8       +45.8     0     +7.4   0        0     7,716.8     first_signoff.rst
+   8    whole sign-off, PASS   8       +45.8     0     +7.4   0        0     7,716.8     first_signoff.rst
+   ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
+
+(*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
+own timing report (ideal clocks before the tree); run 7 gives the sign-off
+command's figures. Run 6 set the stacked macro pairs two halos apart, which
+removed the last router violation of run 5. Run 8 followed the fixes of
+run 7's failures and recorded its figures in runs/signoff.csv.
