@@ -384,7 +384,8 @@ Table 10 gives the outcome wherever two requests meet on one resource.
    repeated hits on one grid point              every contribution is added, at any distance in time
    retire against gridding                      gridding stalls while a plane is read and cleared
    table write against table read               cannot meet: the table is written only while stopped
-   same-address read during write in a bank     never issued by the design; the bank models scramble it
+   same-address read during write in a bank     never issued by the design; the bank models report it and
+                                                scramble the word
    sample_tlast on a dropped sample             the tile ends as usual
    commands during rst_n                        CLK_RESET; in flight: done before the reset or not at all
    commands during ring_rst_n                   dropped with the words that carry them

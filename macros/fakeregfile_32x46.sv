@@ -28,15 +28,17 @@ module fakeregfile_32x46 (
         end
     end
 
-    // A read of the word being written returns old ^ new ^ SCRAMBLE, so that
-    // any use of it is caught. The write is sampled on rclk, which matches the
-    // macro only while rclk and wclk are one net, as they are in this design.
+    // The design never reads a word in the cycle that writes it, so such a
+    // read is reported as an error. It also returns old ^ new ^ SCRAMBLE, so
+    // that any use of it is caught. The write is sampled on rclk, which matches
+    // the macro only while rclk and wclk are one net, as they are in this design.
     assign merged_word       = (mem[raddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     assign read_during_write = wen_in && (waddr_in == raddr_in);
 
     // Registered read
     always_ff @(posedge rclk) begin
         if (ren_in && read_during_write) begin
+            $error("%m: read of word %0d during its write", raddr_in);
             rdata_out <= mem[raddr_in] ^ merged_word ^ SCRAMBLE;
         end else if (ren_in) begin
             rdata_out <= mem[raddr_in];
