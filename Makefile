@@ -182,7 +182,7 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/backend/views/$(DESIGN).v
 
 signoff:
-	$(MAKE) finish views
+	$(MAKE) tech finish views
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
