@@ -464,3 +464,23 @@ control output is unknown after reset, utilization and outline, insertion delay
 and skew over every clk sink, the SLVT share, pin sides, macro orientation,
 routing layers, and the absence of any M8, M9, V7 or V8 shape in the GDS and the
 LEF.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at L = 8 from the commit that adds this section. A later
+change to rtl/ needs a reason from a sign-off report, a review finding or a
+failing test, and its commit names that reason. The outline is frozen with the
+RTL. The floorplan script builds exactly the rows and sites of Table 8 and
+stops if the starting utilization leaves 52% +- 0.5%.
+
+.. table:: Table 8. Frozen outline
+
+   ============ ============ ============= ============= ==========================
+   Outline      Width        Height        Area          Rows and sites
+   ============ ============ ============= ============= ==========================
+   die          216.000 um   108.000 um    23,328.0 um2  core plus 1.08 um a side
+   core         213.840 um   105.840 um    22,632.8 um2  392 rows of 3,960 sites
+   ============ ============ ============= ============= ==========================
+
+The starting utilization of the frozen netlist is 52.10% on this core.

@@ -241,6 +241,10 @@ for {set pass 1} {1} {incr pass} {
             set core_sites $sites
         }
     }
+    if {[info exists frozen_rows]} {
+        set core_rows  $frozen_rows
+        set core_sites $frozen_sites
+    }
     if {$core_rows == $built_rows} {
         break
     }

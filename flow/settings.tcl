@@ -56,6 +56,12 @@ set die_aspect            2.0
 set site_name             asap7sc7p5t
 set core_margin           1.08
 
+# The outline is frozen with the RTL: 392 rows of 3,960 sites, a die of
+# 216 x 108 um. The floorplan then only checks that it still meets the
+# utilization above.
+set frozen_rows           392
+set frozen_sites          3960
+
 # Routing tracks of the seven layers: x offset, x pitch, y offset, y pitch
 set track_plan {
     M1  {0.009 0.036 0.009 0.036}
