@@ -20,6 +20,7 @@ module fakeregfile_32x46 (
     logic [45:0] mem [0:31];
     logic [45:0] merged_word;
     logic        read_during_write;
+    logic        armed = 1'b0;
 
     // Masked write
     always_ff @(posedge wclk) begin
@@ -29,16 +30,23 @@ module fakeregfile_32x46 (
     end
 
     // The design never reads a word in the cycle that writes it, so such a
-    // read is reported as an error. It also returns old ^ new ^ SCRAMBLE, so
-    // that any use of it is caught. The write is sampled on rclk, which matches
-    // the macro only while rclk and wclk are one net, as they are in this design.
+    // read is reported as an error once the macro has seen an idle cycle.
+    // Before that the design is not yet reset and its enables are arbitrary.
+    // The read also returns old ^ new ^ SCRAMBLE, so that any use of it is
+    // caught. The write is sampled on rclk, which matches the macro only while
+    // rclk and wclk are one net, as they are in this design.
     assign merged_word       = (mem[raddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     assign read_during_write = wen_in && (waddr_in == raddr_in);
 
     // Registered read
     always_ff @(posedge rclk) begin
-        if (ren_in && read_during_write) begin
+        if (!ren_in && !wen_in) begin
+            armed <= 1'b1;
+        end
+        if (armed && ren_in && read_during_write) begin
             $error("%m: read of word %0d during its write", raddr_in);
+        end
+        if (ren_in && read_during_write) begin
             rdata_out <= mem[raddr_in] ^ merged_word ^ SCRAMBLE;
         end else if (ren_in) begin
             rdata_out <= mem[raddr_in];
