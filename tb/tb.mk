@@ -85,6 +85,6 @@ bench-table-check: $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
 # ============================================================================
 
 bench-poppy:
-	@test -n "$(value SIM_FOUR_STATE)" || { echo "SIM_FOUR_STATE is not set; tools/tools.mk gives it"; exit 1; }
+	$(if $(value SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not set; tools/tools.mk gives it))
 	@mkdir -p $(TB_DIR)/four_state
 	$(call TB_RUN_ALL,$(TB_DIR)/four_state,$(call SIM_FOUR_STATE,$(TB_TIMESCALE),$(TB_LANES),$(TB_TOP),$(TB_SOURCES)))
