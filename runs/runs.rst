@@ -24,10 +24,16 @@ macros. The records beside this file give the details.
    6    detailed route, gap    8       +36.2     0     +7.5   0        0     7,716.8     first_signoff.rst
    7    whole sign-off, FAIL   8       +45.8     0     +7.4   0        0     7,716.8     first_signoff.rst
    8    whole sign-off, PASS   8       +45.8     0     +7.4   0        0     7,716.8     first_signoff.rst
+   9    make signoff, FAIL     8       n/a       n/a   n/a    0        0     7,716.8     clean_signoff.rst
+   10   make signoff, FAIL     8       +45.8     0     +7.4   0        0     7,716.8     clean_signoff.rst
+   11   make signoff, PASS     8       +45.8     0     +7.4   0        0     7,716.8     clean_signoff.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
 own timing report (ideal clocks before the tree); run 7 gives the sign-off
 command's figures. Run 6 set the stacked macro pairs two halos apart, which
 removed the last router violation of run 5. Run 8 followed the fixes of
-run 7's failures and recorded its figures in runs/signoff.csv.
+run 7's failures and recorded its figures in runs/signoff.csv. Runs 9 to 11
+are make signoff from a clean checkout. Run 9 could not time the layout, as
+the macros' power views were missing, and run 11 gave SIGNOFF PASS with every
+own check passed.
