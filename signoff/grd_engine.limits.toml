@@ -107,3 +107,9 @@ macro_mw.fakeregfile_32x46  = 0.5
 [[goal]]
 figure = "bench_sample_rate_pct"
 min    = 80
+
+# Outline frozen with the RTL: 216 x 108 um, the 2:1 die at 52% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 23328
