@@ -53,7 +53,7 @@
       "+test=reset_ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -420,12 +420,18 @@ every grid beat against the model. Its runs are listed in Table 7.
                    later sample, first plane above last plane, tiles back to back
    backpressure    grid_tready toggling every cycle and in random bursts
    ring            refused writes and starts during a run, stop and restart, wrong-length and
-                   unknown packets, forwarding, every register, BUSY, the first-sample seek
+                   unknown packets, a packet cut short by one of unknown opcode (two drops),
+                   forwarding, every register, BUSY, the first-sample seek
    reset_clk       rst_n at each phase of a transfer and while a grid beat waits, commands
                    during the reset, accesses in the first cycle after it, stale source beats
    reset_ring      ring_rst_n released at every word position, here and upstream
-   random          random tiles, coordinates, plane ranges and backpressure (several seeds)
+   random          random tiles, coordinates, plane ranges and backpressure (seeds 1 and 2)
+   counters        SEEK_COUNT and LATE_COUNT past 0xFFFF in one run, DROP_COUNT from 0xFFFC
+                   by two drops at a time to saturation, with ring_clk at 1 ns for the flood
    =============== ===========================================================================
+
+The sign-off command runs twelve runs at most, so the counters run took the
+slot of a third random seed.
 
 The workload figure is 100 x samples x (64/L) / cycles, counted from the first
 accepted sample to the last grid beat.

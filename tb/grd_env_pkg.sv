@@ -588,6 +588,7 @@ package grd_env_pkg;
         "reset_clk":    test_reset_clk();
         "reset_ring":   test_reset_ring();
         "random":       test_random();
+        "counters":     test_counters();
         "table_check":  test_table_check();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
@@ -1102,6 +1103,20 @@ package grd_env_pkg;
       wait_ring_cycles(12);
       check_registers("after dropped packets");
 
+      // a WRITE cut short by a header of unknown opcode: two dropped packets
+      begin
+        ring_word words[$];
+        add_word(words, 1, 1, {4'(OP_WRITE), 4'h0, 8'(REG_PLANES)}, K_HEADER);
+        add_word(words, 1, 0, 16'h0707, K_PASS);
+        add_word(words, 1, 1, {4'd9, 4'h0, 8'(REG_PLANES)}, K_HEADER);
+        add_word(words, 1, 0, 16'h1111, K_PASS);
+        add_word(words, 1, 0, 16'h0000, K_PASS);
+        ring_script(words, -1, -1);
+      end
+      drops_expected += 2;
+      read_expect(REG_PLANES, planes_mirror, 16'hFFFF, "PLANES after a WRITE cut by an unknown opcode");
+      read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF, "DROP_COUNT after a WRITE cut by an unknown opcode");
+
       // two clk-domain commands back to back: the second is BUSY
       wait_ring_cycles(20);
       begin
@@ -1615,6 +1630,65 @@ package grd_env_pkg;
         check_registers($sformatf("after random run %0d", run));
       end
       note($sformatf("random: %0d samples, %0d withdrawn beats", total, withdrawals));
+    endtask
+
+    // ========================================================================
+    // counters: LATE_COUNT, SEEK_COUNT and DROP_COUNT saturate at 0xFFFF
+    // ========================================================================
+
+    task test_counters();
+      grd_kaiser_bessel kaiser;
+      grd_sample        samples[$];
+      int               start;
+
+      kaiser = new(7.0);
+      kernel = kaiser;
+      set_watchdog(1000000.0, 0);
+      power_on(kernel, 1);
+
+      // beats without first ahead of a tile whose samples are all five planes late
+      repeat (COUNT_MAX + 3)
+        samples.push_back(sample_at(inside_coordinate(), inside_coordinate(), 2.0));
+      start = samples.size();
+      samples.push_back(make_sample(to_fixed(inside_coordinate()), to_fixed(inside_coordinate()), 16 * 256,
+                                    rng.range(-32768, 32767), rng.range(-32768, 32767)));
+      repeat (COUNT_MAX + 3)
+        samples.push_back(make_sample(to_fixed(inside_coordinate()), to_fixed(inside_coordinate()), 11 * 256 + 255,
+                                      rng.range(-32768, 32767), rng.range(-32768, 32767)));
+      close_tile(samples, start);
+      start_run(0, 20);
+      source_load(samples);
+      wait_source_empty(800000.0, "saturating tile");
+      if (model.seek_count != COUNT_MAX || model.late_count != COUNT_MAX)
+        fail($sformatf("model counts %0d beats sought and %0d late, expected %0d", model.seek_count,
+                       model.late_count, COUNT_MAX));
+      wait_counter(REG_SEEK, COUNT_MAX, 20000.0, "SEEK_COUNT after 65,538 beats without first");
+      wait_counter(REG_LATE, COUNT_MAX, 20000.0, "LATE_COUNT after 65,538 late samples");
+      finish_run(100000.0, "saturating tile");
+      check_registers("after the saturating run");
+
+      // unknown opcodes up to 0xFFFC, then WRITEs cut by one more (two drops each)
+      vif.ring_fast = 1;
+      begin
+        ring_word words[$];
+        repeat (COUNT_MAX - 3)
+          add_word(words, 1, 1, {4'd9, 4'h0, 8'(REG_PLANES)}, K_HEADER);
+        ring_script(words, -1, -1);
+      end
+      vif.ring_fast = 0;
+      drops_expected = COUNT_MAX - 3;
+      read_expect(REG_DROP, 16'hFFFC, 16'hFFFF, "DROP_COUNT after 65,532 unknown opcodes");
+      for (int round = 0; round < 3; round++) begin
+        ring_word words[$];
+        add_word(words, 1, 1, {4'(OP_WRITE), 4'h0, 8'(REG_PLANES)}, K_HEADER);
+        add_word(words, 1, 0, 16'h0707, K_PASS);
+        add_word(words, 1, 1, {4'd9, 4'h0, 8'(REG_PLANES)}, K_HEADER);
+        ring_script(words, -1, -1);
+        drops_expected = (drops_expected + 2 > COUNT_MAX) ? COUNT_MAX : drops_expected + 2;
+        read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF,
+                    $sformatf("DROP_COUNT after WRITE cut by an unknown opcode %0d near saturation", round));
+      end
+      check_registers("at the end of the counters run");
     endtask
 
     // ========================================================================

@@ -72,11 +72,13 @@ module grd_tb;
       ring_period = 10.0 + 0.013 * (value % 3);
     end
     #(ring_phase);
+
+    // The counters run floods the ring for a while at 1 ns
     forever begin
       tbif.ring_clk = 1;
-      #(ring_period / 2.0);
+      #((tbif.ring_fast ? 1.0 : ring_period) / 2.0);
       tbif.ring_clk = 0;
-      #(ring_period / 2.0);
+      #((tbif.ring_fast ? 1.0 : ring_period) / 2.0);
     end
   end
 
