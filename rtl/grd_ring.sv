@@ -89,7 +89,7 @@ module grd_ring
   logic too_long;
   logic too_short;
   logic unknown;
-  logic drop;
+  logic [1:0] drops;
 
   assign header       = ring_in_valid & ring_in_first;
   assign header_mine  = header & (ring_in_data[11:8] == 4'd0);
@@ -101,7 +101,9 @@ module grd_ring
   assign too_long     = body & (mode == MODE_DONE);
   assign too_short    = header & (mode == MODE_MINE);
   assign unknown      = header_mine & ~opcode_known;
-  assign drop         = too_long | too_short | unknown;
+
+  // A header that cuts a packet short and has an unknown opcode drops two packets
+  assign drops        = {1'b0, too_long | too_short} + {1'b0, unknown};
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -186,11 +188,15 @@ module grd_ring
     end
   end
 
+  logic [16:0] drop_sum;
+
+  assign drop_sum = {1'b0, drop_count} + {15'd0, drops};
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       drop_count <= '0;
-    end else if (drop & (drop_count != 16'hFFFF)) begin
-      drop_count <= drop_count + 16'd1;
+    end else if (drops != 2'd0) begin
+      drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
     end
   end
 
