@@ -8,8 +8,10 @@ Trierarch-GRD design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases R-1
-to R-4. Table 1 gives each finding, its severity, the fix or the reason for none,
-and the test or run that covers it. Runs are those of the testbench (Table 7 of
+to R-4. R-5 and R-6 were found after the RTL freeze, the first by a new bench
+check and the second while a bench gap was being closed. Table 1 gives each
+finding, its severity, the fix or the reason for none, and the test or run
+that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
 
 .. table:: Table 1. Review findings
@@ -67,4 +69,12 @@ the specification) unless a flow stage is named.
    R-4   serious  The kernel is not zero at distance 2, so     At p = 63 tap k interpolates toward tap k -  model check against the analytic
                   phase-63 interpolation toward zero was       1 of phase 0, and tap 0 toward tap 3 of      kernel, and the edges run
                   wrong.                                       phase 0.
+   R-5   minor    A header for this engine with an unknown     The decoder adds the number of dropped       ring run, and the counters run from
+                  opcode that cut a packet short added one to  packets, saturating at 0xFFFF.               0xFFFC to saturation
+                  DROP_COUNT for two dropped packets.
+   R-6   minor    STATUS.refused could never be set: every     The flag is removed and bit 5 of STATUS is   every register check of the bench
+                  start and table write is decided on a copy   reserved.                                    reads STATUS bits 15:5 as 0
+                  refreshed after the previous command, and a
+                  late stop leaves the engine stopped, as
+                  asked.
    ===== ======== ============================================ ============================================ ====================================

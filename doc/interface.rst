@@ -243,8 +243,10 @@ taken.
 A packet for this engine is dropped, and DROP_COUNT incremented, when its
 opcode is unknown, when a first word arrives before its last word (too short;
 nothing is done), or when more words follow its status word (too long; the
-command has already taken effect, and the extra words are ignored). After a
-drop, and after ring_rst_n, the decoder ignores words until the next first word.
+command has already taken effect, and the extra words are ignored). A header
+of unknown opcode that cuts a packet short drops both packets and adds two.
+After a drop, and after ring_rst_n, the decoder ignores words until the next
+first word.
 Words of packets for other engines are not checked.
 
 A command that needs the clk domain (a CONTROL write or a TABLE write) is
@@ -281,13 +283,17 @@ at most about ten ring_clk cycles old.
    2     ready       stopped, with the slab cleared: table writes and starts allowed
    3     clk_reset   the clk domain is in reset
    4     late        a sample was late since the run started
-   5     refused     the clk domain refused a command that the ring had accepted
+   15:5  reserved    read as 0
    ===== =========== =============================================================
 
 The outcome of each command is given in Table 9. The ring domain decides the
-status from its copy of the clk-domain state. The clk domain checks again when it
-carries out a command, and if its state has moved on it ignores the command and
-sets STATUS.refused.
+status from its copy of the clk-domain state. A command that needs the clk
+domain is decided on a copy taken after the previous such command was carried
+out (BUSY), and the state that allows a start or a table write changes only by
+such a command or by rst_n, which abandons a command in flight. The clk domain
+therefore carries out every start and table write that was answered OK. A stop
+that reaches the clk domain after the run has ended does nothing, since the
+engine is already stopped.
 
 .. table:: Table 9. Commands
 
@@ -295,8 +301,8 @@ sets STATUS.refused.
    Command                       Status    Effect
    ============================= ========= ===============================================
    WRITE CONTROL 1, ready        OK        start: the clk domain takes PLANES, clears
-                                           LATE_COUNT, SEEK_COUNT and the late and
-                                           refused flags, and starts seeking a first sample
+                                           LATE_COUNT, SEEK_COUNT and the late flag,
+                                           and starts seeking a first sample
    WRITE CONTROL 1, not ready    REFUSED   none
    WRITE CONTROL 0, running      OK        stop at the next tile boundary (section 6.3)
    WRITE CONTROL 0, not running  OK        none

@@ -82,11 +82,9 @@ module grd_control
   logic        stopping;
   logic        ready;
   logic        late;
-  logic        refused;
   logic        start_now;
   logic        stop_now;
   logic        table_now;
-  logic        refuse_now;
   logic        all_idle;
   logic [15:0] late_count;
   logic [15:0] seek_count;
@@ -95,7 +93,6 @@ module grd_control
   assign start_now  = execute & (command_kind == COMMAND_START) & ready;
   assign stop_now   = execute & (command_kind == COMMAND_STOP) & running;
   assign table_now  = execute & (command_kind == COMMAND_TABLE) & ready;
-  assign refuse_now = execute & (command_kind != COMMAND_STOP) & ~ready;
 
   assign stop_request = stopping | stop_now;
 
@@ -115,7 +112,6 @@ module grd_control
       run_start   <= 1'b0;
       table_write <= 1'b0;
       late        <= 1'b0;
-      refused     <= 1'b0;
       late_count  <= '0;
       seek_count  <= '0;
     end else begin
@@ -124,7 +120,6 @@ module grd_control
       if (start_now) begin
         running    <= 1'b1;
         late       <= 1'b0;
-        refused    <= 1'b0;
         late_count <= '0;
         seek_count <= '0;
       end else begin
@@ -133,9 +128,6 @@ module grd_control
           stopping <= 1'b0;
         end else if (stop_now) begin
           stopping <= 1'b1;
-        end
-        if (refuse_now) begin
-          refused <= 1'b1;
         end
         if (late_event) begin
           late <= 1'b1;
@@ -197,7 +189,6 @@ module grd_control
       snapshot     <= '0;
     end else if (snapshot_req_sync != snapshot_ack) begin
       snapshot_ack        <= ~snapshot_ack;
-      snapshot.refused    <= refused;
       snapshot.late       <= late;
       snapshot.ready      <= ready;
       snapshot.stopping   <= stopping;

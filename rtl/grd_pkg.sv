@@ -73,7 +73,6 @@ package grd_pkg;
 
   // Clk-domain state sent to the ring
   typedef struct packed {
-    logic        refused;
     logic        late;
     logic        ready;
     logic        stopping;

@@ -164,7 +164,7 @@ module grd_ring
     case (address)
       ADDRESS_CONTROL:    read_value = {15'd0, copy.running};
       ADDRESS_PLANES:     read_value = planes;
-      ADDRESS_STATUS:     read_value = {10'd0, copy.refused, copy.late, clk_in_reset, copy.ready, copy.stopping, copy.running};
+      ADDRESS_STATUS:     read_value = {11'd0, copy.late, clk_in_reset, copy.ready, copy.stopping, copy.running};
       ADDRESS_LATE_COUNT: read_value = copy.late_count;
       ADDRESS_DROP_COUNT: read_value = drop_count;
       ADDRESS_SEEK_COUNT: read_value = copy.seek_count;

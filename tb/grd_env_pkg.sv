@@ -413,7 +413,7 @@ package grd_env_pkg;
         expected |= STATUS_LATE;
       read_expect(REG_CONTROL, model.running() ? 16'h1 : 16'h0, 16'h0001, {where, ", CONTROL"});
       read_expect(REG_PLANES, planes_mirror, 16'hFFFF, {where, ", PLANES"});
-      read_expect(REG_STATUS, expected, late_known ? 16'h003F : 16'h002F, {where, ", STATUS"});
+      read_expect(REG_STATUS, expected, late_known ? 16'hFFFF : 16'hFFEF, {where, ", STATUS"});
       read_expect(REG_LATE, 16'(model.late_count), 16'hFFFF, {where, ", LATE_COUNT"});
       read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF, {where, ", DROP_COUNT"});
       read_expect(REG_SEEK, 16'(model.seek_count), 16'hFFFF, {where, ", SEEK_COUNT"});
