@@ -184,7 +184,7 @@ check-scan-routed: finish
 signoff:
 	$(MAKE) tech finish views
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
