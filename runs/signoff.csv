@@ -1,15 +1,15 @@
 name,figure,value
 grd_engine,bench_sample_rate_pct,96.2
-grd_engine,cell_area_um2,7716.76
+grd_engine,cell_area_um2,7693.4
 grd_engine,core_area_um2,22632.8
 grd_engine,die_area_um2,23328
-grd_engine,excepted_endpoints,692
+grd_engine,excepted_endpoints,684
 grd_engine,exceptions,18
-grd_engine,hold_slack_ns,0.007377
+grd_engine,hold_slack_ns,0.007575
 grd_engine,max_delays_ns,1
 grd_engine,period_ns,1
-grd_engine,power_mw,39.3389
-grd_engine,setup_slack_ns,0.045772
-grd_engine,synth_cells,38073
-grd_engine,timed_endpoints,43528
-grd_engine,wire_length_um,334854
+grd_engine,power_mw,39.2493
+grd_engine,setup_slack_ns,0.049186
+grd_engine,synth_cells,38031
+grd_engine,timed_endpoints,43516
+grd_engine,wire_length_um,334929
