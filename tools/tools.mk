@@ -44,7 +44,7 @@ endef
 # Equivalence
 # ============================================================================
 
-EQCHECK_TOOL_FILES := tools/tools.mk tools/eqcheck.yaml tools/remove_port.tcl
+EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck.yaml tools/remove_port.tcl
 
 comma   := ,
 empty   :=
@@ -52,27 +52,27 @@ space   := $(empty) $(empty)
 liberty_list = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(1),'$(realpath $(file))')))
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
-# runs in the real folder behind build/eqcheck with its inputs in in/.
+# runs in the real folder behind build/equivalence with its inputs in in/.
 # scan_out is taken off both designs, since scan stitching rewires it.
 define PROVE_EQUIVALENCE
-	rm -rf $(EQCHECK_RUN)
-	mkdir -p $(EQCHECK_RUN)/in
+	rm -rf $(EQUIV_RUN)
+	mkdir -p $(EQUIV_RUN)/in
 	$(GATESYN) ref \
 	    --top $(DESIGN) \
 	    -D GRD_LANES=$(LANES) \
 	    $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)) \
 	    --remove-port scan_out \
-	    --findings $(EQCHECK_RUN)/in/reference.findings \
-	    -o $(EQCHECK_RUN)/in/reference.v \
+	    --findings $(EQUIV_RUN)/in/reference.findings \
+	    -o $(EQUIV_RUN)/in/reference.v \
 	    $(RTL_FILES)
-	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQCHECK_RUN)/in/reference.findings || true
-	tclsh tools/remove_port.tcl $(DESIGN) scan_out $(NETLIST) $(EQCHECK_RUN)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_RUN)/in/stages
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQUIV_RUN)/in/reference.findings || true
+	tclsh tools/remove_port.tcl $(DESIGN) scan_out $(NETLIST) $(EQUIV_RUN)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages
 	sed -e "s|@TOP@|$(DESIGN)|" \
 	    -e "s|@LIBERTY@|$(call liberty_list,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES))|" \
 	    -e "s|@THREADS@|$(TOOL_THREADS)|" \
-	    tools/eqcheck.yaml > $(EQCHECK_RUN)/job.yaml
-	cd $(EQCHECK_RUN) && $(EQCHECK) --config job.yaml
+	    tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
+	cd $(EQUIV_RUN) && $(EQCHECK) --config job.yaml
 endef
 
 # ============================================================================
