@@ -30,8 +30,8 @@ BUILD_DIR := $(realpath $(BUILD))
 $(if $(BUILD_DIR),,$(error $(BUILD) is neither a folder nor a link to one))
 
 SYNTH_DIR   := $(BUILD)/synth
-EQCHECK_DIR := $(BUILD)/eqcheck
-EQCHECK_RUN := $(BUILD_DIR)/eqcheck/run
+EQUIV_DIR   := $(BUILD)/equivalence
+EQUIV_RUN   := $(BUILD_DIR)/equivalence/run
 
 # ============================================================================
 # Kit
@@ -119,16 +119,16 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.hash
 # Any netlist of the design, by default the synthesized one; the hints of
 # synthesis guide the proof of later netlists too
 NETLIST        ?= $(SYNTH_DIR)/$(DESIGN).v
-EQCHECK_INPUTS := $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) \
-                  $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(EQCHECK_TOOL_FILES)
+EQUIV_INPUTS := $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) \
+                $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(EQUIV_TOOL_FILES)
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/proved
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/proved
 
-$(EQCHECK_DIR)/inputs.hash: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call update_hash,$(EQCHECK_INPUTS),lanes=$(LANES) netlist=$(NETLIST))
+$(EQUIV_DIR)/inputs.hash: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call update_hash,$(EQUIV_INPUTS),lanes=$(LANES) netlist=$(NETLIST))
 
-$(EQCHECK_DIR)/proved: $(EQCHECK_DIR)/inputs.hash
+$(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.hash
 	rm -f $@
 	$(PROVE_EQUIVALENCE)
 	echo "$(NETLIST)" > $@
@@ -150,7 +150,7 @@ CI_THREADS     ?= 8
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) place
-	$(MAKE) eqcheck NETLIST=$(BUILD)/flow/placed.v
+	$(MAKE) equivalence NETLIST=$(BUILD)/flow/placed.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
 	$(MAKE) check-floorplan check-scan check-stack-selftest
 
@@ -172,7 +172,7 @@ check-sources: $(BUILD)/backend/final.def
 # command, and the project's own checks. Each step runs even when an earlier
 # one failed, and the target fails if any did.
 SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views \
-                      check-scan-routed check-scan-selftest bench-poppy bench-lanes bench-table-check
+                      check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
 
 .PHONY: check-stack-views check-scan-routed signoff
 check-stack-views: finish

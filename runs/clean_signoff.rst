@@ -36,10 +36,10 @@ outcome of each run.
 In runs 9 to 11 the project's own checks passed: check-sources,
 check-floorplan with its three bad layouts, check-clock, check-vt,
 check-stack-views on the hand-off GDS and LEF, check-scan-routed on the routed
-netlist, check-scan-selftest, bench-poppy (four-state), bench-lanes at L = 2, 4
+netlist, check-scan-selftest, bench-four-state, bench-lanes at L = 2, 4
 and 8, and bench-table-check. The lock check had nothing to compare in the
 clone, which holds no copy of the locked limits' source, and reads N/A there.
-In run 11 the guard of bench-poppy let the shell expand the unset command line
+In run 11 the guard of bench-four-state let the shell expand the unset command line
 and print errors before the four-state runs, which then passed. The guard now
 uses make's own test, which was run with and without the tools' make include.
 

@@ -22,7 +22,7 @@ TB_MACRO_FILES := $(wildcard macros/*.sv)
 TB_CELL_FILES  := tb/cells/ICGx1_ASAP7_75t_SL.sv
 TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES)
 
-.PHONY: bench bench-lanes bench-poppy bench-table-check
+.PHONY: bench bench-lanes bench-four-state bench-table-check
 
 # ============================================================================
 # Build
@@ -84,7 +84,7 @@ bench-table-check: $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
 # Four-state runs
 # ============================================================================
 
-bench-poppy:
+bench-four-state:
 	$(if $(value SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not set; tools/tools.mk gives it))
 	@mkdir -p $(TB_DIR)/four_state
 	$(call TB_RUN_ALL,$(TB_DIR)/four_state,$(call SIM_FOUR_STATE,$(TB_TIMESCALE),$(TB_LANES),$(TB_TOP),$(TB_SOURCES)))
