@@ -338,10 +338,16 @@ two-stage synchronizer. Then:
 * The FIFO and the pipelines are emptied, the run state returns to stopped,
   LATE_COUNT and SEEK_COUNT clear, and the slab is cleared (128 cycles) before
   STATUS.ready is set.
-* The kernel table keeps its contents.
+* The kernel table keeps its contents. A TABLE write in flight when rst_n
+  falls is carried out completely or not at all. Its phase then holds either
+  its old taps or all four new ones, never a mix, and every other phase keeps
+  its contents. The status word may already have been answered OK in both
+  cases, so the host writes that phase again after the reset.
 * The ring keeps forwarding. A command that needs the clk domain is answered
-  CLK_RESET while the clk domain is in reset. A command that was in flight when
-  the reset came is either carried out before it or not at all.
+  CLK_RESET while the clk domain is in reset, and BUSY after the release until
+  a fresh copy of the clk-domain state has arrived (section 5.3). Any other
+  command that was in flight when the reset came is either carried out before
+  it or not at all.
 
 6.2 Reset of the ring domain
 ----------------------------
@@ -366,7 +372,9 @@ whenever the input FIFO has room.
 A stop asked for during a run takes effect at a tile boundary. If a tile is in
 progress at the input, sample_tready falls after its sample_tlast beat; if none
 is, it falls at once. STATUS.running clears once the last plane of that tile has
-left on the grid stream.
+left on the grid stream. A stop that reaches the clk domain in the cycle of a
+sample_tlast beat counts as arriving during the tile. That beat is accepted and
+ends the tile, and sample_tready is low from the next cycle on.
 
 Before a start, every plane of the previous run has left and the slab is clear,
 so a new run starts on an empty slab.
@@ -387,8 +395,11 @@ Table 10 gives the outcome wherever two requests meet on one resource.
    same-address read during write in a bank     never issued by the design; the bank models report it and
                                                 scramble the word
    sample_tlast on a dropped sample             the tile ends as usual
-   commands during rst_n                        CLK_RESET; in flight: done before the reset or not at all
+   commands during rst_n                        CLK_RESET, then BUSY until a fresh copy; in flight: done
+                                                before the reset or not at all
+   TABLE write in flight at rst_n               all four taps written or none; may be answered OK either way
    commands during ring_rst_n                   dropped with the words that carry them
    two commands in quick succession             the second is BUSY until the first is done
-   stop and tlast in the same cycle             the tile ends with that beat and the engine stops after it
+   stop and tlast in the same cycle             the tile ends with that beat, sample_tready is low from the
+                                                next cycle, and the engine stops after the tile's planes
    =========================================== =============================================================
