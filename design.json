@@ -53,7 +53,8 @@
       "+test=reset_ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=reset_table"
     ]
   },
   "spec": "doc/specification.rst",

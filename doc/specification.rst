@@ -404,7 +404,8 @@ own share. The chip's grid above M7 takes its own share of the chip's budget.
 
 The reference model is bit-exact and comes from this document and the interface
 description. The testbench is self-checking, drives only the ports and checks
-every grid beat against the model. Its runs are listed in Table 7.
+every grid beat against the model. Its runs are listed in Table 7, where a run
+appears once more for each reset or conflict case that it checks.
 
 .. table:: Table 7. Testbench runs
 
@@ -423,7 +424,18 @@ every grid beat against the model. Its runs are listed in Table 7.
                    unknown packets, forwarding, every register, BUSY, the first-sample seek
    reset_clk       rst_n at each phase of a transfer and while a grid beat waits, commands
                    during the reset, accesses in the first cycle after it, stale source beats
+   reset_clk       rst_n released with the ring idle, a sample beat offered and grid_tready
+                   high in the first clk cycle after the release
    reset_ring      ring_rst_n released at every word position, here and upstream
+   reset_ring      ring_rst_n released with a packet word in the first ring_clk cycle after
+                   it, with the clk domain stopped
+   reset_ring      the same releases during a run, with samples and grid beats flowing
+   reset_table     TABLE write cut by rst_n, swept in 0.5 ns steps across the edge that takes
+                   its status word: answered OK, then a probe tile finds the old or all four
+                   new taps of the phase, and both outcomes are seen; CLK_RESET during the
+                   reset, other phases unchanged
+   reset_table     rst_n released while a TABLE passes on the ring (answered BUSY), with the
+                   probe tile offered and grid_tready high in the first clk cycle after it
    random          random tiles, coordinates, plane ranges and backpressure (several seeds)
    =============== ===========================================================================
 

@@ -97,6 +97,10 @@ package grd_env_pkg;
     bit          sink_state;
     int          sink_left;
 
+    // grid mismatches counted instead of failed while vif.grid_probe is set
+    int          probe_misses;
+    string       probe_first;
+
     longint      cycle;
     longint      first_accept_cycle;
     longint      last_beat_cycle;
@@ -587,6 +591,7 @@ package grd_env_pkg;
         "ring":         test_ring();
         "reset_clk":    test_reset_clk();
         "reset_ring":   test_reset_ring();
+        "reset_table":  test_reset_table();
         "random":       test_random();
         "table_check":  test_table_check();
         default:        fail($sformatf("unknown test %s", test_name));
@@ -1561,6 +1566,140 @@ package grd_env_pkg;
       vif.source_pause = 0;
       finish_run(200000.0, "reset_ring, last run");
       check_registers("at the end of reset_ring");
+    endtask
+
+    // ========================================================================
+    // reset_table: a TABLE write cut by rst_n
+    // ========================================================================
+
+    localparam int PROBE_PHASE = 37;
+
+    // Returns just after the ring_clk edge that drives the next status word
+    // onto ring_in; the engine takes it one ring_clk cycle later
+    task wait_status_driven();
+      do begin
+        @(posedge vif.ring_clk);
+        #(0.1);
+      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_STATUS));
+    endtask
+
+    // Sub-phase 0 on one axis at a time, so each grid column or row carries one tap of the phase
+    function void probe_samples(ref grd_sample samples[$]);
+      samples.push_back(make_sample((5 << 8) | (PROBE_PHASE << 2), 7 << 8, 2 << 8, 30000, -29000));
+      samples.push_back(make_sample(9 << 8, (6 << 8) | (PROBE_PHASE << 2), 2 << 8, -27000, 31000));
+      close_tile(samples, 0);
+    endfunction
+
+    function void probe_taps(int taps[4]);
+      model.set_table(PROBE_PHASE, taps[0], taps[1], taps[2], taps[3]);
+    endfunction
+
+    // One probe tile, already queued at the source; returns the grid mismatches
+    task table_probe(output int misses);
+      probe_misses   = 0;
+      probe_first    = "";
+      vif.grid_probe = 1;
+      start_run(1, 4);
+      finish_run(20000.0, "table probe");
+      vif.grid_probe = 0;
+      misses         = probe_misses;
+    endtask
+
+    task test_reset_table();
+      grd_kaiser_bessel kaiser;
+      grd_sample        probe[$];
+      logic [15:0]      body[8];
+      logic [15:0]      status;
+      logic [15:0]      data;
+      int               old_taps[4];
+      int               new_taps[4];
+      int               misses;
+      int               outcomes[2];
+      bit               took_new;
+      real              ring_period;
+      real              edge_time;
+
+      kaiser = new(7.0);
+      kernel = kaiser;
+      set_watchdog(200000.0, 3000);
+      power_on(kernel, 1);
+      took_new = 1;
+      @(posedge vif.ring_clk);
+      edge_time = $realtime;
+      @(posedge vif.ring_clk);
+      ring_period = $realtime - edge_time;
+
+      // from shortly before the edge that takes the status word to well after it
+      for (int step = 0; step < 16; step++) begin
+        real offset;
+        offset = -2.75 + 0.5 * step;
+
+        // new taps differ from the held ones in all four
+        body = '{default: 16'h0};
+        foreach (old_taps[k]) begin
+          old_taps[k] = model.ktab[k][PROBE_PHASE];
+          new_taps[k] = (old_taps[k] >= 0) ? old_taps[k] - 2049 : old_taps[k] + 2049;
+          body[k]     = 16'(new_taps[k]) & 16'h3FFF;
+        end
+
+        // rst_n falls offset ns from the edge that takes the status word
+        vif.sink_mode = SINK_ALWAYS;
+        fork
+          ring_packet(OP_TABLE, 0, PROBE_PHASE, body, 4, K_STATUS, status, data);
+          begin
+            wait_status_driven();
+            #(ring_period - 0.1 + offset);
+            vif.rst_n = 0;
+          end
+        join
+        if (status !== ST_OK)
+          fail($sformatf("TABLE cut by rst_n at %0.2f ns from its status word answered %04h, expected %04h", offset,
+                         status, ST_OK));
+        table_write(PROBE_PHASE, new_taps, ST_CLK_RESET, 0);
+
+        // rst_n rises while a TABLE passes, the probe tile is offered and grid_tready is high
+        probe.delete();
+        probe_samples(probe);
+        source_load(probe);
+        fork
+          ring_packet(OP_TABLE, 0, PROBE_PHASE, body, 4, K_STATUS, status, data);
+          begin
+            @(posedge vif.ring_clk);
+            @(posedge vif.ring_clk);
+            #3;
+            vif.rst_n = 1;
+          end
+        join
+        if (status !== ST_BUSY)
+          fail($sformatf("TABLE passing as rst_n rises answered %04h, expected %04h", status, ST_BUSY));
+
+        // the outcome of the last step first, then the other one, which must match exactly
+        probe_taps(took_new ? new_taps : old_taps);
+        table_probe(misses);
+        if (misses > 0) begin
+          took_new = !took_new;
+          probe_taps(took_new ? new_taps : old_taps);
+          probe.delete();
+          probe_samples(probe);
+          source_load(probe);
+          table_probe(misses);
+          if (misses > 0)
+            fail({$sformatf("phase %0d holds neither its old taps nor all four new ones after rst_n at %0.2f ns, ",
+                            PROBE_PHASE, offset), $sformatf("%0d beats differ, first %s", misses, probe_first)});
+        end
+        outcomes[took_new]++;
+        note($sformatf("rst_n at %0.2f ns from the TABLE status word: phase %0d holds its %s taps", offset, PROBE_PHASE,
+                       took_new ? "new" : "old"));
+      end
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail($sformatf("the rst_n sweep left the old taps %0d times and wrote the new ones %0d times; both must be seen",
+                       outcomes[0], outcomes[1]));
+
+      // every other phase kept its contents
+      add_random_tiles(0, 15, 2, 200, 0, 0);
+      start_run(0, 15);
+      finish_run(200000.0, "reset_table, last run");
+      check_registers("at the end of reset_table");
     endtask
 
     // ========================================================================

@@ -141,8 +141,13 @@ module grd_tb;
       grid_take = reset_applied && (tbif.grid_tvalid === 1'b1) && (tbif.grid_tready === 1'b1);
       if (grid_take) begin
         message = env.model.check_beat(tbif.grid_tdata, tbif.grid_tlast, tbif.grid_tuser);
-        if (message != "")
+        if (message != "" && tbif.grid_probe) begin
+          if (env.probe_misses == 0)
+            env.probe_first = message;
+          env.probe_misses++;
+        end else if (message != "") begin
           env.fail({"grid beat ", message});
+        end
         env.grid_beats++;
         env.last_beat_cycle = env.cycle;
         last_progress_cycle = env.cycle;

@@ -43,4 +43,5 @@ interface grd_tb_if;
   int           sink_percent;
   bit           background_stop;
   bit           start_window;
+  bit           grid_probe;
 endinterface
