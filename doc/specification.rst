@@ -419,6 +419,9 @@ appears once more for each reset or conflict case that it checks.
    late            samples four planes late (kept) and five late (dropped), tlast on a late one
    edges           points around the tile edges and the plane range ends, final tile with no
                    later sample, first plane above last plane, tiles back to back
+   edges           stop swept in clk cycles across a held-back sample_tlast beat: the beat is
+                   taken, planes as the model, sample_tready low after its fall, STATUS.running
+                   clears; falls 1 cycle and more cycles after the beat at adjacent offsets
    backpressure    grid_tready toggling every cycle and in random bursts
    ring            refused writes and starts during a run, stop and restart, wrong-length and
                    unknown packets, forwarding, every register, BUSY, the first-sample seek

@@ -963,6 +963,8 @@ package grd_env_pkg;
       end
       close_tile(samples, 0);
       edge_run(5, 9, samples, "planes 5 to 9");
+
+      stop_tlast_sweep();
     endtask
 
     // ========================================================================
@@ -1569,7 +1571,7 @@ package grd_env_pkg;
     endtask
 
     // ========================================================================
-    // reset_table: a TABLE write cut by rst_n
+    // reset_table: a TABLE write cut by rst_n; a stop against sample_tlast
     // ========================================================================
 
     localparam int PROBE_PHASE = 37;
@@ -1700,6 +1702,121 @@ package grd_env_pkg;
       start_run(0, 15);
       finish_run(200000.0, "reset_table, last run");
       check_registers("at the end of reset_table");
+    endtask
+
+    // Follows the held-back sample_tlast beat: gap is the number of cycles
+    // from its transfer to the fall of sample_tready, 0 if never seen. Then
+    // sample_tready must stay low until the model has no plane left.
+    task watch_tlast(output int gap);
+      int cycles;
+      gap    = 0;
+      cycles = 0;
+      forever begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        if (vif.sample_tvalid === 1'b1 && vif.sample_tready === 1'b1 && vif.sample_tlast === 1'b1)
+          break;
+        if (++cycles > 400) begin
+          fail("held-back sample_tlast beat was never taken");
+          return;
+        end
+      end
+      do begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        gap++;
+        if (gap > 100) begin
+          fail("sample_tready did not fall within 100 cycles of the tlast beat and the stop");
+          return;
+        end
+      end while (vif.sample_tready !== 1'b0);
+      cycles = 0;
+      while (model.running() || cycles < 200) begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        if (!model.running())
+          cycles++;
+        if (vif.sample_tready !== 1'b0) begin
+          fail($sformatf("sample_tready rose again after the stop at sample_tlast (%b)", vif.sample_tready));
+          return;
+        end
+      end
+    endtask
+
+    // A stop swept in clk cycles across a held-back sample_tlast beat
+    task stop_tlast_sweep();
+      logic [15:0] body[8];
+      logic [15:0] status;
+      logic [15:0] data;
+      int          gaps[$];
+      string       listed;
+      bit          crossed;
+      bit          steady;
+      int          short_gap;
+
+      body      = '{default: 16'h0};
+      short_gap = 1;
+      for (int delay = 4; delay <= 16; delay++) begin
+        grd_sample samples[$];
+        grd_sample held;
+        int        gap;
+        for (int n = 0; n < 4; n++)
+          samples.push_back(sample_at(inside_coordinate(), inside_coordinate(), 1.0 + 0.2 * n));
+        close_tile(samples, 0);
+        held = samples.pop_back();
+        source_load(samples);
+        start_run(0, 2);
+        wait_source_empty(20000.0, "tile before a held-back tlast");
+        vif.source_pause = 1;
+        source_queue.push_back(held);
+
+        // past the BUSY time that the start leaves
+        wait_ring_cycles(20);
+
+        fork
+          begin
+            ring_packet(OP_WRITE, 0, REG_CONTROL, body, 1, K_STATUS, status, data);
+            if (status !== ST_OK)
+              fail($sformatf("stop against a held-back tlast answered %04h, expected %04h", status, ST_OK));
+            else
+              model.request_stop();
+          end
+          begin
+            wait_status_driven();
+            repeat (delay)
+              @(posedge vif.clk);
+            vif.source_pause = 0;
+          end
+          watch_tlast(gap);
+        join
+        wait_planes_out(20000.0, "stop at sample_tlast");
+        wait_stopped(20000.0, "stop at sample_tlast");
+        if (vif.sample_tready !== 1'b0)
+          fail("sample_tready high after a stop at sample_tlast");
+        gaps.push_back(gap);
+      end
+
+      // A stop taken by the tlast cycle gives the short gap and a later one a
+      // longer gap; adjacent offsets must show both, and the short gap holds
+      // for every later offset
+      listed  = "";
+      crossed = 0;
+      steady  = 1;
+      foreach (gaps[n]) begin
+        listed = {listed, $sformatf(" %0d", gaps[n])};
+        if (crossed && gaps[n] != short_gap)
+          steady = 0;
+        if (n > 0 && gaps[n - 1] > short_gap && gaps[n] == short_gap)
+          crossed = 1;
+      end
+      note($sformatf("stop at sample_tlast: cycles from the tlast beat to the fall of sample_tready, offsets 4 to 16:%s",
+                     listed));
+      if (!crossed)
+        fail($sformatf("the stop sweep never saw a longer gap next to the short gap (%0d):%s", short_gap, listed));
+      else if (!steady)
+        fail($sformatf("a stop taken before the tlast beat left a gap other than the short gap (%0d):%s", short_gap,
+                       listed));
+      check_registers("after the stop at sample_tlast");
     endtask
 
     // ========================================================================
