@@ -404,7 +404,8 @@ own share. The chip's grid above M7 takes its own share of the chip's budget.
 
 The reference model is bit-exact and comes from this document and the interface
 description. The testbench is self-checking, drives only the ports and checks
-every grid beat against the model. Its runs are listed in Table 7.
+every grid beat against the model. Its runs are listed in Table 7, where a run
+appears once more for each reset or conflict case that it checks.
 
 .. table:: Table 7. Testbench runs
 
@@ -418,13 +419,27 @@ every grid beat against the model. Its runs are listed in Table 7.
    late            samples four planes late (kept) and five late (dropped), tlast on a late one
    edges           points around the tile edges and the plane range ends, final tile with no
                    later sample, first plane above last plane, tiles back to back
+   edges           stop swept in clk cycles across a held-back sample_tlast beat: the beat is
+                   taken, planes as the model, sample_tready low after its fall, STATUS.running
+                   clears; falls 1 cycle and more cycles after the beat at adjacent offsets
    backpressure    grid_tready toggling every cycle and in random bursts
    ring            refused writes and starts during a run, stop and restart, wrong-length and
                    unknown packets, a packet cut short by one of unknown opcode (two drops),
                    forwarding, every register, BUSY, the first-sample seek
    reset_clk       rst_n at each phase of a transfer and while a grid beat waits, commands
                    during the reset, accesses in the first cycle after it, stale source beats
+   reset_clk       rst_n released with the ring idle, a sample beat offered and grid_tready
+                   high in the first clk cycle after the release
+   reset_clk       TABLE write cut by rst_n, swept in 0.5 ns steps across the edge that takes
+                   its status word: answered OK, then a probe tile finds the old or all four
+                   new taps of the phase, and both outcomes are seen; CLK_RESET during the
+                   reset, other phases unchanged
+   reset_clk       rst_n released while a TABLE passes on the ring (answered BUSY), with the
+                   probe tile offered and grid_tready high in the first clk cycle after it
    reset_ring      ring_rst_n released at every word position, here and upstream
+   reset_ring      ring_rst_n released with a packet word in the first ring_clk cycle after
+                   it, with the clk domain stopped
+   reset_ring      the same releases during a run, with samples and grid beats flowing
    random          random tiles, coordinates, plane ranges and backpressure (seeds 1 and 2)
    counters        SEEK_COUNT and LATE_COUNT past 0xFFFF in one run, DROP_COUNT from 0xFFFC
                    by two drops at a time to saturation, with ring_clk at 1 ns for the flood

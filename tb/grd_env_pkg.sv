@@ -97,6 +97,10 @@ package grd_env_pkg;
     bit          sink_state;
     int          sink_left;
 
+    // grid mismatches counted instead of failed while vif.grid_probe is set
+    int          probe_misses;
+    string       probe_first;
+
     longint      cycle;
     longint      first_accept_cycle;
     longint      last_beat_cycle;
@@ -959,6 +963,8 @@ package grd_env_pkg;
       end
       close_tile(samples, 0);
       edge_run(5, 9, samples, "planes 5 to 9");
+
+      stop_tlast_sweep();
     endtask
 
     // ========================================================================
@@ -1296,6 +1302,7 @@ package grd_env_pkg;
       check_registers("at the end of reset_clk");
       if (model.beats_after_reset < 32 * 5)
         fail($sformatf("only %0d beats carried grid_tuser[9]", model.beats_after_reset));
+      table_cut_by_reset();
     endtask
 
     // ========================================================================
@@ -1576,6 +1583,251 @@ package grd_env_pkg;
       vif.source_pause = 0;
       finish_run(200000.0, "reset_ring, last run");
       check_registers("at the end of reset_ring");
+    endtask
+
+    // ========================================================================
+    // reset_clk, continued: a TABLE write cut by rst_n; a stop against sample_tlast
+    // ========================================================================
+
+    localparam int PROBE_PHASE = 37;
+
+    // Returns just after the ring_clk edge that drives the next status word
+    // onto ring_in; the engine takes it one ring_clk cycle later
+    task wait_status_driven();
+      do begin
+        @(posedge vif.ring_clk);
+        #(0.1);
+      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_STATUS));
+    endtask
+
+    // Sub-phase 0 on one axis at a time, so each grid column or row carries one tap of the phase
+    function void probe_samples(ref grd_sample samples[$]);
+      samples.push_back(make_sample((5 << 8) | (PROBE_PHASE << 2), 7 << 8, 2 << 8, 30000, -29000));
+      samples.push_back(make_sample(9 << 8, (6 << 8) | (PROBE_PHASE << 2), 2 << 8, -27000, 31000));
+      close_tile(samples, 0);
+    endfunction
+
+    function void probe_taps(int taps[4]);
+      model.set_table(PROBE_PHASE, taps[0], taps[1], taps[2], taps[3]);
+    endfunction
+
+    // One probe tile, already queued at the source; returns the grid mismatches
+    task table_probe(output int misses);
+      probe_misses   = 0;
+      probe_first    = "";
+      vif.grid_probe = 1;
+      start_run(1, 4);
+      finish_run(20000.0, "table probe");
+      vif.grid_probe = 0;
+      misses         = probe_misses;
+    endtask
+
+    task table_cut_by_reset();
+      grd_sample        probe[$];
+      logic [15:0]      body[8];
+      logic [15:0]      status;
+      logic [15:0]      data;
+      int               old_taps[4];
+      int               new_taps[4];
+      int               misses;
+      int               outcomes[2];
+      bit               took_new;
+      real              ring_period;
+      real              edge_time;
+
+      set_watchdog(200000.0, 3000);
+      took_new = 1;
+      @(posedge vif.ring_clk);
+      edge_time = $realtime;
+      @(posedge vif.ring_clk);
+      ring_period = $realtime - edge_time;
+
+      // from shortly before the edge that takes the status word to well after it
+      for (int step = 0; step < 16; step++) begin
+        real offset;
+        offset = -2.75 + 0.5 * step;
+
+        // new taps differ from the held ones in all four
+        body = '{default: 16'h0};
+        foreach (old_taps[k]) begin
+          old_taps[k] = model.ktab[k][PROBE_PHASE];
+          new_taps[k] = (old_taps[k] >= 0) ? old_taps[k] - 2049 : old_taps[k] + 2049;
+          body[k]     = 16'(new_taps[k]) & 16'h3FFF;
+        end
+
+        // rst_n falls offset ns from the edge that takes the status word
+        vif.sink_mode = SINK_ALWAYS;
+        fork
+          ring_packet(OP_TABLE, 0, PROBE_PHASE, body, 4, K_STATUS, status, data);
+          begin
+            wait_status_driven();
+            #(ring_period - 0.1 + offset);
+            vif.rst_n = 0;
+          end
+        join
+        if (status !== ST_OK)
+          fail($sformatf("TABLE cut by rst_n at %0.2f ns from its status word answered %04h, expected %04h", offset,
+                         status, ST_OK));
+        table_write(PROBE_PHASE, new_taps, ST_CLK_RESET, 0);
+
+        // rst_n rises while a TABLE passes, the probe tile is offered and grid_tready is high
+        probe.delete();
+        probe_samples(probe);
+        source_load(probe);
+        fork
+          ring_packet(OP_TABLE, 0, PROBE_PHASE, body, 4, K_STATUS, status, data);
+          begin
+            @(posedge vif.ring_clk);
+            @(posedge vif.ring_clk);
+            #3;
+            vif.rst_n = 1;
+          end
+        join
+        if (status !== ST_BUSY)
+          fail($sformatf("TABLE passing as rst_n rises answered %04h, expected %04h", status, ST_BUSY));
+
+        // the outcome of the last step first, then the other one, which must match exactly
+        probe_taps(took_new ? new_taps : old_taps);
+        table_probe(misses);
+        if (misses > 0) begin
+          took_new = !took_new;
+          probe_taps(took_new ? new_taps : old_taps);
+          probe.delete();
+          probe_samples(probe);
+          source_load(probe);
+          table_probe(misses);
+          if (misses > 0)
+            fail({$sformatf("phase %0d holds neither its old taps nor all four new ones after rst_n at %0.2f ns, ",
+                            PROBE_PHASE, offset), $sformatf("%0d beats differ, first %s", misses, probe_first)});
+        end
+        outcomes[took_new]++;
+        note($sformatf("rst_n at %0.2f ns from the TABLE status word: phase %0d holds its %s taps", offset, PROBE_PHASE,
+                       took_new ? "new" : "old"));
+      end
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        fail($sformatf("the rst_n sweep left the old taps %0d times and wrote the new ones %0d times; both must be seen",
+                       outcomes[0], outcomes[1]));
+
+      // every other phase kept its contents
+      add_random_tiles(0, 15, 2, 200, 0, 0);
+      start_run(0, 15);
+      finish_run(200000.0, "TABLE cut by rst_n, last run");
+      check_registers("after the TABLE cut by rst_n");
+    endtask
+
+    // Follows the held-back sample_tlast beat: gap is the number of cycles
+    // from its transfer to the fall of sample_tready, 0 if never seen. Then
+    // sample_tready must stay low until the model has no plane left.
+    task watch_tlast(output int gap);
+      int cycles;
+      gap    = 0;
+      cycles = 0;
+      forever begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        if (vif.sample_tvalid === 1'b1 && vif.sample_tready === 1'b1 && vif.sample_tlast === 1'b1)
+          break;
+        if (++cycles > 400) begin
+          fail("held-back sample_tlast beat was never taken");
+          return;
+        end
+      end
+      do begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        gap++;
+        if (gap > 100) begin
+          fail("sample_tready did not fall within 100 cycles of the tlast beat and the stop");
+          return;
+        end
+      end while (vif.sample_tready !== 1'b0);
+      cycles = 0;
+      while (model.running() || cycles < 200) begin
+        @(posedge vif.clk);
+        #(0.01 * clk_period);
+        if (!model.running())
+          cycles++;
+        if (vif.sample_tready !== 1'b0) begin
+          fail($sformatf("sample_tready rose again after the stop at sample_tlast (%b)", vif.sample_tready));
+          return;
+        end
+      end
+    endtask
+
+    // A stop swept in clk cycles across a held-back sample_tlast beat
+    task stop_tlast_sweep();
+      logic [15:0] body[8];
+      logic [15:0] status;
+      logic [15:0] data;
+      int          gaps[$];
+      string       listed;
+      bit          crossed;
+      bit          steady;
+      int          short_gap;
+
+      body      = '{default: 16'h0};
+      short_gap = 1;
+      for (int delay = 4; delay <= 16; delay++) begin
+        grd_sample samples[$];
+        grd_sample held;
+        int        gap;
+        for (int n = 0; n < 4; n++)
+          samples.push_back(sample_at(inside_coordinate(), inside_coordinate(), 1.0 + 0.2 * n));
+        close_tile(samples, 0);
+        held = samples.pop_back();
+        source_load(samples);
+        start_run(0, 2);
+        wait_source_empty(20000.0, "tile before a held-back tlast");
+        vif.source_pause = 1;
+        source_queue.push_back(held);
+
+        // past the BUSY time that the start leaves
+        wait_ring_cycles(20);
+
+        fork
+          begin
+            ring_packet(OP_WRITE, 0, REG_CONTROL, body, 1, K_STATUS, status, data);
+            if (status !== ST_OK)
+              fail($sformatf("stop against a held-back tlast answered %04h, expected %04h", status, ST_OK));
+            else
+              model.request_stop();
+          end
+          begin
+            wait_status_driven();
+            repeat (delay)
+              @(posedge vif.clk);
+            vif.source_pause = 0;
+          end
+          watch_tlast(gap);
+        join
+        wait_planes_out(20000.0, "stop at sample_tlast");
+        wait_stopped(20000.0, "stop at sample_tlast");
+        if (vif.sample_tready !== 1'b0)
+          fail("sample_tready high after a stop at sample_tlast");
+        gaps.push_back(gap);
+      end
+
+      // A stop taken by the tlast cycle gives the short gap and a later one a
+      // longer gap; adjacent offsets must show both, and the short gap holds
+      // for every later offset
+      listed  = "";
+      crossed = 0;
+      steady  = 1;
+      foreach (gaps[n]) begin
+        listed = {listed, $sformatf(" %0d", gaps[n])};
+        if (crossed && gaps[n] != short_gap)
+          steady = 0;
+        if (n > 0 && gaps[n - 1] > short_gap && gaps[n] == short_gap)
+          crossed = 1;
+      end
+      note($sformatf("stop at sample_tlast: cycles from the tlast beat to the fall of sample_tready, offsets 4 to 16:%s",
+                     listed));
+      if (!crossed)
+        fail($sformatf("the stop sweep never saw a longer gap next to the short gap (%0d):%s", short_gap, listed));
+      else if (!steady)
+        fail($sformatf("a stop taken before the tlast beat left a gap other than the short gap (%0d):%s", short_gap,
+                       listed));
+      check_registers("after the stop at sample_tlast");
     endtask
 
     // ========================================================================

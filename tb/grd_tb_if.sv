@@ -44,4 +44,5 @@ interface grd_tb_if;
   bit           background_stop;
   bit           start_window;
   bit           ring_fast;
+  bit           grid_probe;
 endinterface
