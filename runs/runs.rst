@@ -27,6 +27,9 @@ macros. The records beside this file give the details.
    9    make signoff, FAIL     8       n/a       n/a   n/a    0        0     7,716.8     clean_signoff.rst
    10   make signoff, FAIL     8       +45.8     0     +7.4   0        0     7,716.8     clean_signoff.rst
    11   make signoff, PASS     8       +45.8     0     +7.4   0        0     7,716.8     clean_signoff.rst
+   12   make signoff, PASS     8       +45.8     0     +7.4   0        0     7,716.8     closure.rst
+   13   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,693.4     closure.rst
+   14   route, slack check     8       +47.9     0     +9.9   0        n/a   n/a         closure.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
@@ -36,4 +39,6 @@ removed the last router violation of run 5. Run 8 followed the fixes of
 run 7's failures and recorded its figures in runs/signoff.csv. Runs 9 to 11
 are make signoff from a clean checkout. Run 9 could not time the layout, as
 the macros' power views were missing, and run 11 gave SIGNOFF PASS with every
-own check passed.
+own check passed. Run 12 signed the frozen outline off against the die area
+goal, run 13 followed the first RTL changes after the freeze, and run 14
+tried a larger hold margin in the router's repair, which was not adopted.
