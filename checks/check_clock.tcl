@@ -2,8 +2,9 @@
 # check_clock.tcl - clk insertion delay and skew over every sink
 # ============================================================================
 #
-# Reads CLOCK_CHECK_DB (routed .odb) and CLOCK_CHECK_SPEF (slow corner), and
-# CLOCK_CHECK_LIMITS, a Tcl file that may set other limits, if given.
+# Reads CLOCK_CHECK_DB (routed .odb), CLOCK_CHECK_SPEF and CLOCK_CHECK_CORNER
+# (SS by default), and CLOCK_CHECK_LIMITS, a Tcl file that may set other
+# limits, if given.
 
 proc fail {message} {
     puts "check_clock: FAIL $message"
@@ -31,12 +32,17 @@ foreach name {CLOCK_CHECK_DB CLOCK_CHECK_SPEF} {
 }
 
 # ============================================================================
-# Design at the slow corner
+# Design at one corner
 # ============================================================================
 
-# One corner alone, the slow one of the settings, as sign-off times it
+# One corner alone, as sign-off times it
+set kit_corner SS
+if {[info exists ::env(CLOCK_CHECK_CORNER)] && $::env(CLOCK_CHECK_CORNER) ne ""} {
+    set kit_corner $::env(CLOCK_CHECK_CORNER)
+}
 if {[catch {
-    source $flow_dir/libraries.tcl
+    source $flow_dir/corners.tcl
+    read_corner_libraries $kit_corner
     read_db $::env(CLOCK_CHECK_DB)
     set ::clock_tree_built 1
     read_sdc $sdc_func
@@ -124,9 +130,10 @@ foreach pin $sinks {
 set insertion [lindex $latest 0]
 set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-puts [format "check_clock: %d sinks of %s, %d of them macro clock pins" [llength $sinks] $clock_pin $macro_pins]
-puts [format "check_clock: earliest %.1f ps at %s" {*}$earliest]
-puts [format "check_clock: latest   %.1f ps at %s" {*}$latest]
+puts [format "check_clock: %s, %d sinks of %s, %d of them macro clock pins" \
+    $kit_corner [llength $sinks] $clock_pin $macro_pins]
+puts [format "check_clock: %s, earliest %.1f ps at %s" $kit_corner {*}$earliest]
+puts [format "check_clock: %s, latest   %.1f ps at %s" $kit_corner {*}$latest]
 
 set failed {}
 if {$insertion > $max_insertion_ps} {
@@ -138,6 +145,6 @@ if {$skew > $max_skew_ps} {
 if {[llength $failed]} {
     fail [join $failed ", "]
 }
-puts [format "check_clock: PASS insertion %.1f ps of at most %.1f, skew %.1f ps of at most %.1f" \
-    $insertion $max_insertion_ps $skew $max_skew_ps]
+puts [format "check_clock: PASS at %s, insertion %.1f ps of at most %.1f, skew %.1f ps of at most %.1f" \
+    $kit_corner $insertion $max_insertion_ps $skew $max_skew_ps]
 exit 0

@@ -66,3 +66,16 @@ check-stack-selftest: $(STACK_GDS_CASES) $(STACK_GOOD_LEF)
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
 	    --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 	@echo "check-stack-selftest: 11 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Clock check at FF
+# ----------------------------------------------------------------------------
+
+# The targets stand at SS, where check-clock judges them. FF gives the early
+# end of the range that the chip balances the neighbouring engines to.
+.PHONY: check-clock-FF
+check-clock: check-clock-FF
+
+check-clock-FF: $(BACKEND_DIR)/final.odb $(VIEW_DIR)/$(DESIGN)_FF.spef
+	$(call run_backend,checks/check_clock.tcl,check_clock_FF,CLOCK_CHECK_DB=$(BACKEND_DIR)/final.odb \
+	    CLOCK_CHECK_SPEF=$(VIEW_DIR)/$(DESIGN)_FF.spef CLOCK_CHECK_CORNER=FF)
