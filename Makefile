@@ -93,6 +93,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 -include checks/scan.mk
 -include tb/tb.mk
 
