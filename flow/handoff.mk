@@ -5,21 +5,23 @@
 # takes, and checks/checks.mk, whose stack check it runs.
 
 HANDOFF_DIR     := $(BACKEND_DIR)/handoff
+HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
+STA             ?= sta
 
 export HANDOFF_THREADS ?= 2
 
 HANDOFF_VIEWS  := $(DESIGN).lef $(DESIGN).v \
                   $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) $(HANDOFF_CORNERS:%=$(DESIGN)_%.spef)
 HANDOFF_COPIES := $(DESIGN).gds $(HANDOFF_VIEWS)
-HANDOFF_BUILT  := $(DESIGN)_physical.v \
+HANDOFF_BUILT  := $(DESIGN)_physical.v $(HANDOFF_MODES:%=$(DESIGN)_%.sdc) \
                   $(DESIGN)_pins.txt $(DESIGN)_views.txt
 HANDOFF_FILES  := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_BUILT))
 
-.PHONY: handoff handoff-views check-handoff-stack
+.PHONY: handoff handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
 
-handoff: handoff-views check-handoff-stack
-	@echo "handoff: views in $(HANDOFF_DIR), stack check passed"
+handoff: handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
+	@echo "handoff: views in $(HANDOFF_DIR), stack and constraint checks passed"
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -46,6 +48,25 @@ $(HANDOFF_DIR)/$(DESIGN)_physical.v: $(HANDOFF_DIR)/netlist.hash
 	$(call run_backend,flow/handoff_netlist.tcl,handoff_netlist,HANDOFF_NETLIST=$@)
 
 # ============================================================================
+# Constraints by mode
+# ============================================================================
+
+# The source constraints place the port budgets by calling the sign-off
+# helper. Each mode is read on the routed layout and written out again, so
+# that the hand-off copy needs no file beyond itself.
+handoff_source_sdc = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+
+.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc_%.hash)
+
+$(HANDOFF_DIR)/sdc_%.hash: $(BACKEND_DIR)/final.odb FORCE
+	$(call update_hash,$(BACKEND_COMMON) flow/handoff.mk flow/handoff_sdc.tcl $(BACKEND_DIR)/final.odb \
+	    $(HANDOFF_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.spef))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/sdc_%.hash
+	$(call run_backend,flow/handoff_sdc.tcl,handoff_sdc_$*,HANDOFF_MODE=$* \
+	    HANDOFF_SOURCE_SDC=$(call handoff_source_sdc,$*) HANDOFF_SDC=$@)
+
+# ============================================================================
 # Pin map and view figures
 # ============================================================================
 
@@ -65,3 +86,37 @@ $(HANDOFF_DIR)/$(DESIGN)_pins.txt $(HANDOFF_DIR)/$(DESIGN)_views.txt &: $(HANDOF
 
 check-handoff-stack: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	$(MAKE) check-stack STACK_GDS=$(HANDOFF_DIR)/$(DESIGN).gds STACK_LEF=$(HANDOFF_DIR)/$(DESIGN).lef
+
+# Each mode at each corner, in a plain timing session with the logical
+# netlist and no file of the sign-off command
+SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+sdc_check_env = SDC_CHECK_SDC=$(1) SDC_CHECK_CORNER=$(2) \
+                SDC_CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SDC_CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef
+
+check-handoff-sdc: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN)_%.sdc) $(HANDOFF_DIR)/$(DESIGN).v \
+                   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef)
+	@mkdir -p $(BACKEND_DIR)/logs
+	for check in $(SDC_CHECKS); do \
+	    mode=$${check%_*}; corner=$${check#*_}; \
+	    $(call sdc_check_env,$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc,$$corner) \
+	        $(STA) -no_splash -exit checks/check_sdc.tcl > $(BACKEND_DIR)/logs/check_sdc_$$check.log 2>&1 \
+	        || { grep '^check_sdc:' $(BACKEND_DIR)/logs/check_sdc_$$check.log; exit 1; }; \
+	    grep -E '^check_sdc: (PASS|note)' $(BACKEND_DIR)/logs/check_sdc_$$check.log; \
+	done
+
+# Each bad input must fail the check with the message that its file names.
+# They are read at FF, where a driving cell tied to the slow library is lost.
+check-handoff-sdc-cases: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_FF.spef
+	@mkdir -p $(BACKEND_DIR)/logs
+	test -n "$(wildcard tests/cases/handoff_sdc_*.sdc)" || { echo "no bad constraints in tests/cases"; exit 1; }
+	for case in tests/cases/handoff_sdc_*.sdc; do \
+	    log=$(BACKEND_DIR)/logs/$$(basename $$case .sdc).log; \
+	    expected="$(call expected_failure,$$case)"; \
+	    test -n "$$expected" || { echo "$$case names no expected failure"; exit 1; }; \
+	    if $(call sdc_check_env,$$case,FF) $(STA) -no_splash -exit checks/check_sdc.tcl > $$log 2>&1; then \
+	        echo "$$case passed the constraint check"; exit 1; \
+	    fi; \
+	    grep '^check_sdc: FAIL' $$log | grep -F "$$expected" \
+	        || { echo "$$case failed, but not with: $$expected"; tail -5 $$log; exit 1; }; \
+	done
