@@ -172,7 +172,7 @@ check-sources: $(BUILD)/backend/final.def
 # Every level from the checkout to GDS and the hand-off views, the sign-off
 # command, and the project's own checks. Each step runs even when an earlier
 # one failed, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views \
+SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff \
                       check-scan-routed check-scan-selftest bench-poppy bench-lanes bench-table-check
 
 .PHONY: check-stack-views check-scan-routed signoff
