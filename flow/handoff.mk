@@ -73,9 +73,9 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/sdc_%.hash
 HANDOFF_REPORT_INPUTS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN).gds \
                          $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) $(HANDOFF_CORNERS:%=$(DESIGN)_%.spef))
 
-$(HANDOFF_DIR)/$(DESIGN)_pins.txt $(HANDOFF_DIR)/$(DESIGN)_views.txt &: $(HANDOFF_REPORT_INPUTS) flow/handoff_report.py
+$(HANDOFF_DIR)/$(DESIGN)_pins.txt $(HANDOFF_DIR)/$(DESIGN)_views.txt &: $(HANDOFF_REPORT_INPUTS) $(MACRO_LEF_FILES) flow/handoff_report.py
 	$(PYTHON_EXE) flow/handoff_report.py --top $(DESIGN) \
-	    --lef $(HANDOFF_DIR)/$(DESIGN).lef --gds $(HANDOFF_DIR)/$(DESIGN).gds \
+	    --lef $(HANDOFF_DIR)/$(DESIGN).lef --gds $(HANDOFF_DIR)/$(DESIGN).gds --macro-lef $(MACRO_LEF_FILES) \
 	    --lib $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
 	    --spef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
 	    --pins $(HANDOFF_DIR)/$(DESIGN)_pins.txt --summary $(HANDOFF_DIR)/$(DESIGN)_views.txt

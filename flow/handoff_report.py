@@ -15,6 +15,7 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--lib", nargs="+", required=True, help="timing models, one a corner")
 parser.add_argument("--spef", nargs="+", required=True, help="parasitics, one a corner")
+parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF views of the macros")
 parser.add_argument("--top", required=True)
 parser.add_argument("--pins", required=True, help="pin map to write")
 parser.add_argument("--summary", required=True, help="view figures to write")
@@ -157,8 +158,10 @@ if top is None:
     fail(f"{args.gds} holds no cell {args.top}")
 
 instances = collections.Counter()
+placements = collections.defaultdict(list)
 for instance in top.each_inst():
     instances[instance.cell.name] += instance.size() if instance.is_regular_array() else 1
+    placements[instance.cell.name].append(instance.dcplx_trans)
 empty = sorted(layout.cell(index).name for index in top.each_child_cell()
                if layout.cell(index).is_empty() or layout.cell(index).bbox().empty())
 
@@ -212,6 +215,24 @@ lines.append(f"GDS {args.gds.split('/')[-1]}: top cell {args.top}, {layout.cells
              f"{sum(instances.values())} instances")
 for name in empty:
     lines.append(f"  empty cell {name:<22} {instances[name]:>3} instances, layout to be merged at the chip")
+
+# Each macro's outline and orientation in the die, as DEF names them
+macro_sizes = {}
+for path in args.macro_lef:
+    for name, x, y in re.findall(r"^MACRO (\S+)\n.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", read_text(path), re.S | re.M):
+        macro_sizes[name] = (float(x), float(y))
+orientations = {(0, False): "R0", (90, False): "R90", (180, False): "R180", (270, False): "R270",
+                (0, True): "MX", (90, True): "MX90", (180, True): "MY", (270, True): "MY90"}
+for name in empty:
+    if name not in macro_sizes:
+        fail(f"no LEF size for the empty cell {name}")
+    outline = db.DBox(0, 0, *macro_sizes[name])
+    boxes = []
+    for trans in placements[name]:
+        boxes.append((trans * outline, orientations[(round(trans.angle) % 360, trans.is_mirror())]))
+    for box, orientation in sorted(boxes, key=lambda item: (item[0].left, item[0].bottom)):
+        lines.append(f"    {name:<22} {orientation:<4} ({box.left:8.3f}, {box.bottom:8.3f}) to "
+                     f"({box.right:8.3f}, {box.top:8.3f}) um")
 
 lines.append("")
 for path in args.lib:
