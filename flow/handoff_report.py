@@ -188,6 +188,44 @@ def clock_tree_paths(path):
     return corner.group(1), found, slews.group(1).split(",") if slews else ["?"]
 
 
+# Port timing that each model carries, at the first entry of each table,
+# which is its smallest slew and load: the latest clock to output and the
+# earliest, and the setup and hold of inputs, each the worst over bits and
+# edges. Early arcs are the groups with an sdf_cond.
+def port_timing(path):
+    text = read_text(path)
+    found = {}
+    for pin in re.finditer(r'pin\("([^"]+)"\) \{\n(.*?)\n    \}\n', text, re.S):
+        port = re.sub(r"\[\d+\]$", "", pin.group(1))
+        for group in pin.group(2).split("timing() {")[1:]:
+            kind = re.search(r"timing_type : (\w+);", group)
+            if not kind:
+                fail(f"{path}: a timing group of {pin.group(1)} has no type")
+            if kind.group(1) not in ("rising_edge", "setup_rising", "hold_rising"):
+                continue
+            related = re.search(r'related_pin : "(\w+)";', group)
+            firsts = [float(value) for value in re.findall(
+                r'(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{\s*values\("\s*([-\d.]+)', group)]
+            if not related or not firsts:
+                fail(f"{path}: unparsed timing group of {pin.group(1)}")
+            if kind.group(1) == "rising_edge":
+                name = "early clock to output" if "sdf_cond" in group else "late clock to output"
+                value = min(firsts) if name.startswith("early") else max(firsts)
+            else:
+                name = kind.group(1).split("_")[0]
+                value = max(firsts)
+            key = (port, related.group(1), name)
+            if key not in found:
+                found[key] = value
+            elif name.startswith("early"):
+                found[key] = min(found[key], value)
+            else:
+                found[key] = max(found[key], value)
+    if not found:
+        fail(f"{path}: no port timing")
+    return found
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -241,6 +279,17 @@ for path in args.lib:
                  f"{slews[0]} and {slews[-1]} ps:")
     for pin, kind, first, last in arcs:
         lines.append(f"  {pin:<9} {kind:<20} {first:8.1f} {last:8.1f} ps")
+
+lines.append("")
+timings = {path.split("/")[-1]: port_timing(path) for path in args.lib}
+names = list(timings)
+lines.append("Port timing of the models, in ps, at the smallest slew and load of each table:")
+lines.append(f"  {'port':<16} {'clock':<9} {'arc':<22} " + " ".join(f"{name:>20}" for name in names))
+for key in sorted(timings[names[0]]):
+    values = [timings[name].get(key) for name in names]
+    if None in values:
+        fail(f"{key[0]} {key[2]} is missing from a model")
+    lines.append(f"  {key[0]:<16} {key[1]:<9} {key[2]:<22} " + " ".join(f"{value:>20.1f}" for value in values))
 
 lines.append("")
 digests = {path: digest(path) for path in args.spef}
