@@ -1,0 +1,412 @@
+.. ============================================================================
+.. integration.rst - pins, clocks, power and hand-off views of grd_engine
+.. ============================================================================
+
+=================================
+Trierarch-GRD integration notes
+=================================
+
+1 Design
+========
+
+``grd_engine`` is a hard block of 216 x 108 um on ASAP7 with the metal stack cut
+at M7. It takes k-space samples on its west edge and sends grid planes on its
+east edge, both on clk at 1.0 GHz. A configuration ring on ring_clk (100 MHz)
+enters and leaves on the south edge beside the clock pin, and the scan pins sit
+on the north edge. The chip places eight engines along its clock spine and
+chains their rings.
+
+The figures below come from run 12, ``make signoff`` at commit "Copy the locked
+limits: the die area goal of 23,328 um2 (216 x 108 um) now stands in them",
+which gave SIGNOFF PASS with 29 checks passed and every own check passed, and
+from ``make handoff`` and ``make check-clock`` run on that layout. Each figure
+names the report or check that gave it.
+
+2 Pins
+======
+
+The pins are read from the hand-off LEF abstract by ``make handoff``, which
+writes every pin with its edge, layer and position to ``grd_engine_pins.txt``.
+Positions run from the south end of the west and east edges and from the west
+end of the north and south edges. The pin placer spreads each bus over both
+layers of its edge in the order that suits the logic behind it, so bits are
+not in index order and the per-pin list gives each one. Table 1 summarizes
+the pins by interface.
+
+.. table:: Table 1. Pin map
+
+   ================ ==== ===== ======= ================== ================= ========================
+   Port             Dir  Edge  Pins    Layers             Span (um)         Smallest pitch (um)
+   ================ ==== ===== ======= ================== ================= ========================
+   clk              in   south 1       M7                 3.856
+   rst_n            in   south 1       M5                 13.356
+   ring_clk         in   south 1       M7                 16.656
+   ring_rst_n       in   south 1       M7                 23.312
+   ring_in_data     in   south 16      M5 (9), M7 (7)     18.320 to 23.184  M5 0.096, M7 0.128
+   ring_in_valid    in   south 1       M7                 21.776
+   ring_in_first    in   south 1       M5                 23.244
+   ring_out_data    out  south 16      M5 (10), M7 (6)    15.276 to 24.976  M5 0.096, M7 0.128
+   ring_out_valid   out  south 1       M7                 26.384
+   ring_out_first   out  south 1       M5                 26.316
+   sample_tdata     in   west  128     M4 (74), M6 (54)   36.752 to 70.188  M4 0.096, M6 0.128
+   sample_tvalid    in   west  1       M4                 36.684
+   sample_tlast     in   west  1       M6                 37.136
+   sample_tready    out  west  1       M4                 36.972
+   grid_tdata       out  east  512     M4 (295), M6 (217) 34.448 to 70.284  M4 0.096, M6 0.128
+   grid_tuser       out  east  10      M4 (7), M6 (3)     18.252 to 19.788  M4 0.096, M6 0.256
+   grid_tlast       out  east  1       M4                 20.460
+   grid_tvalid      out  east  1       M6                 34.192
+   grid_tready      in   east  1       M4                 34.284
+   scan_en          in   north 1       M5                 102.540
+   scan_in          in   north 8       M5 (6), M7 (2)     1.164 to 185.104  one pin near each chain
+   scan_out         out  north 8       M5 (4), M7 (4)     18.448 to 185.100 one pin near each chain
+   ================ ==== ===== ======= ================== ================= ========================
+
+clk sits 3.856 um from the southwest corner on M7, where the chip's clock spine
+ends. Every signal pin is a single rectangle at the die edge. The supply pins
+are given in section 8.
+
+3 Clock
+=======
+
+The chip balances the engines against each other and against the sample
+distributor and the grid port by the insertion delay from the clk pin to the
+registers. The project's clock check (``make check-clock``) measures the late
+arrival of the rising edge at every clk sink, with the 38 macro clock pins
+included and the input driven by BUFx4_ASAP7_75t_L as the constraints give.
+Table 2 gives its figures on run 12's layout. The SS figures are those of run
+12 itself, and the FF figures come from the check's FF step, run afterwards on
+the same database.
+
+.. table:: Table 2. clk insertion delay and skew, make check-clock
+
+   ====== ============ ============ ========= =========================================
+   Corner Earliest     Latest       Skew      Limit
+   ====== ============ ============ ========= =========================================
+   SS     266.4 ps     312.4 ps     46.0 ps   350 ps and 80 ps, met
+   FF     175.4 ps     204.2 ps     28.8 ps   no limit, for balancing only
+   ====== ============ ============ ========= =========================================
+
+The port budgets of section 4 count from the mean arrival at the clk
+registers, which the sign-off clock check of run 12 gives as 281.3 ps at SS,
+219.3 ps at TT and 186.0 ps at FF. The registers at the ports lie within
+5.0 ps of that mean at SS and 6.1 ps at FF (sign-off, port skew), against a
+limit of 50 ps.
+
+The timing models carry the insertion as clock tree path arcs of clk, with the
+clock port driven by an ideal edge. Table 3 gives the rising arcs at the
+smallest and largest input slew of the tables, from ``grd_engine_views.txt``.
+
+.. table:: Table 3. Insertion delay in the timing models
+
+   ====== ========================= =========================
+   Corner clk, max clock tree path  clk, min clock tree path
+   ====== ========================= =========================
+   SS     289.7 to 313.2 ps         238.3 to 261.8 ps
+   TT     225.5 to 241.6 ps         187.1 to 203.3 ps
+   FF     190.5 to 202.5 ps         159.0 to 171.0 ps
+   ====== ========================= =========================
+
+The model figures lie below those of Table 2 because they leave out the 5% late
+derate and the BUFx4 that drives the pin, both of which the clock check counts.
+Run without the driving cell, the check gives 304.2 ps at SS and 200.0 ps at
+FF, which are the models' 289.7 ps and 190.5 ps with the derate.
+
+4 Port budgets
+==============
+
+The block was closed to the budgets of Table 4, at SS with 5% OCV and hold also
+at FF, counted from the mean clk or ring_clk arrival at the registers. Every
+port path met its budget at SS, TT and FF in run 12 (sign-off, slack). The
+worst output setup slack was +152.8 ps at grid_tdata[76] (SS) and the worst
+output hold slack +39.6 ps at ring_out_first (FF).
+
+.. table:: Table 4. Port budgets in the functional mode
+
+   ====================== ======== =============================== ===================
+   Ports                  Clock    Outside the block, max and min  Left inside at SS
+   ====================== ======== =============================== ===================
+   sample_* inputs        clk      450 ps and 0 ps                 520 ps
+   sample_tready          clk      450 ps and 0 ps                 520 ps
+   grid_tready            clk      550 ps and 0 ps                 420 ps
+   grid_* outputs         clk      550 ps and 0 ps                 420 ps
+   ring_in_*              ring_clk 4 ns and 0 ns                   5.97 ns
+   ring_out_*             ring_clk 4 ns and 0 ns                   5.97 ns
+   rst_n, ring_rst_n      none     bounded to 1 ns to the reset    asynchronous
+                                   synchronizers
+   ====================== ======== =============================== ===================
+
+The block assumes that every input is driven by BUFx4_ASAP7_75t_L and that each
+grid output drives 10 fF and every other output 4 fF, wire included. A weaker
+driver or a larger load takes time from the budget, and the chip times the real
+ones with the timing models, whose tables reach 320 ps of slew and 92 fF of
+load. scan_in and scan_out carry no budget in the functional mode and are
+bounded to one clk period. In the shift mode every stream, ring and scan port
+has 2 ns of 5 ns on its clock.
+
+Table 5 gives the port timing that the models carry, relative to the clock at
+the block's pin, at the smallest slew and load of each table
+(``grd_engine_views.txt``). Inputs need hold time after the clock edge at the
+pin, because their registers are clocked some 280 ps (SS) after it. The
+distributor must therefore hold the sample stream, and the grid port must hold
+grid_tready, for the time given after the clk edge at the engine's pin. Each
+figure is the worst over the ports of its row.
+
+.. table:: Table 5. Port timing of the models
+
+   ======================= ================= ========== ========== ==========
+   Ports                   Arc               SS         TT         FF
+   ======================= ================= ========== ========== ==========
+   sample_* inputs         setup, hold       77.0,      28.6,      2.7,
+                                             197.1 ps   162.9 ps   146.3 ps
+   grid_tready             setup, hold       45.2,      21.1,      8.6,
+                                             202.9 ps   165.9 ps   146.5 ps
+   sample_tready           clock to output   385.9 to   293.5 to   241.7 to
+                                             407.0 ps   306.8 ps   252.1 ps
+   grid_* outputs          clock to output   361.4 to   278.6 to   232.3 to
+                                             507.2 ps   378.7 ps   305.8 ps
+   ring_in_*               setup, hold       530.4,     366.4,     276.7,
+                                             -2.6 ps    3.8 ps     7.2 ps
+   ring_out_*              clock to output   131.2 to   95.1 to    74.4 to
+                                             153.2 ps   109.7 ps   85.2 ps
+   ======================= ================= ========== ========== ==========
+
+5 Configuration ring
+====================
+
+The eight engines form one ring. The host drives the first engine's ring_in
+ports, each engine's ring_out ports drive the next engine's ring_in ports, and
+the last engine's ring_out ports return to the host, which reads there the
+status word and the read data that the addressed engine has filled in. Every
+engine passes each word through one register stage on ring_clk, so a word takes
+eight ring_clk cycles round the chain. The ring carries 16-bit words with a
+valid and a first-word bit. A packet with hop count 0 in its header is taken by
+the first engine after the host, one with hop count 1 by the second, and so
+on, so the engines need no strap pins and the order of the chain alone sets
+each engine's address. The packets and
+registers are given in the Trierarch-GRD interface description, section 5.
+
+ring_clk and ring_rst_n come from the chip to every engine. ring_clk is
+asynchronous to clk, and the links between engines are timed on it. At SS a
+link leaves about 9.3 ns of the 10 ns cycle for the wire between neighbours
+(Table 5: at most 153.2 ps from ring_clk to ring_out, 530.4 ps of setup at
+ring_in, 30 ps of uncertainty), less the skew of ring_clk between the two
+engines' pins. For hold at FF the earliest ring_out change (74.4 ps) less the
+hold of ring_in (7.2 ps) and 10 ps of uncertainty leaves 57.2 ps, which the
+chip's ring_clk skew from one engine to the next, later one must not exceed
+before wire delay is counted. Both ends of a link lie on the south edges, with
+the ring pins between 15.3 and 26.4 um from the southwest corner.
+
+6 Resets
+========
+
+Each domain has its own active-low reset, asynchronous at the pin and passed
+through a two-stage synchronizer in the engine, and every flop resets
+synchronously. Both clocks must run while a reset is asserted, and rst_n must be
+held low for at least 20 ns. Either reset can be asserted and released alone at
+any time (Trierarch-GRD interface description, section 6). The chip releases
+them in this order, so that the host can follow each engine over the ring:
+
+1. Start clk and ring_clk, with rst_n and ring_rst_n low at every engine for at
+   least 20 ns.
+2. Release ring_rst_n at all eight engines. An engine drops ring words in reset
+   and at the first three ring_clk edges after the release, and a ring in reset
+   anywhere breaks the chain, so the host sends nothing before the last engine
+   is out of reset.
+3. Release rst_n. Each engine clears its slab in 128 clk cycles and then sets
+   STATUS.ready, which the host reads over the ring before it loads the kernel
+   table and starts a run. Commands that need the clk domain are answered
+   CLK_RESET while it is in reset, and table writes and starts are REFUSED
+   until STATUS.ready is set.
+
+7 Scan
+======
+
+Scan is full scan in eight chains, stitched by location after placement. Table 6
+gives each chain from the stitching report of run 12. scan_en at 1 selects the
+shift mode, in which every register shifts, the clock gates are held open and
+the SRAM macros are neither read nor written. scan_en must be 0 in functional
+operation.
+
+.. table:: Table 6. Scan chains
+
+   ========= ========= ========= ===============================================
+   Chain     Clock     Flops     First and last flop in
+   ========= ========= ========= ===============================================
+   0         clk       1,367     kernel evaluator and footprint walk
+   1         clk       1,367     lanes
+   2         clk       1,368     slab banks 0 and 1
+   3         clk       1,367     slab banks 1 and 2
+   4         clk       1,368     slab banks 3 and 4
+   5         clk       1,367     slab banks 5 and 6
+   6         clk       1,368     slab bank 7, both
+   7         ring_clk  257       configuration ring
+   ========= ========= ========= ===============================================
+
+No chain mixes clocks, so no lock-up latch is needed, and no chain ends on the
+first stage of a synchronizer. The shift mode runs both clocks at 5 ns
+(200 MHz) with 2 ns of each cycle outside the block at every port, and capture
+runs at the functional clocks. A full load takes 1,368 shift cycles. The
+project's scan check shifted through every chain of the routed netlist in run
+12.
+
+8 Power
+=======
+
+The block has one supply, VDD at 0.63 V at SS, and ground VSS. Both are pins on
+M7 only: 131 VDD and 132 VSS straps, each 0.288 um wide, that run the full
+height of the die at a pitch of 1.62 um per net (``grd_engine_views.txt``). The
+block's grid has M1 and M2 rails, M5 vertical, M6 horizontal and M7 vertical
+straps. The chip's M7 grid meets the straps at their ends on the north and
+south edges (y = 0 and y = 108 um), and nowhere else, since the block blocks M7
+over its whole area. These 262 VDD and 264 VSS strap ends are the feed points
+of the sign-off IR analysis.
+
+Table 7 gives the power and static IR drop of run 12 at SS on the sustained
+workload (sign-off, power and ir).
+
+.. table:: Table 7. Power and IR drop, run 12
+
+   ============================ ============================================
+   Figure                       Value
+   ============================ ============================================
+   power, workload, SS          39.3 mW, 26.2 mW of it in the macros
+   supply current               62 mA at 0.63 V
+   IR drop, VDD                 2.09% (13.2 mV) of the 3% share (18.9 mV)
+   IR drop, VSS                 2.17% (13.7 mV) of the 3% share (18.9 mV)
+   ============================ ============================================
+
+The drop was found with ideal supplies at the feed points. The drop of the
+chip's grid up to the feed points adds to it, so the chip sizes its own grid
+from its own share of the budget, for eight engines that draw about 500 mA
+together.
+
+9 Floorplan, stack and macros
+=============================
+
+The abstract blocks M1 to M7 over the whole die, so the chip routes nothing over
+the block, and the block holds no shape on V7, M8, V8 or M9. The seven-layer
+stack has no M8 or M9 at all. Table 8 gives the SRAM macros inside the block,
+which the GDS holds as empty cells (section 11). Their halos are inside the
+block and need no keep-out at the chip.
+
+.. table:: Table 8. SRAM macros
+
+   ===================== ===== =========== ============= ==========================================
+   Macro                 Count Orientation Size (um)     Place
+   ===================== ===== =========== ============= ==========================================
+   fakeregfile_32x46     2     R0          6.08 x 16.80  west band, x = 7.236 um
+   fakeram7_64x28        2     R0          14.63 x 6.00  west band, x = 20.088 um
+   fakeregfile_128x64    16    R0 and MY   8.36 x 33.60  east band, rows at y = 1.104 and 73.296 um,
+                                                         x = 88.6 to 201.9 um
+   ===================== ===== =========== ============= ==========================================
+
+10 Estimates
+============
+
+The SRAM macros have typical-only timing views, which serve every corner with
+a derate of 10% (twice that of the cells). Every slack of a path through a
+macro is therefore an estimate, and so are the clock skew figures, whose
+earliest sinks are macro clock pins. The macros' power is that of the
+specification, 1.5 mW a slab macro and 0.5 mW each other macro, so the power and
+IR drop of Table 7 are estimates too. The port timing of Tables 4 and 5 rests
+on registers at the pins and does not pass through a macro.
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the views into ``build/backend/handoff`` from the routed
+layout and checks them, and ``make signoff`` runs it among the project's own
+checks. Table 9 lists the files.
+
+.. table:: Table 9. Hand-off files
+
+   ============================= ================================================================
+   File                          Content
+   ============================= ================================================================
+   grd_engine.gds                layout merged with the standard cells; the macros
+                                 fakeregfile_128x64, fakeregfile_32x46 and fakeram7_64x28 are
+                                 empty cells, whose layout the chip's merge must supply
+   grd_engine.lef                abstract with the pins and blockages on M1 to M7
+   grd_engine_SS.lib, _TT, _FF   timing models in the functional mode, one a corner, each
+                                 written in a session of its own
+   grd_engine.v                  routed logical netlist, without fill and taps
+   grd_engine_physical.v         routed netlist with supply pins on every instance, fill, taps
+                                 and tie cells, for chip-level LVS
+   grd_engine_SS.spef, _TT, _FF  parasitics; the kit has one set of extraction rules, so the
+                                 three files are identical
+   grd_engine_func.sdc, _shift   constraints of each mode, written out of the routed layout
+   grd_engine_pins.txt           pin map from the abstract
+   grd_engine_views.txt          figures of the views: supply pins, empty cells and macro
+                                 places, insertion delay and port timing of the models, SPEF
+                                 digests
+   ============================= ================================================================
+
+The timing models are written from the functional constraints without their
+driving cells, which would otherwise count into every arc. The constraints that
+the block was closed to call a helper of the sign-off command to count the port
+budgets from the mean clock arrival. The hand-off constraints are those
+constraints read on the routed layout with the SS, TT and FF parasitics and
+written out again, so that each stands alone. Two changes are made on the way.
+The driving cells no longer name the slow library, which a session at another
+corner does not hold. The port budgets count from a register clock pin named by
+``-reference_pin``, which keeps them right at every corner, and that pin is a
+register without a clock gate, since a plain timing session passes no rising
+edge through a clock gate whose test enable is held at 1, as it is in the shift
+mode. The chosen clk register arrives within 0.2 ps of the mean that the helper
+finds in that session, at every corner. For ring_clk the helper's register has
+no clock gate and is kept. It arrives 29.4 ps (SS) before the mean, because no
+ring_clk register arrives nearer it. The header of each
+file names both registers and their arrivals.
+
+Table 10 gives the checks that ``make handoff`` runs and their results on run
+12's layout. The whole target took 3 min 15 s at two threads.
+
+.. table:: Table 10. Checks of the hand-off views
+
+   ========================= ===============================================================
+   Check                     Result
+   ========================= ===============================================================
+   stack, GDS and LEF        pass, nothing on V7, M8, V8, M9, V9 or Pad
+   constraints, each mode    pass at SS, TT and FF in a plain timing session with the
+                             netlist, Liberty and SPEF: no error, no unmatched object, no
+                             sourced file, every port with its delay
+   constraints, bad inputs   each of three fails with its expected message (an unmatched
+                             port, the sign-off helper sourced, the slow library named)
+   ========================= ===============================================================
+
+In the shift mode the plain session leaves 516 ports (grid_tdata and four
+scan_out) and 14,089 register pins untimed. The ports are launched by registers
+behind clock gates, through which the session passes no rising edge, and most
+of the pins are functional data inputs, which that mode does not capture.
+Sign-off found no unconstrained endpoint in either mode in run 12, so the gap
+is the plain session's. The functional mode leaves nothing untimed there.
+
+12 Technology script
+====================
+
+The seven-layer technology is derived from the installed ASAP7 kit by the
+script in ``tech/``. It removes V7, M8, V8, M9, V9 and Pad and every via, via
+rule, track, extraction table and layer-map entry that uses them, changes no
+other value, and lists what it removed. ``make tech`` runs it on the kit of the
+installed flow. Against another installed kit it runs as::
+
+    tclsh tech/derive_stack.tcl -platform KIT/asap7 -out OUT
+
+where KIT/asap7 holds the kit's ``lef/``, ``KLayout/``, ``setRC.tcl``,
+``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``. Table 11 gives what it
+writes into OUT. Every other file of the kit is linked, so that OUT serves as
+the platform folder of the flow.
+
+.. table:: Table 11. Derived technology files
+
+   ================================= =============================================
+   File                              Content
+   ================================= =============================================
+   lef/asap7_tech_1x_201209.lef      technology LEF with M1 to M7 and their vias
+   KLayout/asap7.lyt                 layer map and connections for the GDS merge
+   KLayout/asap7.lyp                 layer properties for viewing
+   rcx_patterns.rules                extraction rules with seven routing layers
+   setRC.tcl, openRoad/make_tracks   layer resistance and routing tracks
+   removed_layers.txt                every item removed, by file
+   ================================= =============================================
