@@ -25,7 +25,7 @@ set label      "[file tail $sdc] at $kit_corner"
 # Constraints that stand alone
 # ============================================================================
 
-# A hand-off SDC must not reach for any file, the sign-off helper least of all
+# A hand-off SDC must not reach for any file, the sign-off procedures least of all
 if {[catch {open $sdc r} channel]} {
     fail "$label: $channel"
 }

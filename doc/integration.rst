@@ -344,23 +344,23 @@ checks. Table 9 lists the files.
 
 The timing models are written from the functional constraints without their
 driving cells, which would otherwise count into every arc. The constraints that
-the block was closed to call a helper of the sign-off command to count the port
-budgets from the mean clock arrival. The hand-off constraints are those
-constraints read on the routed layout with the SS, TT and FF parasitics and
-written out again, so that each stands alone. Two changes are made on the way.
-The driving cells no longer name the slow library, which a session at another
-corner does not hold. The port budgets count from a register clock pin named by
-``-reference_pin``, which keeps them right at every corner, and that pin is a
-register without a clock gate, since a plain timing session passes no rising
-edge through a clock gate whose test enable is held at 1, as it is in the shift
-mode. The chosen clk register arrives within 0.2 ps of the mean that the helper
-finds in that session, at every corner. For ring_clk the helper's register has
-no clock gate and is kept. It arrives 29.4 ps (SS) before the mean, because no
-ring_clk register arrives nearer it. The header of each
-file names both registers and their arrivals.
+the block was closed to call procedures of the sign-off command, which count
+the port budgets from the mean clock arrival. The hand-off constraints are
+those constraints read on the routed layout with the SS, TT and FF parasitics
+and written out again, so that each stands alone. Two changes are made on the
+way. The driving cells no longer name the slow library, which a session at
+another corner does not hold. The port budgets count from a register clock pin
+named by ``-reference_pin``, which keeps them right at every corner, and that
+pin is a register without a clock gate, since a plain timing session passes no
+rising edge through a clock gate whose test enable is held at 1, as it is in
+the shift mode. The chosen clk register arrives within 0.2 ps of the mean that
+the sign-off procedures find in that session, at every corner. For ring_clk
+their register has no clock gate and is kept. It arrives 29.4 ps (SS) before
+the mean, because no ring_clk register arrives nearer it. The header of each
+file names the registers and their arrivals.
 
 Table 10 gives the checks that ``make handoff`` runs and their results on run
-12's layout. The whole target took 3 min 15 s at two threads.
+12's layout. The whole target took 3 min 22 s at two threads.
 
 .. table:: Table 10. Checks of the hand-off views
 
@@ -372,7 +372,7 @@ Table 10 gives the checks that ``make handoff`` runs and their results on run
                              netlist, Liberty and SPEF: no error, no unmatched object, no
                              sourced file, every port with its delay
    constraints, bad inputs   each of three fails with its expected message (an unmatched
-                             port, the sign-off helper sourced, the slow library named)
+                             port, the sign-off procedures sourced, the slow library named)
    ========================= ===============================================================
 
 In the shift mode the plain session leaves 516 ports (grid_tdata and four

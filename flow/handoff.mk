@@ -51,8 +51,8 @@ $(HANDOFF_DIR)/$(DESIGN)_physical.v: $(HANDOFF_DIR)/netlist.hash
 # Constraints by mode
 # ============================================================================
 
-# The source constraints place the port budgets by calling the sign-off
-# helper. Each mode is read on the routed layout and written out again, so
+# The source constraints place the port budgets by calling procedures of
+# the sign-off command. Each mode is read on the routed layout and written out again, so
 # that the hand-off copy needs no file beyond itself.
 handoff_source_sdc = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
 

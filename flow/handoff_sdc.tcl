@@ -26,7 +26,7 @@ foreach kit_corner $kit_corners {
     read_spef -corner $kit_corner $view_dir/${design}_$kit_corner.spef
 }
 
-# The port budgets are placed by the sign-off helper that the source
+# The port budgets are placed by the sign-off procedures that the source
 # constraints call, once the tree and the parasitics are in
 set ::clock_tree_built 1
 read_sdc $source_sdc
@@ -72,8 +72,8 @@ proc ungated_sinks {clock_port} {
     return $sinks
 }
 
-# The helper names, for each clock, the register clock pin nearest the mean
-# arrival of the clock's registers at every corner. A plain timing session
+# The sign-off procedures name, for each clock, the register clock pin nearest
+# the mean arrival of the clock's registers at every corner. A plain timing session
 # passes no rising edge through a clock gate whose test enable is held at 1,
 # which shift mode does, so a pin behind a gate gives the ports no budget
 # there. Such a pin is replaced by the ungated register that is nearest the
@@ -120,7 +120,7 @@ foreach clock {clk ring_clk} {
         lappend notes "$clock counts from $best"
     } else {
         lappend notes "$clock counts from $best, in place of" \
-            "  $chosen, the sign-off helper's choice, which sits behind a clock gate"
+            "  $chosen, the choice of the sign-off procedures, behind a clock gate"
         dict set replacements "-reference_pin \[get_pins {$chosen}\]" "-reference_pin \[get_pins {$best}\]"
     }
     set reference [get_pins $best]

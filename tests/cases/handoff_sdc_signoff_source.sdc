@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_sdc_helper.sdc - constraints that still call the sign-off helper
+# handoff_sdc_signoff_source.sdc - constraints that still source sign-off
 # ============================================================================
 # The check fails with: line 10 sources a file
 
