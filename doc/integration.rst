@@ -69,14 +69,15 @@ are given in section 8.
 3 Clock
 =======
 
-The chip balances the engines against each other and against the sample
-distributor and the grid port by the insertion delay from the clk pin to the
+The chip balances each engine's clock against the sample distributor and the
+grid port that it talks to by the insertion delay from the clk pin to the
 registers. The project's clock check (``make check-clock``) measures the late
 arrival of the rising edge at every clk sink, with the 38 macro clock pins
 included and the input driven by BUFx4_ASAP7_75t_L as the constraints give.
 Table 2 gives its figures on run 12's layout. The SS figures are those of run
 12 itself, and the FF figures come from the check's FF step, run afterwards on
-the same database.
+the same database. The specification sets the limits at SS, and the check
+holds FF to them as well.
 
 .. table:: Table 2. clk insertion delay and skew, make check-clock
 
@@ -84,7 +85,7 @@ the same database.
    Corner Earliest     Latest       Skew      Limit
    ====== ============ ============ ========= =========================================
    SS     266.4 ps     312.4 ps     46.0 ps   350 ps and 80 ps, met
-   FF     175.4 ps     204.2 ps     28.8 ps   no limit, for balancing only
+   FF     175.4 ps     204.2 ps     28.8 ps   the same limits, met
    ====== ============ ============ ========= =========================================
 
 The port budgets of section 4 count from the mean arrival at the clk
@@ -109,8 +110,9 @@ smallest and largest input slew of the tables, from ``grd_engine_views.txt``.
 
 The model figures lie below those of Table 2 because they leave out the 5% late
 derate and the BUFx4 that drives the pin, both of which the clock check counts.
-Run without the driving cell, the check gives 304.2 ps at SS and 200.0 ps at
-FF, which are the models' 289.7 ps and 190.5 ps with the derate.
+The clock check run on the constraints of the models, which have no driving
+cell, gave 304.2 ps at SS and 200.0 ps at FF, which are the models' 289.7 ps
+and 190.5 ps with the derate.
 
 4 Port budgets
 ==============
@@ -183,8 +185,8 @@ eight ring_clk cycles round the chain. The ring carries 16-bit words with a
 valid and a first-word bit. A packet with hop count 0 in its header is taken by
 the first engine after the host, one with hop count 1 by the second, and so
 on, so the engines need no strap pins and the order of the chain alone sets
-each engine's address. The packets and
-registers are given in the Trierarch-GRD interface description, section 5.
+each engine's address. The packets and registers are given in the
+Trierarch-GRD interface description, section 5.
 
 ring_clk and ring_rst_n come from the chip to every engine. ring_clk is
 asynchronous to clk, and the links between engines are timed on it. At SS a
@@ -239,7 +241,7 @@ operation.
    3         clk       1,367     slab banks 1 and 2
    4         clk       1,368     slab banks 3 and 4
    5         clk       1,367     slab banks 5 and 6
-   6         clk       1,368     slab bank 7, both
+   6         clk       1,368     slab bank 7
    7         ring_clk  257       configuration ring
    ========= ========= ========= ===============================================
 
@@ -324,17 +326,17 @@ checks. Table 9 lists the files.
    ============================= ================================================================
    File                          Content
    ============================= ================================================================
-   grd_engine.gds                layout merged with the standard cells; the macros
+   grd_engine.gds                layout merged with the standard cells. The macros
                                  fakeregfile_128x64, fakeregfile_32x46 and fakeram7_64x28 are
-                                 empty cells, whose layout the chip's merge must supply
+                                 empty cells, whose layout the chip's merge must supply.
    grd_engine.lef                abstract with the pins and blockages on M1 to M7
    grd_engine_SS.lib, _TT, _FF   timing models in the functional mode, one a corner, each
                                  written in a session of its own
    grd_engine.v                  routed logical netlist, without fill and taps
    grd_engine_physical.v         routed netlist with supply pins on every instance, fill, taps
                                  and tie cells, for chip-level LVS
-   grd_engine_SS.spef, _TT, _FF  parasitics; the kit has one set of extraction rules, so the
-                                 three files are identical
+   grd_engine_SS.spef, _TT, _FF  parasitics. The kit has one set of extraction rules, so the
+                                 three files are identical.
    grd_engine_func.sdc, _shift   constraints of each mode, written out of the routed layout
    grd_engine_pins.txt           pin map from the abstract
    grd_engine_views.txt          figures of the views: supply pins, empty cells and macro
