@@ -93,6 +93,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 -include checks/scan.mk
 -include tb/tb.mk
 
@@ -171,7 +172,7 @@ check-sources: $(BUILD)/backend/final.def
 # Every level from the checkout to GDS and the hand-off views, the sign-off
 # command, and the project's own checks. Each step runs even when an earlier
 # one failed, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views \
+SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff \
                       check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
 
 .PHONY: check-stack-views check-scan-routed signoff
