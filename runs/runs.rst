@@ -30,6 +30,8 @@ macros. The records beside this file give the details.
    12   make signoff, PASS     8       +45.8     0     +7.4   0        0     7,716.8     closure.rst
    13   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,693.4     closure.rst
    14   route, slack check     8       +47.9     0     +9.9   0        n/a   n/a         closure.rst
+   15   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,693.4     release.rst
+   16   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,693.4     release.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
@@ -41,4 +43,8 @@ are make signoff from a clean checkout. Run 9 could not time the layout, as
 the macros' power views were missing, and run 11 gave SIGNOFF PASS with every
 own check passed. Run 12 signed the frozen outline off against the die area
 goal, run 13 followed the first RTL changes after the freeze, and run 14
-tried a larger hold margin in the router's repair, which was not adopted.
+tried a larger hold margin in the router's repair, which was not adopted. Run
+15 is make signoff from a clean checkout for release 1.0, and run 16 the
+sign-off command's release run on its build. layout.png is the picture of
+run 15's routed layout that the finish stage draws (flow/final_image.tcl),
+reduced to 800 pixels wide.
