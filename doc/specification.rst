@@ -482,9 +482,10 @@ the installed kit at build time by removing layers and vias only.
 The project's own scripts cover what the sign-off command does not measure: a
 scan shift simulation through every chain, a four-state simulation in which no
 control output is unknown after reset, utilization and outline, insertion delay
-and skew over every clk sink, the SLVT share, pin sides, macro orientation,
-routing layers, and the absence of any M8, M9, V7 or V8 shape in the GDS and the
-LEF.
+and skew over every clk sink at SS and FF, the SLVT share, pin sides, macro
+orientation, routing layers, the absence of any M8, M9, V7 or V8 shape in the
+GDS and the LEF, and the hand-off constraints read in a plain timing session
+at SS, TT and FF.
 
 12 RTL freeze
 =============
@@ -504,4 +505,8 @@ stops if the starting utilization leaves 52% +- 0.5%.
    core         213.840 um   105.840 um    22,632.8 um2  392 rows of 3,960 sites
    ============ ============ ============= ============= ==========================
 
-The starting utilization of the frozen netlist is 52.10% on this core.
+The starting utilization of the frozen netlist was 52.10% on this core. Two
+RTL changes followed the freeze. DROP_COUNT now counts two packets for a header
+of unknown opcode that cuts a packet short, on a failing bench check, and
+STATUS.refused was removed as functionless, on review finding R-6. The netlist
+then starts at 52.07%.
