@@ -16,11 +16,11 @@ enters and leaves on the south edge beside the clock pin, and the scan pins sit
 on the north edge. The chip places eight engines along its clock spine and
 chains their rings.
 
-The figures below come from run 12, ``make signoff`` at commit "Copy the locked
-limits: the die area goal of 23,328 um2 (216 x 108 um) now stands in them",
-which gave SIGNOFF PASS with 29 checks passed and every own check passed, and
-from ``make handoff`` and ``make check-clock`` run on that layout. Each figure
-names the report or check that gave it.
+The figures below come from run 15, ``make signoff`` in a clean checkout at
+commit "Merge the hand-off views and the integration notes". It gave SIGNOFF
+PASS with 28 checks passed, and every own check passed, ``make handoff`` and
+``make check-clock`` among them. Each figure names the report or check that
+gave it.
 
 2 Pins
 ======
@@ -40,26 +40,26 @@ the pins by interface.
    ================ ==== ===== ======= ================== ================= ========================
    clk              in   south 1       M7                 3.856
    rst_n            in   south 1       M5                 13.356
-   ring_clk         in   south 1       M7                 16.656
-   ring_rst_n       in   south 1       M7                 23.312
-   ring_in_data     in   south 16      M5 (9), M7 (7)     18.320 to 23.184  M5 0.096, M7 0.128
-   ring_in_valid    in   south 1       M7                 21.776
-   ring_in_first    in   south 1       M5                 23.244
-   ring_out_data    out  south 16      M5 (10), M7 (6)    15.276 to 24.976  M5 0.096, M7 0.128
-   ring_out_valid   out  south 1       M7                 26.384
-   ring_out_first   out  south 1       M5                 26.316
-   sample_tdata     in   west  128     M4 (74), M6 (54)   36.752 to 70.188  M4 0.096, M6 0.128
-   sample_tvalid    in   west  1       M4                 36.684
-   sample_tlast     in   west  1       M6                 37.136
-   sample_tready    out  west  1       M4                 36.972
-   grid_tdata       out  east  512     M4 (295), M6 (217) 34.448 to 70.284  M4 0.096, M6 0.128
-   grid_tuser       out  east  10      M4 (7), M6 (3)     18.252 to 19.788  M4 0.096, M6 0.256
-   grid_tlast       out  east  1       M4                 20.460
-   grid_tvalid      out  east  1       M6                 34.192
-   grid_tready      in   east  1       M4                 34.284
+   ring_clk         in   south 1       M7                 15.248
+   ring_rst_n       in   south 1       M5                 23.244
+   ring_in_data     in   south 16      M5 (10), M7 (6)    16.620 to 20.112  M5 0.096, M7 0.128
+   ring_in_valid    in   south 1       M7                 18.448
+   ring_in_first    in   south 1       M7                 19.856
+   ring_out_data    out  south 16      M5 (10), M7 (6)    15.276 to 26.316  M5 0.096, M7 0.128
+   ring_out_valid   out  south 1       M7                 21.776
+   ring_out_first   out  south 1       M7                 23.184
+   sample_tdata     in   west  128     M4 (75), M6 (53)   36.684 to 70.188  M4 0.096, M6 0.128
+   sample_tvalid    in   west  1       M4                 38.508
+   sample_tlast     in   west  1       M4                 39.468
+   sample_tready    out  west  1       M4                 38.700
+   grid_tdata       out  east  512     M4 (297), M6 (215) 34.320 to 70.188  M4 0.096, M6 0.128
+   grid_tuser       out  east  10      M4 (4), M6 (6)     33.036 to 34.960  M4 0.096, M6 0.128
+   grid_tlast       out  east  1       M6                 34.064
+   grid_tvalid      out  east  1       M4                 37.164
+   grid_tready      in   east  1       M6                 36.496
    scan_en          in   north 1       M5                 102.540
-   scan_in          in   north 8       M5 (6), M7 (2)     1.164 to 185.104  one pin near each chain
-   scan_out         out  north 8       M5 (4), M7 (4)     18.448 to 185.100 one pin near each chain
+   scan_in          in   north 8       M5 (4), M7 (4)     1.164 to 185.104  one pin near each chain
+   scan_out         out  north 8       M5 (6), M7 (2)     21.708 to 185.100 one pin near each chain
    ================ ==== ===== ======= ================== ================= ========================
 
 clk sits 3.856 um from the southwest corner on M7, where the chip's clock spine
@@ -74,9 +74,8 @@ grid port that it talks to by the insertion delay from the clk pin to the
 registers. The project's clock check (``make check-clock``) measures the late
 arrival of the rising edge at every clk sink, with the 38 macro clock pins
 included and the input driven by BUFx4_ASAP7_75t_L as the constraints give.
-Table 2 gives its figures on run 12's layout. The SS figures are those of run
-12 itself, and the FF figures come from the check's FF step, run afterwards on
-the same database. The specification sets the limits at SS, and the check
+Table 2 gives its figures from run 15, whose own checks ran it at SS and at FF
+on the routed database. The specification sets the limits at SS, and the check
 holds FF to them as well.
 
 .. table:: Table 2. clk insertion delay and skew, make check-clock
@@ -84,14 +83,14 @@ holds FF to them as well.
    ====== ============ ============ ========= =========================================
    Corner Earliest     Latest       Skew      Limit
    ====== ============ ============ ========= =========================================
-   SS     266.4 ps     312.4 ps     46.0 ps   350 ps and 80 ps, met
-   FF     175.4 ps     204.2 ps     28.8 ps   the same limits, met
+   SS     255.5 ps     305.4 ps     49.9 ps   350 ps and 80 ps, met
+   FF     169.4 ps     200.5 ps     31.1 ps   the same limits, met
    ====== ============ ============ ========= =========================================
 
 The port budgets of section 4 count from the mean arrival at the clk
-registers, which the sign-off clock check of run 12 gives as 281.3 ps at SS,
-219.3 ps at TT and 186.0 ps at FF. The registers at the ports lie within
-5.0 ps of that mean at SS and 6.1 ps at FF (sign-off, port skew), against a
+registers, which the sign-off clock check of run 15 gives as 275.5 ps at SS,
+214.9 ps at TT and 182.5 ps at FF. The registers at the ports lie within
+6.9 ps of that mean at SS and 8.1 ps at FF (sign-off, port skew), against a
 limit of 50 ps.
 
 The timing models carry the insertion as clock tree path arcs of clk, with the
@@ -103,25 +102,27 @@ smallest and largest input slew of the tables, from ``grd_engine_views.txt``.
    ====== ========================= =========================
    Corner clk, max clock tree path  clk, min clock tree path
    ====== ========================= =========================
-   SS     289.7 to 313.2 ps         238.3 to 261.8 ps
-   TT     225.5 to 241.6 ps         187.1 to 203.3 ps
-   FF     190.5 to 202.5 ps         159.0 to 171.0 ps
+   SS     283.1 to 306.6 ps         227.6 to 251.2 ps
+   TT     218.9 to 235.1 ps         179.6 to 195.8 ps
+   FF     186.9 to 198.9 ps         153.2 to 165.3 ps
    ====== ========================= =========================
 
 The model figures lie below those of Table 2 because they leave out the 5% late
 derate and the BUFx4 that drives the pin, both of which the clock check counts.
-The clock check run on the constraints of the models, which have no driving
-cell, gave 304.2 ps at SS and 200.0 ps at FF, which are the models' 289.7 ps
-and 190.5 ps with the derate.
+With the constraints of the models, which have no driving cell, the clock
+check's method gave 297.3 ps at SS and 196.3 ps at FF on run 15's layout, which
+are the models' 283.1 ps and 186.9 ps with the derate. These two figures come
+from a plain timing session on the routed DEF, which with the functional
+constraints gave the latest arrivals of Table 2 within 0.1 ps.
 
 4 Port budgets
 ==============
 
 The block was closed to the budgets of Table 4, at SS with 5% OCV and hold also
 at FF, counted from the mean clk or ring_clk arrival at the registers. Every
-port path met its budget at SS, TT and FF in run 12 (sign-off, slack). The
-worst output setup slack was +152.8 ps at grid_tdata[76] (SS) and the worst
-output hold slack +39.6 ps at ring_out_first (FF).
+port path met its budget at SS, TT and FF in run 15 (sign-off, slack). The
+worst output setup slack was +146.3 ps at grid_tuser[7] (SS) and the worst
+output hold slack +38.6 ps at ring_out_first (FF).
 
 .. table:: Table 4. Port budgets in the functional mode
 
@@ -149,7 +150,7 @@ has 2 ns of 5 ns on its clock.
 Table 5 gives the port timing that the models carry, relative to the clock at
 the block's pin, at the smallest slew and load of each table
 (``grd_engine_views.txt``). Inputs need hold time after the clock edge at the
-pin, because their registers are clocked some 280 ps (SS) after it. The
+pin, because their registers are clocked some 275 ps (SS) after it. The
 distributor must therefore hold the sample stream, and the grid port must hold
 grid_tready, for the time given after the clk edge at the engine's pin. Each
 figure is the worst over the ports of its row.
@@ -159,18 +160,18 @@ figure is the worst over the ports of its row.
    ======================= ================= ========== ========== ==========
    Ports                   Arc               SS         TT         FF
    ======================= ================= ========== ========== ==========
-   sample_* inputs         setup, hold       77.0,      28.6,      2.7,
-                                             197.1 ps   162.9 ps   146.3 ps
-   grid_tready             setup, hold       45.2,      21.1,      8.6,
-                                             202.9 ps   165.9 ps   146.5 ps
-   sample_tready           clock to output   385.9 to   293.5 to   241.7 to
-                                             407.0 ps   306.8 ps   252.1 ps
-   grid_* outputs          clock to output   361.4 to   278.6 to   232.3 to
-                                             507.2 ps   378.7 ps   305.8 ps
-   ring_in_*               setup, hold       530.4,     366.4,     276.7,
-                                             -2.6 ps    3.8 ps     7.2 ps
-   ring_out_*              clock to output   131.2 to   95.1 to    74.4 to
-                                             153.2 ps   109.7 ps   85.2 ps
+   sample_* inputs         setup, hold       31.0,      0.7,       -16.0,
+                                             191.8 ps   158.8 ps   143.2 ps
+   grid_tready             setup, hold       47.8,      20.7,      5.9,
+                                             203.5 ps   166.6 ps   148.6 ps
+   sample_tready           clock to output   370.2 to   281.6 to   231.4 to
+                                             391.7 ps   294.6 ps   241.8 ps
+   grid_* outputs          clock to output   358.5 to   274.5 to   227.9 to
+                                             511.9 ps   381.8 ps   310.8 ps
+   ring_in_*               setup, hold       918.5,     641.4,     489.5,
+                                             -3.0 ps    3.4 ps     7.0 ps
+   ring_out_*              clock to output   130.1 to   94.4 to    74.0 to
+                                             149.4 ps   107.1 ps   83.7 ps
    ======================= ================= ========== ========== ==========
 
 5 Configuration ring
@@ -190,14 +191,15 @@ Trierarch-GRD interface description, section 5.
 
 ring_clk and ring_rst_n come from the chip to every engine. ring_clk is
 asynchronous to clk, and the links between engines are timed on it. At SS a
-link leaves about 9.3 ns of the 10 ns cycle for the wire between neighbours
-(Table 5: at most 153.2 ps from ring_clk to ring_out, 530.4 ps of setup at
+link leaves about 8.9 ns of the 10 ns cycle for the wire between neighbours
+(Table 5: at most 149.4 ps from ring_clk to ring_out, 918.5 ps of setup at
 ring_in, 30 ps of uncertainty), less the skew of ring_clk between the two
-engines' pins. For hold at FF the earliest ring_out change (74.4 ps) less the
-hold of ring_in (7.2 ps) and 10 ps of uncertainty leaves 57.2 ps, which the
+engines' pins. For hold at FF the earliest ring_out change (74.0 ps) less the
+hold of ring_in (7.0 ps) and 10 ps of uncertainty leaves 57.0 ps, which the
 chip's ring_clk skew from one engine to the next, later one must not exceed
 before wire delay is counted. Both ends of a link lie on the south edges, with
-the ring pins between 15.3 and 26.4 um from the southwest corner.
+the ring_in and ring_out pins between 15.3 and 26.3 um from the southwest
+corner.
 
 6 Resets
 ========
@@ -225,7 +227,7 @@ them in this order, so that the host can follow each engine over the ring:
 ======
 
 Scan is full scan in eight chains, stitched by location after placement. Table 6
-gives each chain from the stitching report of run 12. scan_en at 1 selects the
+gives each chain from the stitching report of run 15. scan_en at 1 selects the
 shift mode, in which every register shifts, the clock gates are held open and
 the SRAM macros are neither read nor written. scan_en must be 0 in functional
 operation.
@@ -237,20 +239,20 @@ operation.
    ========= ========= ========= ===============================================
    0         clk       1,367     kernel evaluator and footprint walk
    1         clk       1,367     lanes
-   2         clk       1,368     slab banks 0 and 1
+   2         clk       1,367     slab bank 0
    3         clk       1,367     slab banks 1 and 2
-   4         clk       1,368     slab banks 3 and 4
+   4         clk       1,367     slab banks 3 and 4
    5         clk       1,367     slab banks 5 and 6
    6         clk       1,368     slab bank 7
-   7         ring_clk  257       configuration ring
+   7         ring_clk  256       configuration ring
    ========= ========= ========= ===============================================
 
 No chain mixes clocks, so no lock-up latch is needed, and no chain ends on the
 first stage of a synchronizer. The shift mode runs both clocks at 5 ns
 (200 MHz) with 2 ns of each cycle outside the block at every port, and capture
 runs at the functional clocks. A full load takes 1,368 shift cycles. The
-project's scan check shifted through every chain of the routed netlist in run
-12.
+project's scan check shifted through every chain of the routed netlist in
+run 15.
 
 8 Power
 =======
@@ -264,18 +266,18 @@ south edges (y = 0 and y = 108 um), and nowhere else, since the block blocks M7
 over its whole area. These 262 VDD and 264 VSS strap ends are the feed points
 of the sign-off IR analysis.
 
-Table 7 gives the power and static IR drop of run 12 at SS on the sustained
+Table 7 gives the power and static IR drop of run 15 at SS on the sustained
 workload (sign-off, power and ir).
 
-.. table:: Table 7. Power and IR drop, run 12
+.. table:: Table 7. Power and IR drop, run 15
 
    ============================ ============================================
    Figure                       Value
    ============================ ============================================
-   power, workload, SS          39.3 mW, 26.2 mW of it in the macros
+   power, workload, SS          39.2 mW, 26.2 mW of it in the macros
    supply current               62 mA at 0.63 V
-   IR drop, VDD                 2.09% (13.2 mV) of the 3% share (18.9 mV)
-   IR drop, VSS                 2.17% (13.7 mV) of the 3% share (18.9 mV)
+   IR drop, VDD                 1.99% (12.5 mV) of the 3% share (18.9 mV)
+   IR drop, VSS                 2.11% (13.3 mV) of the 3% share (18.9 mV)
    ============================ ============================================
 
 The drop was found with ideal supplies at the feed points. The drop of the
@@ -355,14 +357,15 @@ another corner does not hold. The port budgets count from a register clock pin
 named by ``-reference_pin``, which keeps them right at every corner, and that
 pin is a register without a clock gate, since a plain timing session passes no
 rising edge through a clock gate whose test enable is held at 1, as it is in
-the shift mode. The chosen clk register arrives within 0.2 ps of the mean that
+the shift mode. The chosen clk register arrives within 0.8 ps of the mean that
 the sign-off procedures find in that session, at every corner. For ring_clk
-their register has no clock gate and is kept. It arrives 29.4 ps (SS) before
+their register has no clock gate and is kept. It arrives 30.3 ps (SS) before
 the mean, because no ring_clk register arrives nearer it. The header of each
 file names the registers and their arrivals.
 
-Table 10 gives the checks that ``make handoff`` runs and their results on run
-12's layout. The whole target took 3 min 22 s at two threads.
+Table 10 gives the checks that ``make handoff`` runs and their results in
+run 15. The whole target took 3 min 14 s at two threads in that run, measured
+from the times of its first and last files.
 
 .. table:: Table 10. Checks of the hand-off views
 
@@ -381,7 +384,7 @@ In the shift mode the plain session leaves 516 ports (grid_tdata and four
 scan_out) and 14,089 register pins untimed. The ports are launched by registers
 behind clock gates, through which the session passes no rising edge, and most
 of the pins are functional data inputs, which that mode does not capture.
-Sign-off found no unconstrained endpoint in either mode in run 12, so the gap
+Sign-off found no unconstrained endpoint in either mode in run 15, so the gap
 is the plain session's. The functional mode leaves nothing untimed there.
 
 12 Technology script
