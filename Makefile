@@ -94,6 +94,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include checks/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include checks/scan.mk
 -include tb/tb.mk
 

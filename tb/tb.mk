@@ -8,13 +8,14 @@
 SIM_VERILATOR   ?= verilator
 VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4
 
-TB_DIR    := build/tb
-TB_LANES  ?= 8
-TB_TOP    := grd_tb
+TB_DIR         ?= build/tb
+TB_DESIGN_JSON ?= design.json
+TB_LANES       ?= 8
+TB_TOP         := grd_tb
 
-# Files and runs as design.json lists them, the macro models in macros/
+# Files and runs as the design file lists them, the macro models in macros/
 # and a model of the kit's clock gate cell
-TB_DESIGN      := python3 -c "import json; d = json.load(open('design.json')); print
+TB_DESIGN      := python3 -c "import json; d = json.load(open('$(TB_DESIGN_JSON)')); print
 TB_RTL_FILES   := $(shell $(TB_DESIGN)(' '.join(d['files']))")
 TB_BENCH_FILES := $(shell $(TB_DESIGN)(' '.join(d['bench']['files']))")
 TB_TIMESCALE   := $(shell $(TB_DESIGN)(d['bench']['timescale'])")
@@ -28,7 +29,7 @@ TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_
 # Build
 # ============================================================================
 
-$(TB_DIR)/lanes_%/V$(TB_TOP): $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) design.json
+$(TB_DIR)/lanes_%/V$(TB_TOP): $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) $(TB_DESIGN_JSON)
 	@mkdir -p $(@D)
 	$(SIM_VERILATOR) $(VERILATOR_FLAGS) --timescale $(TB_TIMESCALE) -DGRD_LANES=$* \
 	    --top-module $(TB_TOP) -Mdir $(@D) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
