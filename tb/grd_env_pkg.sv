@@ -193,6 +193,45 @@ package grd_env_pkg;
     endtask
 
     // ========================================================================
+    // ring_clk phase
+    // ========================================================================
+
+    // Time from a rising edge of clk to the next rising edge of ring_clk
+    task ring_phase_now(output real phase);
+      real edge_time;
+      @(posedge vif.ring_clk);
+      edge_time = $realtime;
+      @(posedge vif.clk);
+      phase = clk_period - ($realtime - edge_time);
+      if (phase > clk_period - 0.001)
+        phase = 0.0;
+    endtask
+
+    // Moves ring_clk later until it rises phase ns after clk, by stretching
+    // one low phase; the ring must be idle, since one ring cycle grows
+    task set_ring_phase(real phase);
+      real now_phase;
+      real stretch;
+      ring_phase_now(now_phase);
+      stretch = phase - now_phase;
+      while (stretch < 0.0)
+        stretch += clk_period;
+      vif.ring_stretch = stretch;
+      wait_ring_cycles(2);
+      ring_phase_now(now_phase);
+      if (now_phase < phase - 0.002 || now_phase > phase + 0.002)
+        fail($sformatf("ring_clk rises %0.3f ns after clk, %0.3f ns was set", now_phase, phase));
+    endtask
+
+    // Three phases besides the bench's own, each at least 0.1 of a cycle
+    // from a clk edge, so no ring_clk edge meets a clk edge
+    function void sweep_phases(output real phases[3]);
+      phases[0] = 0.1 * clk_period;
+      phases[1] = 0.35 * clk_period;
+      phases[2] = 0.6 * clk_period;
+    endfunction
+
+    // ========================================================================
     // Ring host
     // ========================================================================
 
@@ -1622,7 +1661,9 @@ package grd_env_pkg;
       misses         = probe_misses;
     endtask
 
-    task table_cut_by_reset();
+    // The rst_n sweep at the present ring_clk phase; took_new carries the
+    // outcome of the last step from one phase to the next
+    task table_cut_sweep(inout bit took_new);
       grd_sample        probe[$];
       logic [15:0]      body[8];
       logic [15:0]      status;
@@ -1631,12 +1672,15 @@ package grd_env_pkg;
       int               new_taps[4];
       int               misses;
       int               outcomes[2];
-      bit               took_new;
+      string            switches;
+      bit               was_new;
+      bit               backwards;
+      real              ring_phase;
       real              ring_period;
       real              edge_time;
 
       set_watchdog(200000.0, 3000);
-      took_new = 1;
+      ring_phase_now(ring_phase);
       @(posedge vif.ring_clk);
       edge_time = $realtime;
       @(posedge vif.ring_clk);
@@ -1700,13 +1744,42 @@ package grd_env_pkg;
             fail({$sformatf("phase %0d holds neither its old taps nor all four new ones after rst_n at %0.2f ns, ",
                             PROBE_PHASE, offset), $sformatf("%0d beats differ, first %s", misses, probe_first)});
         end
+        if (step > 0 && was_new && !took_new)
+          backwards = 1;
+        if (step > 0 && took_new != was_new)
+          switches = {switches, (switches == "") ? "" : ",", $sformatf(" between %0.2f and %0.2f ns", offset - 0.5,
+                                                                        offset)};
+        was_new = took_new;
         outcomes[took_new]++;
         note($sformatf("rst_n at %0.2f ns from the TABLE status word: phase %0d holds its %s taps", offset, PROBE_PHASE,
                        took_new ? "new" : "old"));
       end
+      note({$sformatf("ring_clk %0.3f ns after clk: the rst_n sweep left the old taps %0d times and wrote the new ",
+                      ring_phase, outcomes[0]),
+            $sformatf("ones %0d times, switching%s", outcomes[1], (switches == "") ? " nowhere" : switches)});
       if (outcomes[0] == 0 || outcomes[1] == 0)
-        fail($sformatf("the rst_n sweep left the old taps %0d times and wrote the new ones %0d times; both must be seen",
-                       outcomes[0], outcomes[1]));
+        fail({$sformatf("ring_clk %0.3f ns after clk: the rst_n sweep left the old taps %0d times and wrote the new ",
+                        ring_phase, outcomes[0]),
+              $sformatf("ones %0d times; both must be seen", outcomes[1])});
+
+      // A later rst_n can only let the write through, so the outcome switches once
+      if (backwards)
+        fail($sformatf("ring_clk %0.3f ns after clk: the old taps came back at a later rst_n, switching%s", ring_phase,
+                       switches));
+    endtask
+
+    // The sweep at the bench's own ring_clk phase, then at three more
+    task table_cut_by_reset();
+      real phases[3];
+      bit  took_new;
+
+      sweep_phases(phases);
+      took_new = 1;
+      table_cut_sweep(took_new);
+      foreach (phases[n]) begin
+        set_ring_phase(phases[n]);
+        table_cut_sweep(took_new);
+      end
 
       // every other phase kept its contents
       add_random_tiles(0, 15, 2, 200, 0, 0);
@@ -1754,8 +1827,9 @@ package grd_env_pkg;
       end
     endtask
 
-    // A stop swept in clk cycles across a held-back sample_tlast beat
-    task stop_tlast_sweep();
+    // A stop swept in clk cycles across a held-back sample_tlast beat, at
+    // the present ring_clk phase
+    task stop_tlast_sweep_at();
       logic [15:0] body[8];
       logic [15:0] status;
       logic [15:0] data;
@@ -1763,8 +1837,11 @@ package grd_env_pkg;
       string       listed;
       bit          crossed;
       bit          steady;
+      int          crossing;
       int          short_gap;
+      real         ring_phase;
 
+      ring_phase_now(ring_phase);
       body      = '{default: 16'h0};
       short_gap = 1;
       for (int delay = 4; delay <= 16; delay++) begin
@@ -1817,17 +1894,36 @@ package grd_env_pkg;
         listed = {listed, $sformatf(" %0d", gaps[n])};
         if (crossed && gaps[n] != short_gap)
           steady = 0;
-        if (n > 0 && gaps[n - 1] > short_gap && gaps[n] == short_gap)
-          crossed = 1;
+        if (n > 0 && gaps[n - 1] > short_gap && gaps[n] == short_gap && !crossed) begin
+          crossed  = 1;
+          crossing = 4 + n;
+        end
       end
-      note($sformatf("stop at sample_tlast: cycles from the tlast beat to the fall of sample_tready, offsets 4 to 16:%s",
-                     listed));
+      note({$sformatf("ring_clk %0.3f ns after clk, stop at sample_tlast: cycles from the tlast beat to the fall ",
+                      ring_phase),
+            $sformatf("of sample_tready, offsets 4 to 16:%s", listed),
+            crossed ? $sformatf(", same cycle at offset %0d", crossing) : ""});
       if (!crossed)
-        fail($sformatf("the stop sweep never saw a longer gap next to the short gap (%0d):%s", short_gap, listed));
+        fail({$sformatf("ring_clk %0.3f ns after clk: the stop sweep never saw a longer gap next to the short ",
+                        ring_phase),
+              $sformatf("gap (%0d):%s", short_gap, listed)});
       else if (!steady)
-        fail($sformatf("a stop taken before the tlast beat left a gap other than the short gap (%0d):%s", short_gap,
-                       listed));
+        fail({$sformatf("ring_clk %0.3f ns after clk: a stop taken before the tlast beat left a gap other than the ",
+                        ring_phase),
+              $sformatf("short gap (%0d):%s", short_gap, listed)});
       check_registers("after the stop at sample_tlast");
+    endtask
+
+    // The sweep at the bench's own ring_clk phase, then at three more
+    task stop_tlast_sweep();
+      real phases[3];
+
+      sweep_phases(phases);
+      stop_tlast_sweep_at();
+      foreach (phases[n]) begin
+        set_ring_phase(phases[n]);
+        stop_tlast_sweep_at();
+      end
     endtask
 
     // ========================================================================

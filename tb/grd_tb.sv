@@ -73,12 +73,16 @@ module grd_tb;
     end
     #(ring_phase);
 
-    // The counters run floods the ring for a while at 1 ns
+    // The counters run floods the ring for a while at 1 ns. A stretch set by
+    // a test lengthens one low phase, which moves ring_clk against clk.
     forever begin
+      real stretch;
       tbif.ring_clk = 1;
       #((tbif.ring_fast ? 1.0 : ring_period) / 2.0);
       tbif.ring_clk = 0;
-      #((tbif.ring_fast ? 1.0 : ring_period) / 2.0);
+      stretch           = tbif.ring_stretch;
+      tbif.ring_stretch = 0.0;
+      #((tbif.ring_fast ? 1.0 : ring_period) / 2.0 + stretch);
     end
   end
 

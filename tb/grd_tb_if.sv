@@ -44,5 +44,6 @@ interface grd_tb_if;
   bit           background_stop;
   bit           start_window;
   bit           ring_fast;
+  real          ring_stretch;
   bit           grid_probe;
 endinterface
