@@ -254,6 +254,32 @@ a ring reset that drops the request leaves the data stable while the clk side ma
 still see the request. The snapshot handshake is a toggle pair that recovers from
 a reset on either side by capturing once more.
 
+Two outcomes of the interface description depend on where a ring_clk edge falls
+against clk: a TABLE write cut by rst_n, and a stop that meets a sample_tlast
+beat. Both are decided in the clk domain alone. The ring domain takes the status
+word at a ring_clk edge and raises the command request there. Its own copy of
+rst_n is two ring_clk edges old, so it answers OK to every rst_n that falls less
+than 20 ns before that edge and takes no part in the race. In the clk domain the
+first stage of the command request synchronizer in ``grd_control`` and the first
+stage of the rst_n synchronizer in ``grd_reset_sync`` sample at the same clk
+edges. The table write goes ahead when the request is first seen high at an
+earlier clk edge than rst_n is first seen low, and is dropped when rst_n is
+first seen at the same edge or before. The write is one clk-domain enable over
+taps held stable by the handshake, and a first stage that goes metastable
+resolves to one edge or the next, so the table entry takes all four taps or
+none. The phase of ring_clk only decides which clk edge follows the status
+word's edge. It moves the rst_n time at which the outcome changes, which lies at
+that clk edge and so less than one clk period after the status word's edge, but
+it cannot change the two outcomes or add a third.
+
+A stop reaches the run state two clk edges after the first clk edge that sees
+its request. The tile boundary is then decided by the clk cycle of the
+sample_tlast beat, which is in the clk domain too. Counted in clk cycles from
+the first clk edge after the status word's edge, the cycle in which stop and
+tlast meet is the same at every phase. The acknowledge and snapshot crossings
+end the command's busy time and return status, and decide neither outcome.
+Section 10.2 gives both sweeps at four phases.
+
 4.3 Resets
 ----------
 
@@ -421,7 +447,8 @@ appears once more for each reset or conflict case that it checks.
                    later sample, first plane above last plane, tiles back to back
    edges           stop swept in clk cycles across a held-back sample_tlast beat: the beat is
                    taken, planes as the model, sample_tready low after its fall, STATUS.running
-                   clears; falls 1 cycle and more cycles after the beat at adjacent offsets
+                   clears; falls 1 cycle and more cycles after the beat at adjacent offsets, at
+                   each of four ring_clk phases (section 10.2)
    backpressure    grid_tready toggling every cycle and in random bursts
    ring            refused writes and starts during a run, stop and restart, wrong-length and
                    unknown packets, a packet cut short by one of unknown opcode (two drops),
@@ -432,8 +459,9 @@ appears once more for each reset or conflict case that it checks.
                    high in the first clk cycle after the release
    reset_clk       TABLE write cut by rst_n, swept in 0.5 ns steps across the edge that takes
                    its status word: answered OK, then a probe tile finds the old or all four
-                   new taps of the phase, and both outcomes are seen; CLK_RESET during the
-                   reset, other phases unchanged
+                   new taps of the phase; at each of four ring_clk phases (section 10.2) both
+                   outcomes are seen, the old taps at the earlier offsets; CLK_RESET during
+                   the reset, other phases unchanged
    reset_clk       rst_n released while a TABLE passes on the ring (answered BUSY), with the
                    probe tile offered and grid_tready high in the first clk cycle after it
    reset_ring      ring_rst_n released at every word position, here and upstream
@@ -468,6 +496,36 @@ acquisitions. The tile holds 1,476 samples, 118 to 126 a plane, against the 20 a
 plane that 80% of peak needs at L = 8. I and Q are pseudo-random within +-8191.
 The kernel is Kaiser-Bessel, of width 4 with beta = 7.
 
+10.2 Phase of ring_clk
+----------------------
+
+In a run without a seed the testbench starts ring_clk 3.3 ns after time zero, so
+that it rises 0.8 ns after a rising edge of clk, and both sweeps of section 4.2
+run there first. The reset_clk and edges runs then move ring_clk later by
+stretching one of its low phases, to 0.1, 0.35 and 0.6 ns after clk, and repeat
+the sweep at each. Every ring_clk edge then lies at least 0.1 ns from a clk
+edge, and so does every rst_n step except at 0.8 ns, where rst_n falls 0.05 ns
+after a clk edge. At each phase the TABLE sweep must find both outcomes, the old
+taps at the earlier offsets, and the stop sweep must find the 1-cycle gap next
+to a longer one. Table 8 gives what the runs printed, which was the same in the
+two-state and the four-state simulator (make bench and make bench-four-state).
+The TABLE offset is the fall of rst_n after the ring_clk edge that takes the
+status word, and the predicted change is at the first clk edge after it. The
+stop offset is counted in clk cycles from the ring_clk edge that drives the
+status word onto ring_in.
+
+.. table:: Table 8. Sweeps at four ring_clk phases
+
+   ================= ============================ ============ =====================
+   ring_clk after    TABLE outcome changes        Predicted    Stop meets tlast
+   clk               between                      change       at offset
+   ================= ============================ ============ =====================
+   0.8 ns            -0.25 and 0.25 ns            0.2 ns       12
+   0.1 ns            0.75 and 1.25 ns             0.9 ns       12
+   0.35 ns           0.25 and 0.75 ns             0.65 ns      12
+   0.6 ns            0.25 and 0.75 ns             0.4 ns       12
+   ================= ============================ ============ =====================
+
 11 Sign-off
 ===========
 
@@ -493,10 +551,10 @@ at SS, TT and FF.
 The RTL is frozen at L = 8 from the commit that adds this section. A later
 change to rtl/ needs a reason from a sign-off report, a review finding or a
 failing test, and its commit names that reason. The outline is frozen with the
-RTL. The floorplan script builds exactly the rows and sites of Table 8 and
+RTL. The floorplan script builds exactly the rows and sites of Table 9 and
 stops if the starting utilization leaves 52% +- 0.5%.
 
-.. table:: Table 8. Frozen outline
+.. table:: Table 9. Frozen outline
 
    ============ ============ ============= ============= ==========================
    Outline      Width        Height        Area          Rows and sites
