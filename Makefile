@@ -141,16 +141,20 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.hash
 
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ECO_CONFIG     := signoff/$(DESIGN)_drop_clear.toml
 CI_THREADS     ?= 8
 
-# The bench and its coverage and mutants on the RTL, the flow through global
-# placement (which fails on an unconstrained endpoint, an unmatched constraint,
-# an illegal macro or a loose supply pin), the placed netlist proved equal to
-# the RTL, the constraints and taps of the placed design, and the project's own
-# floorplan, scan and stack checks with their bad inputs
+# The bench and its coverage and mutants on the RTL of both releases, the
+# flow through global placement (which fails on an unconstrained endpoint, an
+# unmatched constraint, an illegal macro or a loose supply pin), the placed
+# netlist proved equal to the RTL, the constraints and taps of the placed
+# design, and the project's own floorplan, scan, stack and patch checks with
+# their bad inputs
 .PHONY: ci
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
+	$(MAKE) eco-sources check-eco-patch-cases
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
 	$(MAKE) place
 	$(MAKE) equivalence NETLIST=$(BUILD)/flow/placed.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
@@ -161,35 +165,52 @@ ci: tech
 # ============================================================================
 
 SIGNOFF_THREADS ?= 8
-SOURCES_BUILT   := $(BUILD)/backend/grd_engine_sources.toml
+SOURCES_BUILT   := $(BACKEND_DIR)/grd_engine_sources.toml
 
 # The feed points are committed for the sign-off configuration and must equal
 # the ones that the routed layout gives
 .PHONY: check-sources
-check-sources: $(BUILD)/backend/final.def
+check-sources: $(BACKEND_DIR)/final.def
 	tclsh flow/power_sources.tcl $< $(SOURCES_BUILT)
 	diff -u signoff/grd_engine_sources.toml $(SOURCES_BUILT)
 
-# Every level from the checkout to GDS and the hand-off views, the sign-off
-# command, and the project's own checks. Each step runs even when an earlier
-# one failed, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff \
-                      check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
-
-.PHONY: check-stack-views check-scan-routed signoff
+.PHONY: check-stack-views check-scan-routed
 check-stack-views: finish
-	$(MAKE) check-stack STACK_GDS=$(BUILD)/backend/$(DESIGN).gds STACK_LEF=$(BUILD)/backend/views/$(DESIGN).lef
+	$(MAKE) check-stack STACK_GDS=$(BACKEND_DIR)/$(DESIGN).gds STACK_LEF=$(VIEW_DIR)/$(DESIGN).lef
 
 check-scan-routed: finish
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/backend/views/$(DESIGN).v
+	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
+# Hand-off views: release 1.1 from the ECO's layout, release 1.0 from its own
+.PHONY: handoff handoff-1.0
+handoff: eco-layout
+	$(ECO_LAYOUT) handoff-layout
+
+handoff-1.0: finish views
+	$(MAKE) handoff-layout
+
+# Every level from the checkout to GDS and the hand-off views, for release
+# 1.0 and the ECO on it, the sign-off command on both, and the project's own
+# checks on each layout. Each step runs even when an earlier one failed, and
+# the target fails if any did.
+SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff-1.0 \
+                      check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
+ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
+
+.PHONY: signoff
 signoff:
 	$(MAKE) tech finish views
+	$(MAKE) eco-layout
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed eco-sign-off"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(ECO_LAYOUT) $$check || failed="$$failed eco-$$check"; \
+	done; \
+	$(MAKE) eco-bench-four-state || failed="$$failed eco-bench-four-state"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -86,3 +86,64 @@ eco-bench: $(ECO_DESIGN)
 
 eco-bench-four-state: $(ECO_DESIGN)
 	$(ECO_BENCH) bench-four-state
+
+# ============================================================================
+# ECO on the routed 1.0 layout
+# ============================================================================
+
+# The stage adds the new logic as cells in place of fill and routes the nets
+# it touched. The finish stage of 1.0, run unchanged on its result, fills the
+# gaps that remain and writes the database, netlist, parasitics and abstract.
+ECO_BACKEND_DIR := $(ECO_DIR)/backend
+ECO_START_DB    := $(BUILD)/backend/final.odb
+ECO_FINAL       := $(ECO_BACKEND_DIR)/final.odb $(ECO_BACKEND_DIR)/final.def \
+                   $(ECO_BACKEND_DIR)/views/$(DESIGN).v $(ECO_BACKEND_DIR)/views/$(DESIGN).lef \
+                   $(VIEW_CORNERS:%=$(ECO_BACKEND_DIR)/views/$(DESIGN)_%.spef)
+
+# The later steps of 1.0 (GDS, pictures, timing models, hand-off and checks)
+# run in a second make on the ECO's folder, which takes its final database
+# as given
+ECO_LAYOUT = $(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND_DIR) $(addprefix -o ,$(ECO_FINAL))
+
+.PHONY: eco-route eco-final eco-layout
+eco-route:  $(ECO_BACKEND_DIR)/route.odb
+eco-final:  $(ECO_FINAL)
+eco-layout: $(ECO_FINAL)
+	$(ECO_LAYOUT) finish views
+
+ifneq ($(BACKEND_DIR),$(ECO_BACKEND_DIR))
+
+define run_eco
+	@mkdir -p $(ECO_BACKEND_DIR)/logs
+	BACKEND_BUILD=$(ECO_BACKEND_DIR) ECO_START_DB=$(ECO_START_DB) \
+	    $(PNR) -exit -no_splash $(1) 2>&1 | tee $(ECO_BACKEND_DIR)/logs/$(2).log
+endef
+
+$(ECO_BACKEND_DIR)/eco.hash: $(ECO_START_DB) FORCE
+	$(call update_hash,$(BACKEND_COMMON) flow/eco.mk flow/eco_drop_clear.tcl $(ECO_START_DB))
+
+$(ECO_BACKEND_DIR)/route.odb $(ECO_BACKEND_DIR)/route.def &: $(ECO_BACKEND_DIR)/eco.hash
+	$(call run_eco,flow/eco_drop_clear.tcl,eco)
+
+$(ECO_BACKEND_DIR)/finish.hash: $(ECO_BACKEND_DIR)/route.odb FORCE
+	$(call update_hash,$(BACKEND_COMMON) flow/finish.tcl $(ECO_BACKEND_DIR)/route.odb)
+
+$(ECO_FINAL) &: $(ECO_BACKEND_DIR)/finish.hash
+	$(call run_eco,flow/finish.tcl,finish)
+
+endif
+
+# ============================================================================
+# Bound on the cells that the ECO adds
+# ============================================================================
+
+# The patched synthesis builds the next state of the changed registers from
+# the cells of their fan-in cones. Placing those cones anew is the largest
+# patch that the change can need, so their count bounds the cells added.
+ECO_REGISTERS   := u_ring.drop_count* u_ring.ring_out_data*
+ECO_CONE_REPORT := $(ECO_SYNTH_DIR)/cone_cells.txt
+
+.PHONY: eco-bound
+eco-bound: eco-synth
+	ECO_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_CONE_REPORT=$(ECO_CONE_REPORT) \
+	    $(PNR) -exit -no_splash flow/eco_cone.tcl

@@ -18,9 +18,10 @@ HANDOFF_BUILT  := $(DESIGN)_physical.v $(HANDOFF_MODES:%=$(DESIGN)_%.sdc) \
                   $(DESIGN)_pins.txt $(DESIGN)_views.txt
 HANDOFF_FILES  := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_BUILT))
 
-.PHONY: handoff handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
+.PHONY: handoff-layout handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
 
-handoff: handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
+# The views of the layout in BACKEND_DIR; the Makefile names the release
+handoff-layout: handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
 	@echo "handoff: views in $(HANDOFF_DIR), stack and constraint checks passed"
 
 handoff-views: $(HANDOFF_FILES)
