@@ -31,3 +31,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The patched synthesis builds the next state of u_ring.drop_count and
+# u_ring.ring_out_data from 222 cells, the fan-in cones of their D pins up to
+# registers and ports (make eco-bound). Placing those cones anew is the
+# largest patch that the change can need.
+[[goal]]
+figure = "cells_added"
+max    = 222
