@@ -12,6 +12,9 @@ registers, and the outcome wherever two requests meet on one address or
 resource. A testbench that drives only the ports can be written from it. The
 architecture behind these rules is in the Trierarch-GRD specification.
 
+The document describes release 1.1. Release 1.0 differs in one point only, a
+WRITE to DROP_COUNT, and Tables 7, 9 and 10 give its outcome in both releases.
+
 1 Ports
 =======
 
@@ -225,9 +228,9 @@ eight takes it again. Table 5 gives the packets.
    ====== ============ ====== ============================================================
 
 The host sends the status word as 0. The target engine replaces it with a
-status code from Table 6, and for READ it replaces the data word too. Every
-other word passes unchanged. A command takes effect when its status word is
-taken.
+status code from Table 6. It replaces the data word too for a READ, and in
+release 1.1 for a WRITE to DROP_COUNT (section 5.4). Every other word passes
+unchanged. A command takes effect when its status word is taken.
 
 .. table:: Table 6. Status codes
 
@@ -269,7 +272,8 @@ at most about ten ring_clk cycles old.
    0x01    PLANES        R/W  [7:0] first plane, [15:8] last plane. Reset 0x0000
    0x02    STATUS        R    Table 8
    0x03    LATE_COUNT    R    late samples since the run started, saturating at 0xFFFF
-   0x04    DROP_COUNT    R    packets dropped by this engine's decoder, saturating at 0xFFFF
+   0x04    DROP_COUNT    R/W  packets dropped by this engine's decoder, saturating at 0xFFFF.
+                              A write clears it (release 1.1). Read-only in release 1.0
    0x05    SEEK_COUNT    R    sample beats discarded while seeking a first sample, saturating
    ======= ============= ==== ===================================================================
 
@@ -297,32 +301,62 @@ engine is already stopped.
 
 .. table:: Table 9. Commands
 
-   ============================= ========= ===============================================
-   Command                       Status    Effect
-   ============================= ========= ===============================================
-   WRITE CONTROL 1, ready        OK        start: the clk domain takes PLANES, clears
-                                           LATE_COUNT, SEEK_COUNT and the late flag,
-                                           and starts seeking a first sample
-   WRITE CONTROL 1, not ready    REFUSED   none
-   WRITE CONTROL 0, running      OK        stop at the next tile boundary (section 6.3)
-   WRITE CONTROL 0, not running  OK        none
-   WRITE PLANES, not running     OK        PLANES takes the data word
-   WRITE PLANES, running         REFUSED   none
-   WRITE other address           REFUSED   none
-   READ 0x00 to 0x05             OK        data word replaced by the register
-   READ 0x02 or 0x04, clk_reset  OK        data word replaced by the register
-   READ other address            REFUSED   data word replaced by 0
-   TABLE, ready                  OK        phase [5:0] of the table takes taps 0 to 3
-   TABLE, not ready              REFUSED   none
-   other command, clk_reset      CLK_RESET none; a READ returns 0
-   ============================= ========= ===============================================
+   =============================== ========= ===============================================
+   Command                         Status    Effect
+   =============================== ========= ===============================================
+   WRITE CONTROL 1, ready          OK        start: the clk domain takes PLANES, clears
+                                             LATE_COUNT, SEEK_COUNT and the late flag,
+                                             and starts seeking a first sample
+   WRITE CONTROL 1, not ready      REFUSED   none
+   WRITE CONTROL 0, running        OK        stop at the next tile boundary (section 6.3)
+   WRITE CONTROL 0, not running    OK        none
+   WRITE PLANES, not running       OK        PLANES takes the data word
+   WRITE PLANES, running           REFUSED   none
+   WRITE DROP_COUNT, release 1.1   OK        DROP_COUNT clears, and the data word is
+                                             replaced by the count before the clear
+                                             (section 5.4), in every clk-domain state
+   WRITE DROP_COUNT, release 1.0   REFUSED   none (CLK_RESET during a clk reset)
+   WRITE other address             REFUSED   none
+   READ 0x00 to 0x05               OK        data word replaced by the register
+   READ 0x02 or 0x04, clk_reset    OK        data word replaced by the register
+   READ other address              REFUSED   data word replaced by 0
+   TABLE, ready                    OK        phase [5:0] of the table takes taps 0 to 3
+   TABLE, not ready                REFUSED   none
+   other command, clk_reset        CLK_RESET none; a READ returns 0
+   =============================== ========= ===============================================
 
-During a clk reset only READs of STATUS and DROP_COUNT are answered OK, and
-the engine's copy of the clk-domain state reads as zero. CLK_RESET is checked
-first, then BUSY, then the other cases. A CONTROL or TABLE write is BUSY while
-an earlier one is in flight (section 5.2), and after either reset until a fresh
-copy of the clk-domain state has arrived. A READ is never BUSY. WRITE CONTROL 0
-while not running sends nothing to the clk domain.
+During a clk reset only READs of STATUS and DROP_COUNT, and in release 1.1 a
+WRITE to DROP_COUNT, are answered OK, and the engine's copy of the clk-domain
+state reads as zero. CLK_RESET is checked first, then BUSY, then the other
+cases. A CONTROL or TABLE write is BUSY while an earlier one is in flight
+(section 5.2), and after either reset until a fresh copy of the clk-domain state
+has arrived. A READ is never BUSY, and neither is a WRITE to DROP_COUNT. WRITE
+CONTROL 0 while not running sends nothing to the clk domain.
+
+5.4 Clearing DROP_COUNT
+-----------------------
+
+In release 1.1 a WRITE to DROP_COUNT reads and clears the count in one packet.
+The data word that the host sends is ignored and leaves on ring_out_data
+replaced by the count as it stands when the data word passes. The count clears
+when the status word is taken, and the status word leaves as OK. A drop is
+counted only at a header or at a word after a status word, never between a
+packet's data word and its status word, so the data word holds every drop
+counted before the clear, and none is lost between reading and clearing. A drop
+counted after the status word, by a word that makes the packet too long or by a
+later packet, counts from zero. A clear at saturation returns 0xFFFF.
+
+The clear needs nothing from the clk domain, so it is answered OK during a clk
+reset and while CONTROL and TABLE writes are BUSY. A WRITE to DROP_COUNT that
+is cut short before its status word clears nothing and is dropped like any other
+packet, but its data word, if one passed, has already been replaced by the
+count. A WRITE to DROP_COUNT with a hop count other than 0 passes unchanged and
+clears nothing in this engine. After ring_rst_n the count is 0, and the first
+packet may be such a WRITE, which is answered OK with a data word of 0.
+
+In release 1.0 DROP_COUNT is read-only, a WRITE to it is answered REFUSED, or
+CLK_RESET during a clk reset, and its words pass unchanged. The count then
+clears only with ring_rst_n.
 
 6 Operation
 ===========
@@ -408,4 +442,11 @@ Table 10 gives the outcome wherever two requests meet on one resource.
    two commands in quick succession             the second is BUSY until the first is done
    stop and tlast in the same cycle             the tile ends with that beat, sample_tready is low from the
                                                 next cycle, and the engine stops after the tile's planes
+   WRITE DROP_COUNT against a drop (1.1)        a drop before the status word is in the data word and is
+                                                cleared, and a drop after it counts from zero
+   WRITE DROP_COUNT with extra words (1.1)      cleared at the status word, then the packet counts one drop
+   WRITE DROP_COUNT cut short (1.1)             nothing is cleared, and the drops are counted as for any
+                                                packet
+   WRITE DROP_COUNT during rst_n or BUSY (1.1)  OK and cleared
+   WRITE DROP_COUNT (1.0)                       REFUSED, or CLK_RESET during rst_n, and nothing is cleared
    =========================================== =============================================================
