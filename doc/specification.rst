@@ -405,7 +405,9 @@ own share. The chip's grid above M7 takes its own share of the chip's budget.
 The reference model is bit-exact and comes from this document and the interface
 description. The testbench is self-checking, drives only the ports and checks
 every grid beat against the model. Its runs are listed in Table 7, where a run
-appears once more for each reset or conflict case that it checks.
+appears once more for each reset or conflict case that it checks. Rows marked
+1.1 are checks of the testbench of release 1.1, and their cases a to h are
+those of section 13.
 
 .. table:: Table 7. Testbench runs
 
@@ -443,10 +445,32 @@ appears once more for each reset or conflict case that it checks.
    random          random tiles, coordinates, plane ranges and backpressure (seeds 1 and 2)
    counters        SEEK_COUNT and LATE_COUNT past 0xFFFF in one run, DROP_COUNT from 0xFFFC
                    by two drops at a time to saturation, with ring_clk at 1 ns for the flood
+   ring 1.1        WRITE DROP_COUNT after power-on, after dropped packets and during a run,
+                   answered OK with the count before the clear in its data word, and a READ
+                   in the next packet returns 0 (case a)
+   ring 1.1        WRITE DROP_COUNT with one word after its status word, answered OK with the
+                   count, after which DROP_COUNT reads 1 (case b)
+   counters 1.1    WRITE DROP_COUNT at 0xFFFF, which returns 0xFFFF and clears, after which
+                   one drop reads 1 (case c)
+   reset_clk 1.1   WRITE DROP_COUNT with rst_n low, and right behind a stop with the start
+                   behind it BUSY, both answered OK with the count and cleared (case d)
+   ring 1.1        WRITE DROP_COUNT cut short by a READ and by a header of unknown opcode,
+                   with nothing cleared, one and two drops added, and the count in the data
+                   word that passed (case e)
+   reset_ring 1.1  WRITE DROP_COUNT cut after its header and after its data word by the next
+                   header, as an upstream ring_rst_n leaves it, with nothing cleared (case e)
+   ring 1.1        WRITE DROP_COUNT with hop 1, whose words pass unchanged while the count
+                   stays as it was (case f)
+   reset_ring 1.1  ring_rst_n released at every word of a WRITE DROP_COUNT, stopped and
+                   running, where the first packet after the release is answered OK with a
+                   data word of 0 and a packet cut by the release is not answered (case g)
+   ring 1.1        READ of DROP_COUNT, a WRITE cut short and WRITE DROP_COUNT back to back,
+                   where the last data word is the READ's value plus the drop and the count
+                   then reads 0 (case h)
    =============== ===========================================================================
 
 The sign-off command runs twelve runs at most, so the counters run took the
-slot of a third random seed.
+slot of a third random seed, and release 1.1 adds its checks to existing runs.
 
 The workload figure is 100 x samples x (64/L) / cycles, counted from the first
 accepted sample to the last grid beat.
@@ -510,3 +534,68 @@ RTL changes followed the freeze. DROP_COUNT now counts two packets for a header
 of unknown opcode that cuts a packet short, on a failing bench check, and
 STATUS.refused was removed as functionless, on review finding R-6. The netlist
 then starts at 52.07%.
+
+13 Release 1.1
+==============
+
+Release 1.1 changes one register. A WRITE to DROP_COUNT (ring address 0x04)
+clears the count and is answered OK, and its data word leaves on ring_out_data
+replaced by the count just before the clear. The host then reads and clears the
+count in one packet, and no drop is lost between the two. In release 1.0 the
+register is read-only and such a WRITE is answered REFUSED, or CLK_RESET during
+a clk reset. The count then clears only with ring_rst_n, which also resets
+PLANES and drops the words in flight on the chain.
+
+The clear belongs to the ring domain. It is never BUSY, it is answered OK during
+a clk reset as a READ of DROP_COUNT is, and it takes effect when the status word
+is taken. The decoder counts a drop only at a header or at a word after a status
+word, never between a packet's data word and its status word, so the data word
+holds every drop counted before the clear, and a drop counted later starts from
+zero. The outcome of each case is given in the interface description, sections
+5.3 and 5.4. Table 9 lists the cases that the testbench of release 1.1 checks,
+and Table 7 gives the runs that check them.
+
+.. table:: Table 9. Release 1.1 cases
+
+   ==== ============================================================= =================================================
+   Case Packet                                                        Outcome
+   ==== ============================================================= =================================================
+   a    WRITE DROP_COUNT                                              OK, the count in the data word, then a READ
+                                                                      returns 0
+   b    WRITE DROP_COUNT with one word after its status word          cleared at the status word, then the extra word
+                                                                      counts one drop and DROP_COUNT reads 1
+   c    WRITE DROP_COUNT at saturation                                0xFFFF in the data word, then 0, and counting
+                                                                      starts again from 0
+   d    WRITE DROP_COUNT during rst_n, and right after a CONTROL      OK and cleared
+        write while the commands behind it are BUSY
+   e    WRITE DROP_COUNT cut short by a header before its status word nothing cleared, and the drops counted as in
+                                                                      release 1.0
+   f    WRITE DROP_COUNT with hop 1                                   the words pass unchanged and the count stays
+   g    WRITE DROP_COUNT as the first packet after ring_rst_n         OK and cleared, with a data word of 0
+   h    a drop between a READ of DROP_COUNT and a WRITE to it         the drop is in the WRITE's data word
+   ==== ============================================================= =================================================
+
+The change is made as an ECO. The RTL, testbench, reference model and scripts of
+release 1.0 stay as they are, so that make still rebuilds its layout. The RTL and
+testbench changes are patches in eco/, which make eco-sources applies in name
+order to a copy of the sources in the build folder. A hunk that does not apply
+exactly stops the copy. The ring gains three terms and no flop: the clear in
+DROP_COUNT's next state, the OK answer in the status word's next state, and the
+count in place of the data word. The reference model holds no ring
+behaviour, so it has no patch, and the testbench's own expectations of the ring
+(the count that it expects and the handling that it expects of each ring word)
+carry the change. The copy is synthesized with the settings of release 1.0 into
+a folder of its own. The sign-off configuration of release 1.1,
+signoff/grd_engine_drop_clear.toml, includes the same limits, takes its design
+from the patched copy and holds the ports, pins, pin order, outline, placement
+and clock tree of the 1.0 layout in its frozen table.
+
+make eco-bench and make eco-bench-four-state run the twelve runs of the patched
+copy in the two-state and four-state simulators, and every run passes in both.
+The longest, counters, takes about 4 s in the two-state simulator against the
+40 s allowed a run. The sign-off command's design, bench, coverage and mutants
+checks of the release 1.1 configuration pass, with 628 of 628 lines and 226 of
+226 branches covered and 30 of 30 mutants caught (20 of 20 in control logic).
+The mutants are a random draw, and that run drew none in the logic that the ECO
+adds. Case g cannot show the clear itself, because ring_rst_n has already set
+the count to 0.
