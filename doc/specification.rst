@@ -610,10 +610,10 @@ is taken. The decoder counts a drop only at a header or at a word after a status
 word, never between a packet's data word and its status word, so the data word
 holds every drop counted before the clear, and a drop counted later starts from
 zero. The outcome of each case is given in the interface description, sections
-5.3 and 5.4. Table 9 lists the cases that the testbench of release 1.1 checks,
+5.3 and 5.4. Table 10 lists the cases that the testbench of release 1.1 checks,
 and Table 7 gives the runs that check them.
 
-.. table:: Table 9. Release 1.1 cases
+.. table:: Table 10. Release 1.1 cases
 
    ==== ============================================================= =================================================
    Case Packet                                                        Outcome

@@ -4,10 +4,12 @@
 # Included by the Makefile after the other stages, whose settings, hashes and
 # routed database it takes.
 
-ECO_NAME    := drop_clear
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
+# ECO_FAULT names one more patch, a deliberate fault for the fault runs of
+# the sign-off configuration
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch)) $(ECO_FAULT)
 
 # ============================================================================
 # Patched copy of the sources
@@ -18,7 +20,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 # whose paths point into it. A hunk that does not apply exactly, offsets
 # aside, fails the copy.
 ECO_COPIED    := rtl tb model
-ECO_ORIGINALS := design.json $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f | sort))
+ECO_ORIGINALS := design.json flow/eco_design.py $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f | sort))
 ECO_DESIGN    := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -35,18 +37,13 @@ $(ECO_DESIGN): $(ECO_SRC).hash
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
-	    patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
+	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- \
 	        -d $(ECO_SRC) -i $(abspath $$patch) || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	$(PYTHON_EXE) -c 'import json, sys; \
-	    d = json.load(open("design.json")); \
-	    copy = lambda paths: [p if not p.split("/")[0] in sys.argv[2:] else sys.argv[1] + "/" + p for p in paths]; \
-	    d["files"] = copy(d["files"]); \
-	    d["bench"]["files"] = copy(d["bench"]["files"]); \
-	    d["model"] = copy([d["model"]])[0]; \
-	    json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC) $(ECO_COPIED)
+	$(PYTHON_EXE) flow/eco_design.py --design design.json --copy $(ECO_SRC) --folders $(ECO_COPIED) --out $@
 
-# A patch whose context no longer matches must stop the copy
+# A patch whose context no longer matches must stop the copy, alone or
+# behind the patches that apply
 .PHONY: check-eco-patch-cases
 check-eco-patch-cases:
 	test -n "$(wildcard tests/cases/eco_*.patch)" || { echo "no bad patches in tests/cases"; exit 1; }
@@ -54,11 +51,13 @@ check-eco-patch-cases:
 	    name=$$(basename $$case .patch); \
 	    log=$(BUILD)/tests/$$name.log; \
 	    mkdir -p $(BUILD)/tests; \
-	    if $(MAKE) --no-print-directory eco-sources ECO_SRC=$(BUILD)/tests/$$name \
-	        ECO_PATCHES="$(ECO_PATCHES) $$case" > $$log 2>&1; then \
-	        echo "$$case applied, but must not"; exit 1; \
-	    fi; \
-	    grep -F "$$case does not apply" $$log || { tail -5 $$log; exit 1; }; \
+	    for patches in "$$case" "$(ECO_PATCHES) $$case"; do \
+	        if $(MAKE) --no-print-directory eco-sources ECO_SRC=$(BUILD)/tests/$$name \
+	            ECO_PATCHES="$$patches" > $$log 2>&1; then \
+	            echo "$$case applied, but must not"; exit 1; \
+	        fi; \
+	        grep -F "$$case does not apply" $$log || { tail -5 $$log; exit 1; }; \
+	    done; \
 	done
 
 # ============================================================================
@@ -96,6 +95,7 @@ eco-bench-four-state: $(ECO_DESIGN)
 # gaps that remain and writes the database, netlist, parasitics and abstract.
 ECO_BACKEND_DIR := $(ECO_DIR)/backend
 ECO_START_DB    := $(BUILD)/backend/final.odb
+ECO_CELLS       := $(ECO_BACKEND_DIR)/reports/eco_cells.txt
 ECO_FINAL       := $(ECO_BACKEND_DIR)/final.odb $(ECO_BACKEND_DIR)/final.def \
                    $(ECO_BACKEND_DIR)/views/$(DESIGN).v $(ECO_BACKEND_DIR)/views/$(DESIGN).lef \
                    $(VIEW_CORNERS:%=$(ECO_BACKEND_DIR)/views/$(DESIGN)_%.spef)
@@ -122,7 +122,7 @@ endef
 $(ECO_BACKEND_DIR)/eco.hash: $(ECO_START_DB) FORCE
 	$(call update_hash,$(BACKEND_COMMON) flow/eco.mk flow/eco_drop_clear.tcl $(ECO_START_DB))
 
-$(ECO_BACKEND_DIR)/route.odb $(ECO_BACKEND_DIR)/route.def &: $(ECO_BACKEND_DIR)/eco.hash
+$(ECO_BACKEND_DIR)/route.odb $(ECO_BACKEND_DIR)/route.def $(ECO_CELLS) &: $(ECO_BACKEND_DIR)/eco.hash
 	$(call run_eco,flow/eco_drop_clear.tcl,eco)
 
 $(ECO_BACKEND_DIR)/finish.hash: $(ECO_BACKEND_DIR)/route.odb FORCE
@@ -147,3 +147,19 @@ ECO_CONE_REPORT := $(ECO_SYNTH_DIR)/cone_cells.txt
 eco-bound: eco-synth
 	ECO_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_CONE_REPORT=$(ECO_CONE_REPORT) \
 	    $(PNR) -exit -no_splash flow/eco_cone.tcl
+
+# ============================================================================
+# Pictures around the added cells, before and after
+# ============================================================================
+
+
+.PHONY: eco-images
+eco-images: $(ECO_BACKEND_DIR)/eco_before.png $(ECO_BACKEND_DIR)/eco_after.png
+
+$(ECO_BACKEND_DIR)/eco_before.png: $(BUILD)/backend/final.def $(ECO_CELLS) flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO_CELLS) IMAGE_OUT=$@ \
+	    $(OPENROAD) -exit -no_splash flow/eco_image.tcl 2>&1 | tee $(ECO_BACKEND_DIR)/logs/eco_before.log
+
+$(ECO_BACKEND_DIR)/eco_after.png: $(ECO_BACKEND_DIR)/final.def $(ECO_CELLS) flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO_CELLS) IMAGE_OUT=$@ \
+	    $(OPENROAD) -exit -no_splash flow/eco_image.tcl 2>&1 | tee $(ECO_BACKEND_DIR)/logs/eco_after.log

@@ -39,3 +39,22 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 222
+
+# ----------------------------------------------------------------------------
+# Faults of the new logic, which the mutants of the whole design may miss
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "eco_no_clear"
+build = "make eco-sources ECO_FAULT=tests/cases/fault_eco_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco_clk_reset_first"
+build = "make eco-sources ECO_FAULT=tests/cases/fault_eco_clk_reset_first.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco_data_kept"
+build = "make eco-sources ECO_FAULT=tests/cases/fault_eco_data_kept.patch"
+fails = "bench"
