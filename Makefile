@@ -211,6 +211,7 @@ signoff:
 	    $(ECO_LAYOUT) $$check || failed="$$failed eco-$$check"; \
 	done; \
 	$(MAKE) eco-bench-four-state || failed="$$failed eco-bench-four-state"; \
+	$(MAKE) eco-images || failed="$$failed eco-images"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -152,7 +152,8 @@ eco-bound: eco-synth
 # Pictures around the added cells, before and after
 # ============================================================================
 
-
+# OpenROAD draws the cells from each final DEF, and the added ones are
+# outlined on the picture after the ECO
 .PHONY: eco-images
 eco-images: $(ECO_BACKEND_DIR)/eco_before.png $(ECO_BACKEND_DIR)/eco_after.png
 
@@ -160,6 +161,7 @@ $(ECO_BACKEND_DIR)/eco_before.png: $(BUILD)/backend/final.def $(ECO_CELLS) flow/
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO_CELLS) IMAGE_OUT=$@ \
 	    $(OPENROAD) -exit -no_splash flow/eco_image.tcl 2>&1 | tee $(ECO_BACKEND_DIR)/logs/eco_before.log
 
-$(ECO_BACKEND_DIR)/eco_after.png: $(ECO_BACKEND_DIR)/final.def $(ECO_CELLS) flow/eco_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO_CELLS) IMAGE_OUT=$@ \
+$(ECO_BACKEND_DIR)/eco_after.png: $(ECO_BACKEND_DIR)/final.def $(ECO_CELLS) flow/eco_image.tcl flow/eco_mark.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< ECO_CELLS=$(ECO_CELLS) IMAGE_OUT=$(@:.png=_plain.png) \
 	    $(OPENROAD) -exit -no_splash flow/eco_image.tcl 2>&1 | tee $(ECO_BACKEND_DIR)/logs/eco_after.log
+	$(PYTHON_EXE) flow/eco_mark.py --image $(@:.png=_plain.png) --cells $(ECO_CELLS) --out $@

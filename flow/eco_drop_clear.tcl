@@ -358,11 +358,12 @@ write_def $eco_dir/route.def
 # ============================================================================
 
 set record [open $report_dir/eco_cells.txt w]
-puts $record [format "%-32s %-22s %9s %9s %s" cell master x_um y_um orient]
+puts $record [format "%-32s %-22s %9s %9s %9s %s" cell master x_um y_um width_um orient]
 foreach inst $eco_cells {
-    lassign [$inst getLocation] x y
-    puts $record [format "%-32s %-22s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    set box [$inst getBBox]
+    puts $record [format "%-32s %-22s %9.3f %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box getDX]) / $dbu}] [$inst getOrient]]
 }
 close $record
 

@@ -25,14 +25,15 @@ set margin 1.5
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
                [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 
-# The supply grid and the fill are left out; the added cells, if any, are
-# highlighted
-set eco_cells [get_cells -quiet eco_drop_clear_*]
-if {[llength $eco_cells]} {
-    select -type Inst -name eco_drop_clear_* -highlight 0
-}
+# Cells only: wires, the supply grid and the fill are left out
 save_image -area $area -resolution 0.01 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
     $::env(IMAGE_OUT)
+
+set record [open $::env(IMAGE_OUT).area w]
+puts $record "$area 0.01"
+close $record
