@@ -200,7 +200,7 @@ ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views hando
 .PHONY: signoff
 signoff:
 	$(MAKE) tech finish views
-	$(MAKE) eco-layout
+	$(MAKE) eco-synth eco-layout
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \

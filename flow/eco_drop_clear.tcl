@@ -112,35 +112,28 @@ set ring_first [input_net ring_in_first]
 
 set eco_prefix eco_drop_clear
 set eco_cells  {}
-set eco_nets   {}
-
-proc eco_net {name} {
-    global eco_prefix eco_nets
-    set net [odb::dbNet_create [ord::get_db_block] ${eco_prefix}_$name]
-    $net setSigType SIGNAL
-    lappend eco_nets $net
-    return $net
-}
 
 # A cell of the kit's LVT library, its output on a new net. Cell and net
 # names differ, since a netlist may not give one name to both.
 proc eco_cell {name master inputs} {
     global eco_prefix eco_cells
+    set block       [ord::get_db_block]
     set cell_master [[ord::get_db] findMaster ${master}_ASAP7_75t_L]
     if {$cell_master eq "NULL"} {
         error "eco: no master $master"
     }
-    set inst [odb::dbInst_create [ord::get_db_block] $cell_master ${eco_prefix}_$name]
+    set inst [odb::dbInst_create $block $cell_master ${eco_prefix}_$name]
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set output [eco_net ${name}_y]
+    set output [odb::dbNet_create $block ${eco_prefix}_${name}_y]
+    $output setSigType SIGNAL
     [$inst findITerm Y] connect $output
     lappend eco_cells $inst
     return $output
 }
 
-# Moves a register's D pin onto a new net, and returns the net it left
+# Takes a register's D pin off its net, and returns that net
 proc take_d_pin {flop} {
     set iterm [$flop findITerm D]
     set net   [$iterm getNet]
@@ -153,7 +146,7 @@ set opcode_0  [eco_cell opcode_0 INVx1 [list A [lindex $opcode_n 0]]]
 set address_2 [eco_cell address_2 INVx1 [list A [lindex $address_n 2]]]
 set mode_0    [eco_cell mode_0 INVx1 [list A [lindex $mode_n 0]]]
 set index_1   [eco_cell index_1 INVx1 [list A [lindex $index_n 1]]]
-set body      [eco_cell body_first_n INVx1 [list A $ring_first]]
+set not_first [eco_cell not_first INVx1 [list A $ring_first]]
 
 set zeros_low  [eco_cell zeros_low AND5x1 [list \
     A [lindex $opcode_n 1] B [lindex $opcode_n 2] C [lindex $opcode_n 3] \
@@ -164,7 +157,7 @@ set zeros_high [eco_cell zeros_high AND5x1 [list \
 set ones       [eco_cell ones AND4x1 [list \
     A $opcode_0 B $address_2 C $mode_0 D [lindex $mode_n 1]]]
 set write_drop [eco_cell write_drop AND5x1 [list \
-    A $zeros_low B $zeros_high C $ones D $ring_valid E $body]]
+    A $zeros_low B $zeros_high C $ones D $ring_valid E $not_first]]
 
 # The status word is index 2 of a WRITE, the data word any other
 set index_2   [eco_cell index_2 AND3x1 [list A [lindex $index_n 0] B $index_1 C [lindex $index_n 2]]]
@@ -346,7 +339,32 @@ dict for {name net} $touched {
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# What the router leaves is routed once more, and anything left then stops the
+# stage
+proc router_violations {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no report $report"
+    }
+    set file [open $report r]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {$count == 0 && [string trim $text] ne ""} {
+        error "eco: $report holds no violation that could be read"
+    }
+    return $count
+}
+
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set violations [router_violations $report_dir/eco_drc.rpt]
+if {$violations > 0} {
+    puts "eco: $violations router violations, routing again"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set violations [router_violations $report_dir/eco_drc.rpt]
+}
+if {$violations > 0} {
+    error "eco: $violations router violations remain, see $report_dir/eco_drc.rpt"
+}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 global_connect
