@@ -9,7 +9,9 @@ Trierarch-GRD design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases R-1
 to R-4. R-5 and R-6 were found after the RTL freeze, the first by a new bench
-check and the second while a bench gap was being closed. Table 1 gives each
+check and the second while a bench gap was being closed. The change of release
+1.1, a WRITE that clears DROP_COUNT, was reviewed in the same way as an ECO on
+the 1.0 layout, and gave ECO-1 to ECO-6. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
@@ -77,4 +79,31 @@ the specification) unless a flow stage is named.
                   refreshed after the previous command, and a
                   late stop leaves the engine stopped, as
                   asked.
+   ECO-1 serious  An ECO configuration that kept 1.0's         The patched copy is synthesized with 1.0's   equiv and gatesim of the release 1.1
+                  synthesized netlist failed equivalence on    settings into a folder of its own, and that  configuration, and make signoff
+                  u_ring.drop_count (5 in 1.0, 0 after the     netlist is the configuration's synthesized   rebuilding 1.0 with run 15's figures
+                  ECO, for a WRITE 0x04 at its status word),   netlist.                                     (run 20)
+                  and gate simulation ran the patched bench
+                  on the 1.0 netlist. Resynthesis through the
+                  1.0 target would have rebuilt 1.0's layout
+                  from the patched RTL.
+   ECO-2 serious  A change to DROP_COUNT's next state alone    The ECO also changes the status word's next  ring and reset_clk runs of the
+                  cleared the count but still answered         state (OK for a WRITE to 0x04 in every clk   patched bench (cases a, b, d), equiv
+                  0x0002, or 0x0003 during a clk reset, since  state) and puts the count before the clear   of the ECO layout, and the faults
+                  the status word is formed from the command   in place of the data word.                   eco_clk_reset_first and
+                  and taken at ring_out_data.                                                               eco_data_kept
+   ECO-3 serious  make ci ran only the 1.0 configuration and   make ci applies the patches and runs the     CI on a clean clone, and the stale
+                  never applied eco/, so a broken patch or     release 1.1 configuration's lock, design,    patch in tests/cases that must stop
+                  bench landed green, and the ECO              bench, coverage and mutant checks. CI time   the copy (make check-eco-patch-cases)
+                  configuration failed its design check on     was measured again.
+                  missing files.
+   ECO-4 minor    The bench already has twelve runs, the       The new checks go into the ring, reset_clk,  design check of the release 1.1
+                  sign-off command's limit, so a new run for   reset_ring and counters runs.                configuration (twelve runs)
+                  the clear failed the design check.
+   ECO-5 minor    1.0's finish fills every gap, so no site is  The ECO removes fill only under the cells    frozen check of the release 1.1
+                  free for a new cell.                         that it places, and the finish stage fills   configuration (placement), and the
+                                                               what is left of those gaps.                  ECO's record of removed fill
+   ECO-6 minor    A READ then a WRITE could lose a drop        The WRITE's data word returns the count      ring run, case h
+                  counted between them (a packet cut short     just before the clear.
+                  by an upstream ring_rst_n).
    ===== ======== ============================================ ============================================ ====================================

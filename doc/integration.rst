@@ -17,10 +17,11 @@ on the north edge. The chip places eight engines along its clock spine and
 chains their rings.
 
 The figures below come from run 15, ``make signoff`` in a clean checkout at
-commit "Merge the hand-off views and the integration notes". It gave SIGNOFF
-PASS with 28 checks passed, and every own check passed, ``make handoff`` and
-``make check-clock`` among them. Each figure names the report or check that
-gave it.
+commit "Merge the hand-off views and the integration notes", which built
+release 1.0. It gave SIGNOFF PASS with 28 checks passed, and every own check
+passed, the hand-off and ``make check-clock`` among them. Each figure names the
+report or check that gave it. Release 1.1 adds a register function by an ECO on
+that layout, and section 13 gives every figure of these notes that it changes.
 
 2 Pins
 ======
@@ -201,6 +202,28 @@ before wire delay is counted. Both ends of a link lie on the south edges, with
 the ring_in and ring_out pins between 15.3 and 26.3 um from the southwest
 corner.
 
+The setup at ring_in comes from the drop counter. The number of packets that a
+word drops is decoded from ring_in_valid, ring_in_first and ring_in_data[15:8]
+in the cycle that the word arrives, and it enters the low bits of a 16-bit
+ripple adder over DROP_COUNT, whose carry out selects the saturated value for
+every bit. In a plain timing session of run 13's layout at SS, with the views'
+parasitics and constraints, the worst path runs from ring_in_valid to
+u_ring.drop_count[4] through 30 cells in 923.4 ps: 26.7 ps in the input buffer,
+271.5 ps in the header and drop decode, 470.4 ps in the adder's full adder and
+carry chain, 73.7 ps in the saturation select, 81.1 ps in the next-state
+multiplexer and 10.0 ps in wires. Before the RTL change after the freeze that
+counts every dropped packet and saturates (specification, section 12), a drop
+only enabled an increment formed from the register, and the worst ring_in path
+(run 12) ended at the command state after 15 cells and 535.6 ps. The setup of
+the SS model therefore rose from 530.4 ps (ring_in_first, run 12) to 918.5 ps
+(ring_in_valid, run 13, equal to run 15), by the same factor of about 1.75 at
+TT and FF. ring_in_data[7:0], which feed no drop decode, moved by 45 ps at most,
+through hold buffers. The wire delay fell and the ring_clk latency at the
+capturing register stayed at 37.8 ps, and both models were written by the same
+script and constraints, which written again on each layout give the same
+Liberty files byte for byte, so the rise is the RTL's and not a fault of the
+views.
+
 6 Resets
 ========
 
@@ -319,9 +342,11 @@ on registers at the pins and does not pass through a macro.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views into ``build/backend/handoff`` from the routed
-layout and checks them, and ``make signoff`` runs it among the project's own
-checks. Table 9 lists the files.
+``make handoff`` builds the views of release 1.1 into
+``build/eco/backend/handoff`` from the ECO's layout, and ``make handoff-1.0``
+those of release 1.0 into ``build/backend/handoff`` from its own. Both check
+the views, and ``make signoff`` runs both among the project's own checks. Table
+9 lists the files, which are the same for both releases.
 
 .. table:: Table 9. Hand-off files
 
@@ -415,3 +440,52 @@ the platform folder of the flow.
    setRC.tcl, openRoad/make_tracks   layer resistance and routing tracks
    removed_layers.txt                every item removed, by file
    ================================= =============================================
+
+13 Release 1.1
+==============
+
+Release 1.1 changes one function. A WRITE to DROP_COUNT clears the count and is
+answered OK, and its data word returns the count before the clear (interface
+description, section 5.4). In release 1.0 such a WRITE is answered REFUSED, and
+the count clears only with ring_rst_n. Firmware that never writes DROP_COUNT
+sees no difference.
+
+The change was made as an ECO on the routed layout of release 1.0. Its stage
+added 63 cells in place of fill beside the ring registers and rerouted the 130
+nets that they touch, and moved or removed no cell of release 1.0 and added no
+flop. The sign-off command's frozen check held the ports, pins, pin order,
+outline, placement and clock tree of release 1.0. For the chip, the pins, the
+LEF abstract, the outline and the supply pins are therefore those of release
+1.0, and ``grd_engine_pins.txt`` is the same file. The GDS, the netlists, the
+SPEF and the timing models are new, and the chip must take all of them from
+the same release.
+
+Table 12 gives the figures of the views that changed, at SS, TT and FF, from
+``grd_engine_views.txt`` of each release. Every other arc of the ring_clk,
+ring_rst_n and rst_n ports moved by 0.7 ps at most, and the clk arcs not at
+all.
+
+.. table:: Table 12. Port timing that release 1.1 changes, in ps
+
+   ====================== ========================= ========================= =========================
+   Port, arc              SS (1.0, 1.1)             TT (1.0, 1.1)             FF (1.0, 1.1)
+   ====================== ========================= ========================= =========================
+   ring_in_valid, setup   918.5, 954.9              641.4, 666.5              489.5, 508.3
+   ring_in_first, setup   915.2, 951.2              641.0, 664.4              486.9, 505.8
+   ring_in_data, setup    803.1, 833.1              560.8, 581.8              424.6, 440.2
+   ring_in_valid, hold    -21.4, -23.9              -9.3, -11.1               -1.9, -3.4
+   ring_in_first, hold    -15.9, -17.8              -5.2, -6.5                1.3, 0.2
+   ring_out_valid, late   149.4, 150.1              107.1, 107.5              83.7, 84.0
+   clock to output
+   ====================== ========================= ========================= =========================
+
+The setup at ring_in grew by the clear term that now ends DROP_COUNT's next
+state. A ring link at SS still leaves about 8.9 ns of the 10 ns cycle for the
+wire between neighbours (8.87 ns, against 8.90 ns in release 1.0), and the hold
+budget at FF is unchanged at 57.0 ps, since the earliest ring_out change
+(74.0 ps) and the largest ring_in hold (7.0 ps, ring_in_data) did not move.
+Within the block, the setup and hold slacks, clk insertion and skew, power and
+IR drop are those of release 1.0 within the precision given in these notes:
++49.2 ps setup at SS, +7.6 ps hold at FF, clk insertion 305.4 ps and skew
+49.9 ps at SS, 39.25 mW on the workload and 2.11% of IR drop (run 20). The
+runs/ record of the ECO gives the figures before and after.

@@ -554,7 +554,10 @@ status word onto ring_in.
 ===========
 
 There is one level, ``grd_engine``, closed flat, so flat timing across a
-hierarchy does not apply. The sign-off configuration includes the specification's
+hierarchy does not apply. Each release has its own configuration,
+signoff/grd_engine.toml for release 1.0 and signoff/grd_engine_drop_clear.toml
+for release 1.1 (section 13), and both include the same limits and the same
+setup of modes, macros, corners and crossings. The sign-off configuration includes the specification's
 limits: the clocks by mode, the port budgets, drivers and loads, the planned
 cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
 macros' power with the power corner at SS, and the goal of a sustained workload
@@ -567,7 +570,7 @@ control output is unknown after reset, utilization and outline, insertion delay
 and skew over every clk sink at SS and FF, the SLVT share, pin sides, macro
 orientation, routing layers, the absence of any M8, M9, V7 or V8 shape in the
 GDS and the LEF, and the hand-off constraints read in a plain timing session
-at SS, TT and FF.
+at SS, TT and FF. make signoff runs them on the layout of each release.
 
 12 RTL freeze
 =============
@@ -655,5 +658,28 @@ The longest, counters, takes about 4 s in the two-state simulator against the
 checks of the release 1.1 configuration pass, with 628 of 628 lines and 226 of
 226 branches covered and 30 of 30 mutants caught (20 of 20 in control logic).
 The mutants are a random draw, and that run drew none in the logic that the ECO
-adds. Case g cannot show the clear itself, because ring_rst_n has already set
-the count to 0.
+adds. The configuration therefore lists three deliberate faults of that logic
+(no clear, CLK_RESET answered before OK, the data word left unchanged), each a
+patch in tests/cases applied on top of the copy, and the sign-off command's
+faults check passes only if the bench fails on each. Case g cannot show the
+clear itself, because ring_rst_n has already set the count to 0.
+
+The ECO stage, flow/eco_drop_clear.tcl, starts from the final database of
+release 1.0. It finds the flops of u_ring.opcode, address, mode, index,
+drop_count and ring_out_data and the buffered ring_in_valid and ring_in_first
+by name, and adds 63 cells of the LVT library. Fifteen decode a body word of a
+WRITE to DROP_COUNT for this engine and split it into the status word and the
+data word. Sixteen AND2 cells clear DROP_COUNT's next state on the status word,
+and for each bit of ring_out_data a NOR2, NAND2 or inverter and an AOI22 select
+the count on the data word and put OK on the status word. Each cell takes the
+nearest run of abutting fill cells that is wide enough, around the centre of
+the cells that it connects, and only that fill is removed. The nets that gained
+or lost a pin lose their wires and are routed again by the incremental global
+route and the detailed router, and the finish stage of release 1.0 then fills
+the rest of those gaps and writes the database, netlist, parasitics and
+abstract. The frozen table of the configuration holds the ports, pins, pin
+order, outline, placement and clock tree of release 1.0, and its goals allow
+no cell removed or moved and at most 222 cells added, the fan-in cones of the
+two changed registers in the patched synthesis (make eco-bound). Run 20 added
+63 cells and rerouted 130 nets, with no other cell moved or removed, and both
+configurations gave SIGNOFF PASS (runs/eco_drop_clear.rst).

@@ -32,6 +32,11 @@ macros. The records beside this file give the details.
    14   route, slack check     8       +47.9     0     +9.9   0        n/a   n/a         closure.rst
    15   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,693.4     release.rst
    16   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,693.4     release.rst
+   17   ECO sign-off, ERROR    8       n/a       n/a   n/a    0        n/a   7,699.4     eco_drop_clear.rst
+   18   ECO sign-off, partial  8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
+   19   make signoff, FAIL     8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
+   20   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
+   21   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
@@ -45,6 +50,13 @@ own check passed. Run 12 signed the frozen outline off against the die area
 goal, run 13 followed the first RTL changes after the freeze, and run 14
 tried a larger hold margin in the router's repair, which was not adopted. Run
 15 is make signoff from a clean checkout for release 1.0, and run 16 the
-sign-off command's release run on its build. layout.png is the picture of
-run 15's routed layout that the finish stage draws (flow/final_image.tcl),
-reduced to 800 pixels wide.
+sign-off command's release run on its build. Runs 17 to 21 are release 1.1,
+the ECO on release 1.0's layout, whose area is given there. Runs 17 and 18
+judged the ECO layout alone, runs 19 and 20 are make signoff from a clean
+checkout of both releases (run 19 failed only the sign-off of release 1.1,
+whose patched copy was not built), and run 21 is the sign-off command's
+release run of release 1.1 on run 20's build. Release 1.0's figures in runs 19
+and 20 equal those of run 15. layout.png is the picture of run 20's routed
+ECO layout that the finish stage draws (flow/final_image.tcl), reduced to 800
+pixels wide, and eco_drop_clear.png the cells around the ECO from make
+eco-images, reduced to half its size.

@@ -13,3 +13,17 @@ grd_engine,setup_slack_ns,0.049186
 grd_engine,synth_cells,38031
 grd_engine,timed_endpoints,43516
 grd_engine,wire_length_um,334929
+grd_engine_drop_clear,bench_sample_rate_pct,96.2
+grd_engine_drop_clear,cell_area_um2,7699.41
+grd_engine_drop_clear,core_area_um2,22632.8
+grd_engine_drop_clear,die_area_um2,23328
+grd_engine_drop_clear,excepted_endpoints,684
+grd_engine_drop_clear,exceptions,18
+grd_engine_drop_clear,hold_slack_ns,0.007575
+grd_engine_drop_clear,max_delays_ns,1
+grd_engine_drop_clear,period_ns,1
+grd_engine_drop_clear,power_mw,39.2501
+grd_engine_drop_clear,setup_slack_ns,0.049186
+grd_engine_drop_clear,synth_cells,38109
+grd_engine_drop_clear,timed_endpoints,43516
+grd_engine_drop_clear,wire_length_um,335172
