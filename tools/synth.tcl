@@ -38,8 +38,14 @@ if {[llength $clock_gates]} {
 }
 
 # The tree is balanced over gated and free branches, and port budgets count
-# from the mean clock arrival, so the estimate takes no clock tree depth
-set_layout_estimate -figures {latency 0}
+# from the mean clock arrival, so the estimate takes no clock tree depth.
+# The aim scales the period that the logic is built for: above 1 it leaves
+# the rest of the period to sizing and threshold swaps in layout.
+set aim 1
+if {[dict exists $options aim]} {
+    set aim [dict get $options aim]
+}
+set_layout_estimate -figures [list latency 0 aim $aim]
 
 read_sdc -read_dir [dict get $options sdc_dir] [dict get $options sdc]
 

@@ -16,6 +16,9 @@ PNR := $(LAYPNR)
 
 TOOL_THREADS ?= 4
 
+# Share of the clock period that synthesis builds the logic for
+SYNTH_AIM ?= 1
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -30,6 +33,7 @@ define SYNTHESIZE
 	    out        $(SYNTH_DIR) \
 	    threads    $(TOOL_THREADS) \
 	    lanes      $(LANES) \
+	    aim        $(SYNTH_AIM) \
 	    rtl        "$(RTL_FILES)" \
 	    libs       "$(SLOW_LIB_FILES)" \
 	    macro_libs "$(MACRO_LIB_FILES)" \
