@@ -95,6 +95,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/grade.mk
 -include checks/scan.mk
 -include tb/tb.mk
 
@@ -109,7 +110,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) /opt/signoff/sdc.tcl \
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call update_hash,$(SYNTH_INPUTS),lanes=$(LANES) dont_use=$(DONT_USE_CELLS))
+	$(call update_hash,$(SYNTH_INPUTS),lanes=$(LANES) aim=$(SYNTH_AIM) dont_use=$(DONT_USE_CELLS))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.hash
 	$(SYNTHESIZE)
@@ -142,23 +143,30 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.hash
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_CONFIG     := signoff/$(DESIGN)_drop_clear.toml
+GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
 CI_THREADS     ?= 8
 
-# The bench and its coverage and mutants on the RTL of both releases, the
+# The bench and its coverage and mutants on the RTL of every release, the
 # flow through global placement (which fails on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or a loose supply pin), the placed
 # netlist proved equal to the RTL, the constraints and taps of the placed
 # design, and the project's own floorplan, scan, stack and patch checks with
-# their bad inputs
+# their bad inputs; release 1.0 and the 1.2 GHz grade are placed
 .PHONY: ci
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) eco-sources check-eco-patch-cases
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
+	$(MAKE) grade-sources
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200
 	$(MAKE) place
 	$(MAKE) equivalence NETLIST=$(BUILD)/flow/placed.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
 	$(MAKE) check-floorplan check-scan check-stack-selftest
+	$(MAKE) grade-place
+	$(MAKE) grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_1200
+	$(MAKE) grade-check-floorplan grade-check-scan
 
 # ============================================================================
 # Sign-off
@@ -181,9 +189,14 @@ check-stack-views: finish
 check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
-# Hand-off views: release 1.1 from the ECO's layout, release 1.0 from its own
-.PHONY: handoff handoff-1.0
-handoff: eco-layout
+# Hand-off views of each release from its own layout; make handoff gives the
+# newest, release 2.0
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0
+handoff: handoff-2.0
+
+handoff-2.0: grade-handoff-layout
+
+handoff-1.1: eco-layout
 	$(ECO_LAYOUT) handoff-layout
 
 handoff-1.0: finish views
@@ -196,11 +209,14 @@ handoff-1.0: finish views
 SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff-1.0 \
                       check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
 ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
+GRADE_OWN_CHECKS   := grade-check-sources grade-check-floorplan grade-check-clock grade-check-vt \
+                      grade-check-stack-views handoff-2.0 grade-check-scan-routed grade-bench-four-state
 
 .PHONY: signoff
 signoff:
 	$(MAKE) tech finish views
 	$(MAKE) eco-synth eco-layout
+	$(MAKE) grade-layout
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -212,6 +228,10 @@ signoff:
 	done; \
 	$(MAKE) eco-bench-four-state || failed="$$failed eco-bench-four-state"; \
 	$(MAKE) eco-images || failed="$$failed eco-images"; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed grade-sign-off"; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

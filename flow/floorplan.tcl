@@ -483,6 +483,41 @@ foreach {start end} $m7_spans {
 }
 place_pins -hor_layers $hor_layers -ver_layers $ver_layers -corner_avoidance $pin_corner_keepout {*}$exclude
 
+# A drop-in grade takes every signal pin's layer and shape from the release
+# that it replaces, so that the chip's abstract does not change
+if {$pin_source_def ne ""} {
+    set dbu     [$block getDefUnits]
+    set source  [open $pin_source_def]
+    set text    [read $source]
+    close $source
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set copied  0
+    foreach {match name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: $pin_source_def has pin $name, which the netlist lacks"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$block getTech] findLayer $layer_name] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    if {$copied != $signal_ports} {
+        error "floorplan: $copied pins copied from $pin_source_def for $signal_ports signal ports"
+    }
+    puts "floorplan: $copied pins copied from $pin_source_def"
+}
+
 # ============================================================================
 # Outputs
 # ============================================================================

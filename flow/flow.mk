@@ -17,7 +17,7 @@ FLOW_TECH_FILES := $(FLOW_TECH_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH_DIR
 FLOW_KIT_FILES  := $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
                    $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
-FLOW_COMMON     := flow/flow.mk flow/settings.tcl flow/libraries.tcl $(FLOW_TECH_FILES) $(FLOW_KIT_FILES)
+FLOW_COMMON     := flow/flow.mk flow/settings.tcl flow/settings_1200.tcl flow/libraries.tcl $(FLOW_TECH_FILES) $(FLOW_KIT_FILES)
 
 export FLOW_BUILD    = $(FLOW_DIR)
 export FLOW_NETLIST
@@ -26,6 +26,8 @@ export TECH_LEF      = $(FLOW_TECH_DIR)/lef/asap7_tech_1x_201209.lef
 export SET_RC_TCL    = $(FLOW_TECH_DIR)/setRC.tcl
 export MACRO_LIB_DIR = $(LIB_DIR)
 export SDC_FUNC
+export FLOW_GRADE
+export PIN_SOURCE_DEF
 
 # Runs one stage script with its log. A constraint that names nothing only
 # warns, so such a warning fails the stage.
@@ -47,7 +49,7 @@ place: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)
 
 # Die, rows, macros, taps and pins
 $(FLOW_DIR)/floorplan.hash: $(FLOW_COMMON) $(FLOW_NETLIST) $(SDC_FUNC) FORCE
-	$(call update_hash,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_NETLIST) $(SDC_FUNC) /opt/signoff/sdc.tcl)
+	$(call update_hash,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_NETLIST) $(SDC_FUNC) /opt/signoff/sdc.tcl $(PIN_SOURCE_DEF))
 
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/floorplan.hash
 	$(call run_stage,flow/floorplan.tcl,floorplan)

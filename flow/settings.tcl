@@ -124,6 +124,9 @@ set clock_pin_layer       M7
 set clock_pin_inset       2.0
 set pin_corner_keepout    1.0
 
+# Pins follow the plan above unless they are copied from another layout
+set pin_source_def        ""
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -191,3 +194,12 @@ set chain_band            2.16
 set signal_layers         M2-M7
 set clock_layers          M4-M7
 set place_density         0.65
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A grade overrides the settings above in a file of its own
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $flow_dir/settings_$::env(FLOW_GRADE).tcl
+}

@@ -7,6 +7,18 @@ include = ["signoff/grd_engine.limits.toml", "signoff/grd_engine_sources.toml",
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grd_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grd_engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 

@@ -17,18 +17,6 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
        "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds"]
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/grd_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/grd_engine_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Macros: the kit's LEF, power views without the placeholder power, own models
 # ----------------------------------------------------------------------------
 

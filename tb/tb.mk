@@ -19,6 +19,7 @@ TB_DESIGN      := python3 -c "import json; d = json.load(open('$(TB_DESIGN_JSON)
 TB_RTL_FILES   := $(shell $(TB_DESIGN)(' '.join(d['files']))")
 TB_BENCH_FILES := $(shell $(TB_DESIGN)(' '.join(d['bench']['files']))")
 TB_TIMESCALE   := $(shell $(TB_DESIGN)(d['bench']['timescale'])")
+TB_PERIOD      := $(shell $(TB_DESIGN)(d['clocks'][0]['period_ns'])")
 TB_MACRO_FILES := $(wildcard macros/*.sv)
 TB_CELL_FILES  := tb/cells/ICGx1_ASAP7_75t_SL.sv
 TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES)
@@ -48,7 +49,7 @@ define TB_RUN_ALL
 	    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	    log=$(1)/$$name.log; \
 	    start=$$(date +%s.%N); \
-	    $(2) $$args +period_ns=1 > $$log 2>&1; \
+	    $(2) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    total=$$(echo "$$total + $$seconds" | bc); \
 	    result=$$(grep -v '^- ' $$log | tail -1); \
@@ -74,7 +75,7 @@ bench-lanes: $(TB_DIR)/lanes_2/V$(TB_TOP) $(TB_DIR)/lanes_4/V$(TB_TOP) $(TB_DIR)
 
 # An asymmetric kernel must fail the phase-63 table check
 bench-table-check: $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
-	@$< +test=table_check +period_ns=1 > $(TB_DIR)/lanes_$(TB_LANES)/table_check.log 2>&1; \
+	@$< +test=table_check +period_ns=$(TB_PERIOD) > $(TB_DIR)/lanes_$(TB_LANES)/table_check.log 2>&1; \
 	if grep -v '^- ' $(TB_DIR)/lanes_$(TB_LANES)/table_check.log | tail -1 | grep -q '^BENCH FAIL'; then \
 	  echo "table check rejects an asymmetric kernel"; \
 	else \

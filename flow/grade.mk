@@ -1,0 +1,76 @@
+# ============================================================================
+# grade.mk - release 2.0, the 1.2 GHz speed grade of grd_engine
+# ============================================================================
+# Included by the Makefile after eco.mk, whose patched copy of the sources
+# gives the grade its ring and its bench.
+
+GRADE_DIR      := $(BUILD)/g1200
+GRADE_UNITS    := rtl_1200
+GRADE_PERIOD   := 0.833
+GRADE_DESIGN   := $(GRADE_DIR)/design.json
+GRADE_SDC_FUNC := constraints/grd_engine_1200_func.sdc
+GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
+GRADE_PIN_DEF  := $(FLOW_DIR)/floorplan.def
+
+# 1.0's files, each replaced by the grade's own unit of the same name, and
+# the ring of release 1.1 from the patched copy
+grade_file = $(if $(wildcard $(GRADE_UNITS)/$(notdir $(1))),$(GRADE_UNITS)/$(notdir $(1)),$(if $(filter rtl/grd_ring.sv,$(1)),$(ECO_SRC)/$(1),$(1)))
+GRADE_RTL_FILES := $(foreach file,$(RTL_FILES),$(call grade_file,$(file)))
+
+# Synthesis builds the logic for 1.0 ns, the structure of release 1.0, since
+# the outline leaves the netlist 97 um2 to grow. The flow's repair closes the
+# last sixth of the period by sizing and threshold swaps, which add nothing
+# to the starting utilization.
+GRADE_SYNTH_AIM := 1.2
+
+# Every stage of 1.0 runs again in the grade's own folders, with its own
+# sources, constraints and layout settings
+GRADE_MAKE = $(MAKE) --no-print-directory \
+    SYNTH_DIR=$(GRADE_DIR)/synth FLOW_NETLIST=$(GRADE_DIR)/synth/$(DESIGN).v FLOW_DIR=$(GRADE_DIR)/flow BACKEND_DIR=$(GRADE_DIR)/backend \
+    EQUIV_DIR=$(GRADE_DIR)/equivalence EQUIV_RUN=$(BUILD_DIR)/g1200/equivalence/run \
+    SCAN_DIR=$(GRADE_DIR)/scan SCAN_NETLIST=$(GRADE_DIR)/flow/placed.v \
+    SCAN_REPORT=$(GRADE_DIR)/flow/reports/scan_chains.txt \
+    RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SYNTH_AIM=$(GRADE_SYNTH_AIM) FLOW_GRADE=1200 \
+    PIN_SOURCE_DEF=$(GRADE_PIN_DEF)
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_DESIGN)
+
+$(GRADE_DIR)/sources.hash: $(ECO_DESIGN) FORCE
+	$(call update_hash,design.json flow/grade_design.py $(GRADE_RTL_FILES),files=$(GRADE_RTL_FILES) period=$(GRADE_PERIOD))
+
+$(GRADE_DESIGN): $(GRADE_DIR)/sources.hash
+	$(PYTHON_EXE) flow/grade_design.py --design design.json --units $(GRADE_UNITS) \
+	    --copy $(ECO_SRC) --copied rtl/grd_ring.sv --period $(GRADE_PERIOD) --sdc $(GRADE_SDC_FUNC) --out $@
+
+# ============================================================================
+# Stages and checks
+# ============================================================================
+
+GRADE_TARGETS := synth equivalence floorplan place cts route finish views \
+                 check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
+                 check-scan-routed handoff-layout
+
+.PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-layout
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN) $(GRADE_PIN_DEF)
+	$(GRADE_MAKE) $*
+
+grade-layout: $(GRADE_DESIGN) $(GRADE_PIN_DEF)
+	$(GRADE_MAKE) finish views
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+GRADE_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(GRADE_DESIGN) TB_DIR=$(GRADE_DIR)/tb
+
+.PHONY: grade-bench grade-bench-four-state
+grade-bench: $(GRADE_DESIGN)
+	$(GRADE_BENCH) bench
+
+grade-bench-four-state: $(GRADE_DESIGN)
+	$(GRADE_BENCH) bench-four-state
