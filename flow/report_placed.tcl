@@ -55,6 +55,21 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set setup_ends [sta::endpoint_violation_count max]
 
+# Stream ports against their budgets: the worst path of each direction
+proc worst_port_slack {args} {
+    set paths [find_timing_paths -path_delay max {*}$args]
+    if {![llength $paths]} {
+        error "report_placed: no path $args"
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set grid_outputs [get_ports {grid_tvalid grid_tlast grid_tdata[*] grid_tuser[*]}]
+set port_slacks [list \
+    "grid_tready in, slack (ps)"      [worst_port_slack -from [get_ports grid_tready]] \
+    "grid_* out, slack (ps)"          [worst_port_slack -to $grid_outputs] \
+    "sample_* in, slack (ps)"         [worst_port_slack -from [get_ports {sample_tvalid sample_tlast sample_tdata[*]}]] \
+    "sample_tready out, slack (ps)"   [worst_port_slack -to [get_ports sample_tready]]]
+
 # ============================================================================
 # Area and cells
 # ============================================================================
@@ -102,7 +117,8 @@ foreach {label value} [list \
     "cell area, taps included (um2)"  [format %.1f $cell_area] \
     "macro area (um2)"                [format %.1f $macro_area] \
     "core area (um2)"                 [format %.1f $core_area] \
-    "utilization (%)"                 [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+    "utilization (%)"                 [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    {*}$port_slacks] {
     puts $summary [format "%-32s %s" $label $value]
     puts [format "report_placed: %-32s %s" $label $value]
 }
