@@ -5,17 +5,14 @@
 # gives the grade its ring and its bench.
 
 GRADE_DIR      := $(BUILD)/g1200
-GRADE_UNITS    := rtl_1200
 GRADE_PERIOD   := 0.833
 GRADE_DESIGN   := $(GRADE_DIR)/design.json
 GRADE_SDC_FUNC := constraints/grd_engine_1200_func.sdc
 GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
 GRADE_PIN_DEF  := $(FLOW_DIR)/floorplan.def
 
-# 1.0's files, each replaced by the grade's own unit of the same name, and
-# the ring of release 1.1 from the patched copy
-grade_file = $(if $(wildcard $(GRADE_UNITS)/$(notdir $(1))),$(GRADE_UNITS)/$(notdir $(1)),$(if $(filter rtl/grd_ring.sv,$(1)),$(ECO_SRC)/$(1),$(1)))
-GRADE_RTL_FILES := $(foreach file,$(RTL_FILES),$(call grade_file,$(file)))
+# The RTL of release 1.1: 1.0's files, and the ring from the patched copy
+GRADE_RTL_FILES := $(patsubst rtl/grd_ring.sv,$(ECO_SRC)/rtl/grd_ring.sv,$(RTL_FILES))
 
 # Synthesis builds the logic for 1.0 ns, the structure of release 1.0, since
 # the outline leaves the netlist 97 um2 to grow. The flow's repair closes the
@@ -44,7 +41,7 @@ $(GRADE_DIR)/sources.hash: $(ECO_DESIGN) FORCE
 	$(call update_hash,design.json flow/grade_design.py $(GRADE_RTL_FILES),files=$(GRADE_RTL_FILES) period=$(GRADE_PERIOD))
 
 $(GRADE_DESIGN): $(GRADE_DIR)/sources.hash
-	$(PYTHON_EXE) flow/grade_design.py --design design.json --units $(GRADE_UNITS) \
+	$(PYTHON_EXE) flow/grade_design.py --design design.json \
 	    --copy $(ECO_SRC) --copied rtl/grd_ring.sv --period $(GRADE_PERIOD) --sdc $(GRADE_SDC_FUNC) --out $@
 
 # ============================================================================

@@ -5,11 +5,9 @@
 
 import argparse
 import json
-import os
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
-parser.add_argument("--units", required=True)
 parser.add_argument("--copy", required=True)
 parser.add_argument("--copied", nargs="+", required=True)
 parser.add_argument("--period", type=float, required=True)
@@ -18,12 +16,8 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 
-# A unit of the grade's own replaces 1.0's file of the same name, and the
-# patched copy of release 1.1 gives the rest of what it changed
+# The patched copy of release 1.1 gives the files that it changed
 def grade_file(path):
-    own = os.path.join(args.units, os.path.basename(path))
-    if os.path.isfile(own):
-        return own
     if path in args.copied:
         return f"{args.copy}/{path}"
     return path
@@ -44,8 +38,7 @@ for clock in design["clocks"]:
         clock["period_ns"] = args.period
         clock["target_ns"] = args.period
 
-# Half of 0.833 ns needs a finer step than 1 ps, or clk runs at 0.834 ns and
-# drifts against ring_clk in the phase sweeps
+# Half of 0.833 ns needs a finer step than 1 ps, or clk runs at 0.834 ns
 design["bench"]["timescale"] = "1ns/100fs"
 
 with open(args.out, "w") as out:
