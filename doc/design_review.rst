@@ -11,7 +11,8 @@ working concrete cases through it. A second review of the plan added cases R-1
 to R-4. R-5 and R-6 were found after the RTL freeze, the first by a new bench
 check and the second while a bench gap was being closed. The change of release
 1.1, a WRITE that clears DROP_COUNT, was reviewed in the same way as an ECO on
-the 1.0 layout, and gave ECO-1 to ECO-6. Table 1 gives each
+the 1.0 layout, and gave ECO-1 to ECO-6. The 1.2 GHz grade of release 2.0 was
+reviewed against release 1.x's records, and gave SG-1 to SG-5. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
@@ -106,4 +107,22 @@ the specification) unless a flow stage is named.
    ECO-6 minor    A READ then a WRITE could lose a drop        The WRITE's data word returns the count      ring run, case h
                   counted between them (a packet cut short     just before the clear.
                   by an upstream ring_rst_n).
+   SG-1  serious  Cells grown 10 to 20% in 1.0's outline would Synthesis builds the logic for 1.0 ns (aim   runs 22 to 24 (grade record): 52.76%
+                  start near 58%, and the floorplan stops      1.2) and the flow's sizing and threshold     at 0.833 ns, 52.11% with the aim;
+                  above 52.5%; 1.0 at 52.07% leaves about 97   swaps close 0.833 ns; pins are copied from   frozen and goals checks of the grade
+                  um2.                                         1.0's floorplan.
+   SG-2  serious  grid_tready through the clock-gate enables   1.0's output stage was laid out first as a   run 24: +25.8 ps placed, +23.1 ps at
+                  was estimated at 85 ps over the 253 ps       trial: raw grid_tready still reaches every   sign-off, outputs +74.9 ps,
+                  budget at 0.833 ns, and a registered tready  entry's gate enable and valid flop, and both grid_tready hold +12.9 ps at FF;
+                  would bring back DR-04.                      budgets are met without an RTL change.       backpressure run
+   SG-3  serious  A grade parameter in rtl/grd_ring.sv would   rtl/ stays byte-identical; the grade takes   make signoff rebuilding 1.0, 1.1 and
+                  edit lines that release 1.1's patch          1.0's files and the ring of the patched      2.0 with 1.0's and 1.1's recorded
+                  rewrites, and the patch would no longer      copy, and has no unit file of its own.       figures (run 25)
+                  apply.
+   SG-4  minor    A register between the forwarding select and The add and its forwarding mux stay in one   hazard run at distances 1 to 6 at
+                  the add makes a distance-1 hit read a sum    cycle and the write stays at t + 3; the bank 0.833 ns; sign-off slack (run 24)
+                  that does not exist yet.                     add meets 0.833 ns at +32.8 ps.
+   SG-5  minor    About 120 ps on the five worst paths leaves  All 729 endpoints of 1.0 below +167 ps were  endpoint table of the grade record:
+                  no margin, since many endpoints lie just     counted by class before any change.          729 in 1.0, none below 0 ps and 163
+                  behind them.                                                                              below +50 ps in 2.0
    ===== ======== ============================================ ============================================ ====================================

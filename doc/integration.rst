@@ -22,6 +22,8 @@ release 1.0. It gave SIGNOFF PASS with 28 checks passed, and every own check
 passed, the hand-off and ``make check-clock`` among them. Each figure names the
 report or check that gave it. Release 1.1 adds a register function by an ECO on
 that layout, and section 13 gives every figure of these notes that it changes.
+Release 2.0, the 1.2 GHz grade, is a new layout in the same outline, and
+section 14 gives its figures beside those of release 1.x.
 
 2 Pins
 ======
@@ -489,3 +491,65 @@ IR drop are those of release 1.0 within the precision given in these notes:
 +49.2 ps setup at SS, +7.6 ps hold at FF, clk insertion 305.4 ps and skew
 49.9 ps at SS, 39.25 mW on the workload and 2.11% of IR drop (run 20). The
 runs/ record of the ECO gives the figures before and after.
+
+14 Release 2.0
+==============
+
+Release 2.0 runs clk at 0.833 ns (1.2 GHz) with the function of release 1.1.
+It is a drop-in for release 1.x: the outline, the 713 signal pins with their
+layers, shapes and order, the M7 supply straps and ``grd_engine_pins.txt`` are
+those of release 1.0, and the LEF abstract differs only in its obstructions
+inside the block. The netlist, the placement, the clock tree, the GDS, the
+SPEF and the timing models are new, and the chip must take all of them from
+release 2.0 together. The 20 macros keep their orientations and stand up to
+0.162 um from their 1.0 places, since the floorplan sizes its bands from the
+new netlist's unit areas, so the macro layouts are merged at the places that
+2.0's ``grd_engine_views.txt`` lists. The port budgets stay in nanoseconds
+(Table 4), and the ring, ring_rst_n and scan ports keep their timing.
+
+The figures below come from run 25, ``make signoff`` in a fresh clone
+(runs/runs.rst). Table 13 gives the port timing of the models beside release
+1.0's, in ps, as the worst over the ports of each row at the smallest slew and
+load of each table (``grd_engine_views.txt``).
+
+.. table:: Table 13. Port timing of the models, release 1.0 and 2.0, in ps
+
+   ====================== ========================= ========================= =========================
+   Port, arc              SS (1.0, 2.0)             TT (1.0, 2.0)             FF (1.0, 2.0)
+   ====================== ========================= ========================= =========================
+   sample_tvalid, setup   30.4, 25.1                0.4, -2.1                 -16.2, -16.1
+   sample_tvalid, hold    188.3, 178.3              157.7, 149.0              142.5, 134.0
+   grid_tready, setup     47.8, -62.9               20.7, -54.7               5.9, -51.2
+   grid_tready, hold      203.5, 204.0              166.6, 163.1              148.6, 141.6
+   sample_tready, late    391.7, 390.2              294.6, 292.9              241.8, 239.6
+   clock to output
+   grid_tdata, late       502.0, 408.7              375.0, 310.3              303.9, 258.6
+   clock to output
+   ====================== ========================= ========================= =========================
+
+A negative setup arc means that the input may change after the clk edge at the
+block's pin. grid_tready's setup went down with the shorter gate-enable logic
+that repair gave it at 0.833 ns. The grid port's clock to output and its wire
+to the block must fit in 833 ps less the setup arc, and the same holds for the
+distributor against sample_*.
+
+Table 14 gives the clock, power and IR figures of both releases (make
+check-clock, sign-off power and ir).
+
+.. table:: Table 14. Clock, power and IR drop, release 1.x and 2.0
+
+   ==================================== ======================= =======================
+   Figure                               1.x (runs 15 and 20)    2.0 (run 25)
+   ==================================== ======================= =======================
+   clk insertion and skew, SS           305.4 ps, 49.9 ps       301.9 ps, 50.4 ps
+   clk insertion and skew, FF           200.5 ps, 31.1 ps       199.2 ps, 32.7 ps
+   clk max clock tree path, SS model    283.1 to 306.6 ps       279.8 to 303.4 ps
+   power on the workload, SS            39.2 mW                 47.2 mW
+   IR drop, VDD and VSS                 1.99%, 2.11%            2.44%, 2.37%
+   setup slack at SS, hold slack at FF  +49.2 ps, +7.6 ps       +23.1 ps, +7.9 ps
+   ==================================== ======================= =======================
+
+Power rises with the clock and with the threshold swaps of the grade (19.3% of
+the cells are SLVT, against 11.1%). Each macro draws its specified 1.8 or
+0.6 mW, so their figures are estimates. The chip sizes its grid for eight
+engines that draw about 600 mA together at 0.63 V.

@@ -14,6 +14,8 @@ architecture behind these rules is in the Trierarch-GRD specification.
 
 The document describes release 1.1. Release 1.0 differs in one point only, a
 WRITE to DROP_COUNT, and Tables 7, 9 and 10 give its outcome in both releases.
+Release 2.0, the 1.2 GHz grade, behaves as release 1.1 in every cycle
+(section 7).
 
 1 Ports
 =======
@@ -450,3 +452,17 @@ Table 10 gives the outcome wherever two requests meet on one resource.
    WRITE DROP_COUNT during rst_n or BUSY (1.1)  OK and cleared
    WRITE DROP_COUNT (1.0)                       REFUSED, or CLK_RESET during rst_n, and nothing is cleared
    =========================================== =============================================================
+
+7 Release 2.0
+=============
+
+Release 2.0 runs clk at 0.833 ns (1.2 GHz) and is built from the RTL of
+release 1.1, so every rule of this document holds for it cycle by cycle. Each
+latency, gap and sequence counted in clk cycles is unchanged, and so are the
+grid beats, the ring packets and every answer. Times in nanoseconds that count
+clk cycles shrink with the period: the slab sweep after rst_n takes 128 cycles,
+106.6 ns, and the peak rate is L/64 samples a cycle, 150 million samples a
+second at L = 8. ring_clk stays at 100 MHz, so the ring's own timing is that of
+release 1.1, and a command that waits for the clk domain passes its
+synchronizers in clk cycles, which are now shorter. The port budgets stay in nanoseconds, and the chip's integration notes
+give the timing of each port.

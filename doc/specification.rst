@@ -555,9 +555,10 @@ status word onto ring_in.
 
 There is one level, ``grd_engine``, closed flat, so flat timing across a
 hierarchy does not apply. Each release has its own configuration,
-signoff/grd_engine.toml for release 1.0 and signoff/grd_engine_drop_clear.toml
-for release 1.1 (section 13), and both include the same limits and the same
-setup of modes, macros, corners and crossings. The sign-off configuration includes the specification's
+signoff/grd_engine.toml for release 1.0, signoff/grd_engine_drop_clear.toml
+for release 1.1 (section 13) and signoff/grd_engine_1200.toml for release 2.0
+(section 14). The first two include the same limits and modes, and all three
+include the same setup of macros, corners and crossings. The sign-off configuration includes the specification's
 limits: the clocks by mode, the port budgets, drivers and loads, the planned
 cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
 macros' power with the power corner at SS, and the goal of a sustained workload
@@ -683,3 +684,70 @@ no cell removed or moved and at most 222 cells added, the fan-in cones of the
 two changed registers in the patched synthesis (make eco-bound). Run 20 added
 63 cells and rerouted 130 nets, with no other cell moved or removed, and both
 configurations gave SIGNOFF PASS (runs/eco_drop_clear.rst).
+
+14 Release 2.0
+==============
+
+Release 2.0 is the 1.2 GHz speed grade of the engine. It has the function of
+release 1.1, a clk period of 0.833 ns, and the die, pins, supply straps and 20
+macros of release 1.0, so that the chip can place it where release 1.x sits.
+Every other target holds as in section 9: ring_clk at 100 MHz, scan shift at
+200 MHz, the uncertainties, 5% OCV, the port budgets in nanoseconds (450 ps at
+the sample stream, 550 ps at the grid stream, 4 ns at the ring), clk insertion
+of at most 350 ps and skew of at most 80 ps, at most 25% SLVT, the seven-layer
+stack and 3% of static IR drop. The macros draw 1.8 mW (slab) and 0.6 mW
+(others) at 1.2 GHz. The sign-off configuration signoff/grd_engine_1200.toml
+includes the grade's own locked limits and the shared setup, times the func
+mode by constraints/grd_engine_1200_func.sdc and the shift mode by the shift
+constraints of release 1.0, and holds release 1.0's ports, pins, pin order and
+outline in its frozen table.
+
+Table 11 gives the budgets at SS that change with the period.
+
+.. table:: Table 11. Budgets at 0.833 ns, SS
+
+   ============================================ ============ ============
+   Item                                         1.0 ns       0.833 ns
+   ============================================ ============ ============
+   sample_* pins to input registers             520 ps       353 ps
+   output registers to grid_* pins              420 ps       253 ps
+   grid_tready to every register it loads       420 ps       253 ps
+   register to register, uncertainty taken      970 ps       803 ps
+   ============================================ ============ ============
+
+The grade is built from the RTL of release 1.1, 1.0's files in rtl/ and the
+ring of the patched copy, and changes no unit. Its design file,
+build/g1200/design.json, is written by flow/grade_design.py from design.json
+with clk at 0.833 ns, that ring and the patched testbench. Synthesis reads the
+grade's constraints and builds the logic for 1.2 times the period, 1.0 ns, the
+structure of release 1.0, because the outline leaves the netlist about 97 um2
+to grow (52.07% of 52.5% starting utilization). Built for 0.833 ns, synthesis
+widened adders and products for 157 um2 and started at 52.76%. The flow then
+closes the last sixth of the period by sizing and threshold swaps in its
+repair, which add nothing to the starting utilization. The grade's netlist
+starts at 52.11%. The floorplan places the pins by release 1.0's plan and then
+copies every signal pin's layer and shape from release 1.0's floorplan. The
+output stage of the retire unit keeps 1.0's structure: raw grid_tready reaches
+the valid flops and the clock-gate enables of both 512-bit entries, and no
+registered copy of it steers a data register. The accumulate add and its
+forwarding mux stay in one cycle, and the read-modify-write keeps its write at
+t + 3.
+
+The testbench runs at the grade's period, with a time step of 100 fs so that
+each half period of clk is exact. Nine of the twelve runs pass, the workload at
+96.2% of peak. The edges, reset_clk and reset_ring runs fail at 0.833 ns with
+any design, because the testbench's ring_clk phase check assumes that 10 ns is a
+whole number of clk periods and its reset_ring sequence waits with no deadline
+for samples that the engine has already taken. Release 1.1's configuration runs
+the same RTL through all twelve runs, coverage and mutants at 1 ns, and the
+sign-off command proves the grade's netlists equal to that RTL. The open items
+stand in tb/pending.
+
+make grade-layout builds the grade from synthesis to GDS and views in
+build/g1200, make grade-bench and make grade-bench-four-state run its bench in
+the two-state and four-state simulators, make handoff-2.0 (or make handoff)
+builds its hand-off views, and the grade's own checks are the targets of
+release 1.0 with the prefix grade-. make ci runs the grade's lock, design,
+bench, coverage and mutant checks, its flow through placement, the equivalence
+of its placed netlist, the early sign-off run and its floorplan and scan
+checks. The runs/ record of the grade gives its runs and figures.

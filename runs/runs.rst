@@ -37,9 +37,14 @@ macros. The records beside this file give the details.
    19   make signoff, FAIL     8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
    20   make signoff, PASS     8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
    21   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,699.4     eco_drop_clear.rst
+   22   synthesis, 0.833 ns    8       n/a       n/a   n/a    n/a      n/a   6,060 (s)   grade_1200.rst
+   23   whole sign-off, FAIL   8       +8.2      0     +8.3   0        0     7,897.8     grade_1200.rst
+   24   whole sign-off, OPEN   8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
+   25   make signoff, OPEN     8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
+   26   release sign-off, FAIL 8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
-(*) with the macros' Liberty area. (t) with taps. Runs 1 to 6 give the flow's
+(*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
 own timing report (ideal clocks before the tree); run 7 gives the sign-off
 command's figures. Run 6 set the stacked macro pairs two halos apart, which
 removed the last router violation of run 5. Run 8 followed the fixes of
@@ -60,3 +65,13 @@ and 20 equal those of run 15. layout.png is the picture of run 20's routed
 ECO layout that the finish stage draws (flow/final_image.tcl), reduced to 800
 pixels wide, and eco_drop_clear.png the cells around the ECO from make
 eco-images, reduced to half its size.
+
+Runs 22 to 26 are release 2.0, the 1.2 GHz grade, whose slacks are at a clk
+period of 0.833 ns. Run 22 synthesized release 1.1's RTL for 0.833 ns, which
+started above the floorplan's 52.5%. Run 23 laid out the same RTL synthesized
+for 1.0 ns and failed the frozen pins and the testbench's three runs at 0.833
+ns. Run 24 is the grade's own build, with synthesis aimed at 1.0 ns and the
+pins copied from release 1.0. Run 25 is make signoff from a fresh clone of all
+three releases, and run 26 the sign-off command's release run of release 2.0
+on its build. grade_1200.png is the picture of run 25's routed grade that the
+finish stage draws, reduced to 800 pixels wide, and the README shows it.

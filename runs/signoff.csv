@@ -13,6 +13,20 @@ grd_engine,setup_slack_ns,0.049186
 grd_engine,synth_cells,38031
 grd_engine,timed_endpoints,43516
 grd_engine,wire_length_um,334929
+grd_engine_1200,bench_sample_rate_pct,96.2
+grd_engine_1200,cell_area_um2,7930.15
+grd_engine_1200,core_area_um2,22632.8
+grd_engine_1200,die_area_um2,23328
+grd_engine_1200,excepted_endpoints,684
+grd_engine_1200,exceptions,18
+grd_engine_1200,hold_slack_ns,0.007931
+grd_engine_1200,max_delays_ns,1.833
+grd_engine_1200,period_ns,0.833
+grd_engine_1200,power_mw,47.2113
+grd_engine_1200,setup_slack_ns,0.02307
+grd_engine_1200,synth_cells,38264
+grd_engine_1200,timed_endpoints,43516
+grd_engine_1200,wire_length_um,351203
 grd_engine_drop_clear,bench_sample_rate_pct,96.2
 grd_engine_drop_clear,cell_area_um2,7699.41
 grd_engine_drop_clear,core_area_um2,22632.8
