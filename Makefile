@@ -151,11 +151,12 @@ CI_THREADS     ?= 8
 # unmatched constraint, an illegal macro or a loose supply pin), the placed
 # netlist proved equal to the RTL, the constraints and taps of the placed
 # design, and the project's own floorplan, scan, stack and patch checks with
-# their bad inputs; release 1.0 and the 1.2 GHz grade are placed
+# their bad inputs, and the bad inputs of the testbench's own checks; release
+# 1.0 and the 1.2 GHz grade are placed
 .PHONY: ci
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
-	$(MAKE) eco-sources check-eco-patch-cases
+	$(MAKE) check-bench-cases eco-sources check-eco-patch-cases
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
 	$(MAKE) grade-sources
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200

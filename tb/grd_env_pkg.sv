@@ -196,39 +196,164 @@ package grd_env_pkg;
     // ring_clk phase
     // ========================================================================
 
-    // Time from a rising edge of clk to the next rising edge of ring_clk
-    task ring_phase_now(output real phase);
+    // The clocks as the simulator runs them, measured once from their edges:
+    // clk's period and one of its rising edges, the ring_clk period, and the
+    // drift of ring_clk against clk in one ring cycle (the ring period less
+    // the whole clk periods nearest to it). A ring period that is a whole
+    // number of clk periods has no drift; at 0.833 ns the 10 ns ring period
+    // drifts 0.004 ns a cycle, at 0.9 ns 0.1 ns, and the seeds that set
+    // 10.013 and 10.026 ns add 0.013 and 0.026 ns at 1 ns.
+    bit          clocks_measured;
+    real         clk_measured;
+    real         clk_edge_time;
+    real         ring_measured;
+    real         ring_drift;
+
+    // Taken with no stretch pending and the ring at its own period
+    task measure_clocks();
       real edge_time;
-      @(posedge vif.ring_clk);
+      if (clocks_measured)
+        return;
+      @(posedge vif.clk);
       edge_time = $realtime;
       @(posedge vif.clk);
-      phase = clk_period - ($realtime - edge_time);
-      if (phase > clk_period - 0.001)
+      clk_measured  = $realtime - edge_time;
+      clk_edge_time = $realtime;
+      @(posedge vif.ring_clk);
+      edge_time = $realtime;
+      @(posedge vif.ring_clk);
+      ring_measured   = $realtime - edge_time;
+      ring_drift      = ring_measured - $floor(ring_measured / clk_measured + 0.5) * clk_measured;
+      clocks_measured = 1;
+      note($sformatf("clk %0.4f ns, ring_clk %0.4f ns (%0.3f clk cycles): ring_clk drifts %0.4f ns a ring cycle",
+                     clk_measured, ring_measured, ring_measured / clk_measured, ring_drift));
+    endtask
+
+    // A phase against clk wrapped into one clk period; a value within a
+    // femtosecond of the period is 0, so rounding adds no cycle
+    function real wrap_phase(real phase);
+      phase -= $floor(phase / clk_measured) * clk_measured;
+      if (phase > clk_measured - 1.0e-6)
         phase = 0.0;
+      return phase;
+    endfunction
+
+    // Time from the last rising edge of clk to time t
+    function real clk_phase(real t);
+      return wrap_phase(t - clk_edge_time);
+    endfunction
+
+    // Distance between two phases, either way round the clk period
+    function real phase_error(real seen, real due);
+      real error;
+      error = wrap_phase(seen - due);
+      return (error > clk_measured / 2.0) ? clk_measured - error : error;
+    endfunction
+
+    // Distance from a phase to the nearer clk edge, in clk cycles
+    function real edge_distance(real phase);
+      return phase_error(phase, 0.0) / clk_measured;
+    endfunction
+
+    // Time from a rising edge of clk to the next rising edge of ring_clk;
+    // returns at the clk edge after that ring_clk edge
+    task ring_phase_now(output real phase);
+      measure_clocks();
+      @(posedge vif.ring_clk);
+      phase = clk_phase($realtime);
+      @(posedge vif.clk);
     endtask
 
     // Moves ring_clk later until it rises phase ns after clk, by stretching
-    // one low phase; the ring must be idle, since one ring cycle grows
+    // one low phase; the ring must be idle, since one ring cycle grows. The
+    // stretch allows for the drift of the stretched cycle, so the first edge
+    // after it rises at the phase set; the check three edges after the one
+    // measured expects that phase moved on by two cycles of drift, within
+    // 2 ps, so a stretch of the wrong length still fails.
     task set_ring_phase(real phase);
       real now_phase;
       real stretch;
+      real due;
       ring_phase_now(now_phase);
-      stretch = phase - now_phase;
-      while (stretch < 0.0)
-        stretch += clk_period;
+      stretch          = wrap_phase(phase - now_phase - ring_drift);
       vif.ring_stretch = stretch;
       wait_ring_cycles(2);
       ring_phase_now(now_phase);
-      if (now_phase < phase - 0.002 || now_phase > phase + 0.002)
-        fail($sformatf("ring_clk rises %0.3f ns after clk, %0.3f ns was set", now_phase, phase));
+      due = wrap_phase(phase + 2.0 * ring_drift);
+      if (phase_error(now_phase, due) > 0.002)
+        fail({$sformatf("ring_clk rises %0.3f ns after clk, %0.3f ns was set and %0.3f ns is due ", now_phase,
+                        phase, due),
+              $sformatf("after two ring cycles of %0.4f ns drift", ring_drift)});
     endtask
+
+    // The phases nearest a clk edge that a sweep may steer to: 0.1 of a
+    // cycle from it, rounded away from the edge to the picosecond, and one
+    // picosecond more, since the simulator may round a stretched half period
+    // of ring_clk by that much. The clocks must have been measured.
+    function real sweep_low();
+      return ($ceil(100.0 * clk_measured - 1.0e-6) + 1.0) / 1000.0;
+    endfunction
+
+    function real sweep_high();
+      return ($floor(900.0 * clk_measured + 1.0e-6) - 1.0) / 1000.0;
+    endfunction
 
     // Three phases besides the bench's own, each at least 0.1 of a cycle
     // from a clk edge, so no ring_clk edge meets a clk edge
     function void sweep_phases(output real phases[3]);
-      phases[0] = 0.1 * clk_period;
-      phases[1] = 0.35 * clk_period;
-      phases[2] = 0.6 * clk_period;
+      phases[0] = sweep_low();
+      phases[1] = 0.35 * clk_measured;
+      phases[2] = 0.6 * clk_measured;
+    endfunction
+
+    // The bench's own phase for a sweep: where ring_clk drifts it has none,
+    // so it is the phase that ring_clk shows when the sweep starts, moved out
+    // to 0.1 of a cycle from the nearer clk edge where it lies closer
+    task own_sweep_phase(output real phase);
+      ring_phase_now(phase);
+      if (phase < sweep_low())
+        phase = sweep_low();
+      else if (phase > sweep_high())
+        phase = sweep_high();
+    endtask
+
+    // Where ring_clk drifts against clk, a phase set before a packet has
+    // moved on when its status word is taken. A phase sweep steers the
+    // packet instead: once its header is on ring_in, the next low phase is
+    // stretched so that the edge that takes the status word, edges ring
+    // cycles after the header's, rises phase ns after clk. The packet must
+    // go without gaps, and its later edges are not stretched.
+    task steer_status_edge(real phase, int edges);
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge vif.ring_clk);
+        #(0.1);
+        if (++waited > 20) begin
+          fail("no header came onto ring_in within 20 ring cycles of a steered packet");
+          return;
+        end
+      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_HEADER));
+      if (ring_gap_percent != 0)
+        fail("a steered packet must go without gaps");
+      vif.ring_stretch = wrap_phase(phase - clk_phase($realtime - 0.1) - edges * ring_drift);
+    endtask
+
+    // Just after the edge that drove the status word: the phase of the edge
+    // that takes it, one ring cycle later
+    function real status_edge_phase();
+      return wrap_phase(clk_phase($realtime - 0.1) + ring_drift);
+    endfunction
+
+    // A sweep case stands only where the edge that decides it rises where it
+    // was steered and at least 0.1 of a clk cycle from a clk edge
+    function void check_sweep_edge(real seen, real steered, string what);
+      if (phase_error(seen, steered) > 0.002)
+        fail($sformatf("%s: the status word was taken %0.3f ns after clk, steered to %0.3f ns", what, seen,
+                       steered));
+      if (edge_distance(seen) < 0.1 - 1.0e-6)
+        fail($sformatf("%s: the status word was taken %0.3f ns after clk, %0.3f of a cycle from a clk edge (0.1 at least)",
+                       what, seen, edge_distance(seen)));
     endfunction
 
     // ========================================================================
@@ -251,8 +376,15 @@ package grd_env_pkg;
     endtask
 
     task ring_acquire();
-      while (ring_lock)
+      real deadline;
+      deadline = $realtime + 200000.0;
+      while (ring_lock) begin
+        if ($realtime > deadline) begin
+          fail("the ring host stayed busy with another packet for 200000 ns");
+          break;
+        end
         @(posedge vif.ring_clk);
+      end
       ring_lock = 1;
       status_seen.delete();
       read_seen.delete();
@@ -523,9 +655,16 @@ package grd_env_pkg;
     endtask
 
     task wait_quiet_source();
+      int cycles;
       wait_clk_cycles(2);
-      while (source_offer)
+      cycles = 0;
+      while (source_offer) begin
+        if (++cycles > 20000) begin
+          fail("a source beat was still offered 20000 cycles after the source paused");
+          return;
+        end
         wait_clk_cycles(1);
+      end
     endtask
 
     task start_run(int first_plane, int last_plane);
@@ -654,9 +793,21 @@ package grd_env_pkg;
       watchdog_ns = $realtime + fixed_ns + sample_slots * (64.0 / LANES) * clk_period * 1.5;
     endtask
 
-    task wait_tile_samples(int count);
-      while (!(model.tile_open() && model.open_tile.samples > count))
+    // An open tile of more than count samples; the deadline fails with its
+    // own message rather than the watchdog
+    task wait_tile_samples(int count, real timeout_ns = 50000.0);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      while (!(model.tile_open() && model.open_tile.samples > count)) begin
+        if ($realtime > deadline) begin
+          fail({$sformatf("no open tile of more than %0d samples within %0.0f ns: %0d samples queued, ", count,
+                          timeout_ns, source_queue.size()),
+                $sformatf("tile open %0b with %0d samples", model.tile_open(),
+                          model.tile_open() ? model.open_tile.samples : 0)});
+          return;
+        end
         wait_clk_cycles(4);
+      end
     endtask
 
     task wait_for_port(int what, int limit, output bit found);
@@ -737,9 +888,16 @@ package grd_env_pkg;
     endtask
 
     task stop_background();
+      real deadline;
+      deadline = $realtime + 20000.0;
       vif.background_stop = 1;
-      while (background_running > 0)
+      while (background_running > 0) begin
+        if ($realtime > deadline) begin
+          fail($sformatf("%0d background processes still ran 20000 ns after they were stopped", background_running));
+          break;
+        end
         wait_clk_cycles(4);
+      end
       vif.background_stop = 0;
     endtask
 
@@ -1233,8 +1391,17 @@ package grd_env_pkg;
       // restart with another range; the waiting tile starts at once
       start_run(6, 14);
       vif.source_pause_after_last = 1;
-      while (!vif.source_pause)
-        wait_clk_cycles(4);
+      begin
+        real deadline;
+        deadline = $realtime + 50000.0;
+        while (!vif.source_pause) begin
+          if ($realtime > deadline) begin
+            fail("the tile's last beat was not taken within 50000 ns of the restart");
+            break;
+          end
+          wait_clk_cycles(4);
+        end
+      end
       wait_quiet_source();
       wait_ring_cycles(4);
 
@@ -1329,8 +1496,17 @@ package grd_env_pkg;
           first_plane = (resets % 3) * 2;
           start_run(first_plane, first_plane + 11);
           wait_clk_cycles(400);
-          while (model.seeking)
-            wait_clk_cycles(8);
+          begin
+            real deadline;
+            deadline = $realtime + 20000.0;
+            while (model.seeking) begin
+              if ($realtime > deadline) begin
+                fail("the engine still sought a first beat 20000 ns after a start behind rst_n");
+                break;
+              end
+              wait_clk_cycles(8);
+            end
+          end
           wait_counter(REG_SEEK, model.seek_count, 20000.0, "SEEK_COUNT after a start behind rst_n");
           if (kind == 0 && f == 1)
             note($sformatf("%0d beats discarded while seeking", model.seek_count));
@@ -1559,7 +1735,13 @@ package grd_env_pkg;
       end
       read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF, "DROP_COUNT after cut packets");
 
-      // a stop in flight when ring_rst_n comes: done completely or not at all
+      // a stop in flight when ring_rst_n comes: done completely or not at all.
+      // It needs an open tile of more than ten samples. At a short clk period
+      // the clk domain can have taken every queued sample during the cases
+      // above, so two more tiles are queued while fewer than 200 samples wait.
+      note($sformatf("%0d samples queued before the stop in flight", source_queue.size()));
+      if (source_queue.size() < 200)
+        add_random_tiles(0, 15, 2, 200, 15, 2);
       wait_tile_samples(10);
       vif.source_pause = 1;
       wait_quiet_source();
@@ -1633,9 +1815,15 @@ package grd_env_pkg;
     // Returns just after the ring_clk edge that drives the next status word
     // onto ring_in; the engine takes it one ring_clk cycle later
     task wait_status_driven();
+      int waited;
+      waited = 0;
       do begin
         @(posedge vif.ring_clk);
         #(0.1);
+        if (++waited > 100) begin
+          fail("no status word came onto ring_in within 100 ring cycles");
+          return;
+        end
       end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_STATUS));
     endtask
 
@@ -1661,9 +1849,12 @@ package grd_env_pkg;
       misses         = probe_misses;
     endtask
 
-    // The rst_n sweep at the present ring_clk phase; took_new carries the
-    // outcome of the last step from one phase to the next
-    task table_cut_sweep(inout bit took_new);
+    // The rst_n sweep with the edge that takes the TABLE status word steered
+    // to ring_phase ns after clk in every step; took_new carries the outcome
+    // of the last step from one phase to the next. rst_n falls a number of
+    // clk cycles from that edge, so the sweep spans the same clk cycles at
+    // any clk period.
+    task table_cut_sweep(inout bit took_new, input real ring_phase);
       grd_sample        probe[$];
       logic [15:0]      body[8];
       logic [15:0]      status;
@@ -1675,21 +1866,17 @@ package grd_env_pkg;
       string            switches;
       bit               was_new;
       bit               backwards;
-      real              ring_phase;
-      real              ring_period;
-      real              edge_time;
 
       set_watchdog(200000.0, 3000);
-      ring_phase_now(ring_phase);
-      @(posedge vif.ring_clk);
-      edge_time = $realtime;
-      @(posedge vif.ring_clk);
-      ring_period = $realtime - edge_time;
+      measure_clocks();
 
       // from shortly before the edge that takes the status word to well after it
       for (int step = 0; step < 16; step++) begin
+        real cycles;
         real offset;
-        offset = -2.75 + 0.5 * step;
+        real seen;
+        cycles = -2.75 + 0.5 * step;
+        offset = cycles * clk_measured;
 
         // new taps differ from the held ones in all four
         body = '{default: 16'h0};
@@ -1699,16 +1886,20 @@ package grd_env_pkg;
           body[k]     = 16'(new_taps[k]) & 16'h3FFF;
         end
 
-        // rst_n falls offset ns from the edge that takes the status word
+        // rst_n falls offset ns from the edge that takes the status word,
+        // which the header's cycle steers: header, four taps, status word
         vif.sink_mode = SINK_ALWAYS;
         fork
           ring_packet(OP_TABLE, 0, PROBE_PHASE, body, 4, K_STATUS, status, data);
           begin
+            steer_status_edge(ring_phase, 6);
             wait_status_driven();
-            #(ring_period - 0.1 + offset);
+            seen = status_edge_phase();
+            #(ring_measured - 0.1 + offset);
             vif.rst_n = 0;
           end
         join
+        check_sweep_edge(seen, ring_phase, $sformatf("TABLE cut by rst_n at %0.2f cycles", cycles));
         if (status !== ST_OK)
           fail($sformatf("TABLE cut by rst_n at %0.2f ns from its status word answered %04h, expected %04h", offset,
                          status, ST_OK));
@@ -1747,12 +1938,13 @@ package grd_env_pkg;
         if (step > 0 && was_new && !took_new)
           backwards = 1;
         if (step > 0 && took_new != was_new)
-          switches = {switches, (switches == "") ? "" : ",", $sformatf(" between %0.2f and %0.2f ns", offset - 0.5,
-                                                                        offset)};
+          switches = {switches, (switches == "") ? "" : ",", $sformatf(" between %0.2f and %0.2f cycles", cycles - 0.5,
+                                                                        cycles)};
         was_new = took_new;
         outcomes[took_new]++;
-        note($sformatf("rst_n at %0.2f ns from the TABLE status word: phase %0d holds its %s taps", offset, PROBE_PHASE,
-                       took_new ? "new" : "old"));
+        note({$sformatf("rst_n at %0.2f cycles (%0.3f ns) from the TABLE status word, taken %0.3f ns after clk: ",
+                        cycles, offset, seen),
+              $sformatf("phase %0d holds its %s taps", PROBE_PHASE, took_new ? "new" : "old")});
       end
       note({$sformatf("ring_clk %0.3f ns after clk: the rst_n sweep left the old taps %0d times and wrote the new ",
                       ring_phase, outcomes[0]),
@@ -1768,17 +1960,20 @@ package grd_env_pkg;
                        switches));
     endtask
 
-    // The sweep at the bench's own ring_clk phase, then at three more
+    // The sweep at the bench's own ring_clk phase, then at three more; each
+    // phase is set first and then steered at every step
     task table_cut_by_reset();
       real phases[3];
+      real own;
       bit  took_new;
 
+      own_sweep_phase(own);
       sweep_phases(phases);
       took_new = 1;
-      table_cut_sweep(took_new);
+      table_cut_sweep(took_new, own);
       foreach (phases[n]) begin
         set_ring_phase(phases[n]);
-        table_cut_sweep(took_new);
+        table_cut_sweep(took_new, phases[n]);
       end
 
       // every other phase kept its contents
@@ -1815,7 +2010,11 @@ package grd_env_pkg;
         end
       end while (vif.sample_tready !== 1'b0);
       cycles = 0;
-      while (model.running() || cycles < 200) begin
+      for (int waited = 0; model.running() || cycles < 200; waited++) begin
+        if (waited > 20000) begin
+          fail("the model still had planes due 20000 cycles after the stop at sample_tlast");
+          return;
+        end
         @(posedge vif.clk);
         #(0.01 * clk_period);
         if (!model.running())
@@ -1827,9 +2026,13 @@ package grd_env_pkg;
       end
     endtask
 
-    // A stop swept in clk cycles across a held-back sample_tlast beat, at
-    // the present ring_clk phase
-    task stop_tlast_sweep_at();
+    // A stop swept in clk cycles across a held-back sample_tlast beat, with
+    // the edge that takes the stop's status word steered to ring_phase ns
+    // after clk in every case. The offsets count clk cycles from the edge
+    // that drives the status word, so the window follows the clk cycles in a
+    // ring cycle: six either side of their nearest whole number, 4 to 16 at
+    // 10 and 6 to 18 at 12.
+    task stop_tlast_sweep_at(real ring_phase);
       logic [15:0] body[8];
       logic [15:0] status;
       logic [15:0] data;
@@ -1839,15 +2042,21 @@ package grd_env_pkg;
       bit          steady;
       int          crossing;
       int          short_gap;
-      real         ring_phase;
+      int          first_delay;
+      int          last_delay;
 
-      ring_phase_now(ring_phase);
+      measure_clocks();
+      first_delay = $rtoi($floor(ring_measured / clk_measured + 0.5)) - 6;
+      last_delay  = first_delay + 12;
+      if (first_delay < 1)
+        fail($sformatf("the stop sweep's window would start at offset %0d", first_delay));
       body      = '{default: 16'h0};
       short_gap = 1;
-      for (int delay = 4; delay <= 16; delay++) begin
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
         grd_sample samples[$];
         grd_sample held;
         int        gap;
+        real       seen;
         for (int n = 0; n < 4; n++)
           samples.push_back(sample_at(inside_coordinate(), inside_coordinate(), 1.0 + 0.2 * n));
         close_tile(samples, 0);
@@ -1870,13 +2079,18 @@ package grd_env_pkg;
               model.request_stop();
           end
           begin
+            steer_status_edge(ring_phase, 3);
             wait_status_driven();
+            seen = status_edge_phase();
             repeat (delay)
               @(posedge vif.clk);
             vif.source_pause = 0;
           end
           watch_tlast(gap);
         join
+        check_sweep_edge(seen, ring_phase, $sformatf("stop at sample_tlast, offset %0d", delay));
+        note($sformatf("stop at sample_tlast, offset %0d: status word taken %0.3f ns after clk, %0d cycles from the tlast beat to the fall of sample_tready",
+                       delay, seen, gap));
         wait_planes_out(20000.0, "stop at sample_tlast");
         wait_stopped(20000.0, "stop at sample_tlast");
         if (vif.sample_tready !== 1'b0)
@@ -1896,13 +2110,14 @@ package grd_env_pkg;
           steady = 0;
         if (n > 0 && gaps[n - 1] > short_gap && gaps[n] == short_gap && !crossed) begin
           crossed  = 1;
-          crossing = 4 + n;
+          crossing = first_delay + n;
         end
       end
       note({$sformatf("ring_clk %0.3f ns after clk, stop at sample_tlast: cycles from the tlast beat to the fall ",
                       ring_phase),
-            $sformatf("of sample_tready, offsets 4 to 16:%s", listed),
-            crossed ? $sformatf(", same cycle at offset %0d", crossing) : ""});
+            $sformatf("of sample_tready, offsets %0d to %0d:%s", first_delay, last_delay, listed),
+            crossed ? $sformatf(", same cycle at offset %0d, %0d offsets before it and %0d after", crossing,
+                                crossing - first_delay, last_delay - crossing) : ""});
       if (!crossed)
         fail({$sformatf("ring_clk %0.3f ns after clk: the stop sweep never saw a longer gap next to the short ",
                         ring_phase),
@@ -1914,15 +2129,18 @@ package grd_env_pkg;
       check_registers("after the stop at sample_tlast");
     endtask
 
-    // The sweep at the bench's own ring_clk phase, then at three more
+    // The sweep at the bench's own ring_clk phase, then at three more; each
+    // phase is set first and then steered in every case
     task stop_tlast_sweep();
       real phases[3];
+      real own;
 
+      own_sweep_phase(own);
       sweep_phases(phases);
-      stop_tlast_sweep_at();
+      stop_tlast_sweep_at(own);
       foreach (phases[n]) begin
         set_ring_phase(phases[n]);
-        stop_tlast_sweep_at();
+        stop_tlast_sweep_at(phases[n]);
       end
     endtask
 

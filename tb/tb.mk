@@ -24,7 +24,7 @@ TB_MACRO_FILES := $(wildcard macros/*.sv)
 TB_CELL_FILES  := tb/cells/ICGx1_ASAP7_75t_SL.sv
 TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES)
 
-.PHONY: bench bench-lanes bench-four-state bench-table-check
+.PHONY: bench bench-lanes bench-four-state bench-table-check check-bench-cases
 
 # ============================================================================
 # Build
@@ -90,3 +90,33 @@ bench-four-state:
 	$(if $(value SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not set; tools/tools.mk gives it))
 	@mkdir -p $(TB_DIR)/four_state
 	$(call TB_RUN_ALL,$(TB_DIR)/four_state,$(call SIM_FOUR_STATE,$(TB_TIMESCALE),$(TB_LANES),$(TB_TOP),$(TB_SOURCES)))
+
+# ============================================================================
+# Bad inputs of the testbench's own checks
+# ============================================================================
+
+# Each tests/cases/bench_*.patch breaks one check of the testbench in a
+# scratch copy of tb/grd_env_pkg.sv, and names in a line "# run: ARGS
+# message: TEXT" the run that must then fail and a text of its messages
+BENCH_CASES    := $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_CASE_DIR ?= $(TB_DIR)/cases
+
+check-bench-cases:
+	@test -n "$(BENCH_CASES)" || { echo "no bench cases in tests/cases"; exit 1; }
+	@for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(BENCH_CASE_DIR)/$$name; \
+	  run=$$(sed -n 's/^# run: \(.*\) message: .*/\1/p' $$case); \
+	  message=$$(sed -n 's/^# run: .* message: //p' $$case); \
+	  [ -n "$$run" ] && [ -n "$$message" ] || { echo "$$case names no run or no message"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir/tb; cp tb/grd_env_pkg.sv $$dir/tb/; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $$dir -i $(abspath $$case) \
+	      > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "$$case does not apply"; exit 1; }; \
+	  $(SIM_VERILATOR) $(VERILATOR_FLAGS) --timescale $(TB_TIMESCALE) -DGRD_LANES=$(TB_LANES) \
+	      --top-module $(TB_TOP) -Mdir $$dir/obj $(subst tb/grd_env_pkg.sv,$$dir/tb/grd_env_pkg.sv,$(TB_SOURCES)) \
+	      > $$dir/build.log 2>&1 || { tail -40 $$dir/build.log; exit 1; }; \
+	  $$dir/obj/V$(TB_TOP) $$run +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
+	  result=$$(grep -v '^- ' $$dir/run.log | tail -1); \
+	  case "$$result" in "BENCH FAIL"*) ;; *) echo "$$case: the run ended '$$result', not BENCH FAIL"; exit 1;; esac; \
+	  found=$$(grep -F -m 1 -- "$$message" $$dir/run.log) || { echo "$$case: failed without '$$message'"; exit 1; }; \
+	  echo "$$name: $$found"; \
+	done
