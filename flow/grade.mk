@@ -71,3 +71,18 @@ grade-bench: $(GRADE_DESIGN)
 
 grade-bench-four-state: $(GRADE_DESIGN)
 	$(GRADE_BENCH) bench-four-state
+
+# Probes outside sign-off: the twelve runs of the grade at 0.9 ns, where
+# ring_clk drifts 0.1 ns a ring cycle against clk, and at 0.833 ns with seed 1
+# in every run, which sets a ring period of 10.013 ns; and release 1.0's runs
+# at 1 ns with seed 1. Each is recorded, passing or not.
+.PHONY: bench-probes
+bench-probes: $(GRADE_DESIGN)
+	@status=0; \
+	echo "release 2.0 at 0.9 ns"; \
+	$(GRADE_BENCH) bench TB_DIR=$(GRADE_DIR)/tb_probe_0.9 TB_PERIOD=0.9 || status=1; \
+	echo "release 2.0 at 0.833 ns, seed 1"; \
+	$(GRADE_BENCH) bench TB_DIR=$(GRADE_DIR)/tb_probe_seed1 TB_PLUSARGS=+seed=1 || status=1; \
+	echo "release 1.0 at 1 ns, seed 1"; \
+	$(MAKE) --no-print-directory bench TB_DIR=$(BUILD)/tb_probe_seed1 TB_PLUSARGS=+seed=1 || status=1; \
+	exit $$status

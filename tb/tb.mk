@@ -20,6 +20,7 @@ TB_RTL_FILES   := $(shell $(TB_DESIGN)(' '.join(d['files']))")
 TB_BENCH_FILES := $(shell $(TB_DESIGN)(' '.join(d['bench']['files']))")
 TB_TIMESCALE   := $(shell $(TB_DESIGN)(d['bench']['timescale'])")
 TB_PERIOD      := $(shell $(TB_DESIGN)(d['clocks'][0]['period_ns'])")
+TB_PLUSARGS    ?=
 TB_MACRO_FILES := $(wildcard macros/*.sv)
 TB_CELL_FILES  := tb/cells/ICGx1_ASAP7_75t_SL.sv
 TB_SOURCES      = $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES)
@@ -41,7 +42,9 @@ $(TB_DIR)/lanes_%/V$(TB_TOP): $(TB_RTL_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES)
 # ============================================================================
 
 # Every plusargs entry of design.json, with the clock period that sign-off
-# appends; a run passes when its last line is BENCH PASS.
+# appends; a run passes when its last line is BENCH PASS. TB_PLUSARGS adds
+# arguments to every run for probes; the simulator takes the first of two
+# equal plusargs, so a run's own seed stands before one added there.
 define TB_RUN_ALL
 	@$(TB_DESIGN)(*d['bench']['plusargs'], sep=chr(10))" | \
 	{ failed=0; total=0; \
@@ -49,7 +52,7 @@ define TB_RUN_ALL
 	    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	    log=$(1)/$$name.log; \
 	    start=$$(date +%s.%N); \
-	    $(2) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	    $(2) $$args $(TB_PLUSARGS) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    total=$$(echo "$$total + $$seconds" | bc); \
 	    result=$$(grep -v '^- ' $$log | tail -1); \
