@@ -12,7 +12,9 @@ to R-4. R-5 and R-6 were found after the RTL freeze, the first by a new bench
 check and the second while a bench gap was being closed. The change of release
 1.1, a WRITE that clears DROP_COUNT, was reviewed in the same way as an ECO on
 the 1.0 layout, and gave ECO-1 to ECO-6. The 1.2 GHz grade of release 2.0 was
-reviewed against release 1.x's records, and gave SG-1 to SG-5. Table 1 gives each
+reviewed against release 1.x's records, and gave SG-1 to SG-5. The testbench's
+assumptions about the ratio of clk to ring_clk, which the grade's period broke,
+gave SG-6 and SG-7. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
@@ -125,4 +127,17 @@ the specification) unless a flow stage is named.
    SG-5  minor    About 120 ps on the five worst paths leaves  All 729 endpoints of 1.0 below +167 ps were  endpoint table of the grade record:
                   no margin, since many endpoints lie just     counted by class before any change.          729 in 1.0, none below 0 ps and 163
                   behind them.                                                                              below +50 ps in 2.0
+   SG-6  serious  The testbench checked a ring_clk phase that  Both clock periods are measured from their   run 27 (grade record): twelve runs
+                  it set as if 10 ns were a whole number of    edges. The phase check expects the set       pass at 1 ns (1.0, 1.1) and 0.833 ns
+                  clk periods (4 ps a ring cycle off at 0.833  phase plus two cycles of drift, within 2     (2.0), and at 0.9 ns and seed 1;
+                  ns), its sweeps took the phase set as the    ps. Each sweep case is steered so that the   runs 28 to 30: bench, gatesim,
+                  phase of each case, and reset_ring waited    edge taking the status word rises at the     coverage and mutants pass on each
+                  with no deadline for a tile after the engine sweep's phase, prints it, and fails within   release; make check-bench-cases:
+                  had taken every sample.                      0.1 of a clk cycle of a clk edge. reset_ring a wrong stretch, a tile wait at its
+                                                               queues two tiles below 200 samples, and      deadline and a case near a clk edge
+                                                               every open wait has a deadline.              each fail
+   SG-7  minor    The edges stop sweep searched offsets 4 to   The window is six offsets either side of     run 27 and run 28: gap at offset 14
+                  16 and found its gap at 13 to 14 at 0.833    the nearest whole number of clk cycles in a  of 6 to 18 at 0.833 ns, 12 of 4 to
+                  ns, 2 to 3 offsets from its end.             ring cycle, and the run prints the offset    16 at 1 ns and 13 of 5 to 17 at 0.9
+                                                               found, the window and the offsets to spare.  ns, 8 before and 4 after in each
    ===== ======== ============================================ ============================================ ====================================

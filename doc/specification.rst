@@ -459,8 +459,8 @@ those of section 13.
                    during the reset, accesses in the first cycle after it, stale source beats
    reset_clk       rst_n released with the ring idle, a sample beat offered and grid_tready
                    high in the first clk cycle after the release
-   reset_clk       TABLE write cut by rst_n, swept in 0.5 ns steps across the edge that takes
-                   its status word: answered OK, then a probe tile finds the old or all four
+   reset_clk       TABLE write cut by rst_n, swept in steps of half a clk cycle across the edge
+                   that takes its status word: answered OK, then a probe tile finds the old or all four
                    new taps of the phase; at each of four ring_clk phases (section 10.2) both
                    outcomes are seen, the old taps at the earlier offsets; CLK_RESET during
                    the reset, other phases unchanged
@@ -524,31 +524,74 @@ The kernel is Kaiser-Bessel, of width 4 with beta = 7.
 ----------------------
 
 In a run without a seed the testbench starts ring_clk 3.3 ns after time zero, so
-that it rises 0.8 ns after a rising edge of clk, and both sweeps of section 4.2
-run there first. The reset_clk and edges runs then move ring_clk later by
-stretching one of its low phases, to 0.1, 0.35 and 0.6 ns after clk, and repeat
-the sweep at each. Every ring_clk edge then lies at least 0.1 ns from a clk
-edge, and so does every rst_n step except at 0.8 ns, where rst_n falls 0.05 ns
-after a clk edge. At each phase the TABLE sweep must find both outcomes, the old
-taps at the earlier offsets, and the stop sweep must find the 1-cycle gap next
-to a longer one. Table 8 gives what the runs printed, which was the same in the
-two-state and the four-state simulator (make bench and make bench-four-state).
-The TABLE offset is the fall of rst_n after the ring_clk edge that takes the
-status word, and the predicted change is at the first clk edge after it. The
-stop offset is counted in clk cycles from the ring_clk edge that drives the
-status word onto ring_in.
+that at 1 ns it rises 0.8 ns after a rising edge of clk, and both sweeps of
+section 4.2 run there first. The reset_clk and edges runs then move ring_clk
+later by stretching one of its low phases, to 0.101, 0.35 and 0.6 of a clk
+period after clk, and repeat the sweep at each. The first of these is 0.1 of a
+period rounded up to the picosecond and one picosecond more, since the
+simulator may round a stretched half period of ring_clk by that much. Every
+ring_clk edge that decides a case then lies at least 0.1 of a clk cycle from a
+clk edge, and so does every rst_n step except at 0.8 ns, where rst_n falls 0.05
+of a cycle after a clk edge. At each phase the TABLE sweep must find both
+outcomes, the old taps at the earlier offsets, and the stop sweep must find the
+1-cycle gap next to a longer one.
+
+Where the ring period is not a whole number of clk periods, ring_clk drifts
+against clk by the ring period less the nearest whole number of clk periods
+in each ring cycle: 4 ps at 0.833 ns, 0.1 ns at 0.9 ns, and 13 ps at 1 ns for a
+seed that sets a ring period of 10.013 ns. A phase set before a sweep has then
+moved on by the time a case is decided, by a different amount in each case. In
+a sweep, the phase is therefore that of the ring_clk edge that decides each
+case, the one that takes the status word of the TABLE or of the stop. The
+testbench measures both clock periods from their edges. For each case it
+stretches the low phase after the packet's header so that this edge rises at
+the sweep's phase. The packet's later edges are not stretched, so each stands
+at a fixed phase before that edge, the sweep's phase less the drift of each
+ring cycle between them. Each case prints the phase of its deciding edge, and
+fails if that edge lies within 0.1 of a clk cycle of a clk edge or more than 2
+ps from the phase steered. Where ring_clk drifts, the bench has no phase of its
+own. The first sweep then takes the phase that ring_clk shows when it starts,
+moved out to 0.1 of a cycle from the nearer clk edge where it lies closer. The
+check that follows a stretch expects the set phase moved on by two ring cycles
+of drift, within 2 ps.
+
+The TABLE offset is the fall of rst_n after the deciding edge, counted in clk
+cycles, so that the sweep covers the same clk cycles at every period. The
+predicted change is at the first clk edge after that edge. The stop offset is
+counted in clk cycles from the edge before it, which drives the status word
+onto ring_in. Its window is six offsets either side of the nearest whole number
+of clk cycles in a ring cycle, 4 to 16 at 1 ns and 6 to 18 at 0.833 ns, so the
+gap is found with the same offsets to spare at each period. Table 8 gives what
+the runs printed at 1 ns (release 1.0) and at 0.833 ns (release 2.0), which was
+the same in the two-state and the four-state simulator (make bench and make
+bench-four-state) at 1 ns. The four-state simulator keeps the time step of the
+testbench's files, 1 ps, which makes each half period of clk 0.417 ns and the
+period 0.834 ns. The bench measures it, and ring_clk then drifts -8 ps a ring
+cycle. Only the bench's own phases differ there (0.485 ns in the reset_clk run,
+0.185 ns in the edges run); the phases set, the outcomes and the offsets are
+those of Table 8.
 
 .. table:: Table 8. Sweeps at four ring_clk phases
 
-   ================= ============================ ============ =====================
-   ring_clk after    TABLE outcome changes        Predicted    Stop meets tlast
-   clk               between                      change       at offset
-   ================= ============================ ============ =====================
-   0.8 ns            -0.25 and 0.25 ns            0.2 ns       12
-   0.1 ns            0.75 and 1.25 ns             0.9 ns       12
-   0.35 ns           0.25 and 0.75 ns             0.65 ns      12
-   0.6 ns            0.25 and 0.75 ns             0.4 ns       12
-   ================= ============================ ============ =====================
+   ======== ================= ============================ ============ =====================
+   clk      ring_clk after    TABLE outcome changes        Predicted    Stop meets tlast
+            clk               between (cycles)             change       at offset (window)
+   ======== ================= ============================ ============ =====================
+   1.0 ns   0.8 ns            -0.25 and 0.25               0.2          12 (4 to 16)
+   1.0 ns   0.101 ns          0.75 and 1.25                0.899        12 (4 to 16)
+   1.0 ns   0.35 ns           0.25 and 0.75                0.65         12 (4 to 16)
+   1.0 ns   0.6 ns            0.25 and 0.75                0.4          12 (4 to 16)
+   0.833 ns 0.349, 0.414 ns   0.25 and 0.75                0.581        14 (6 to 18)
+   0.833 ns 0.085 ns          0.75 and 1.25                0.898        14 (6 to 18)
+   0.833 ns 0.292 ns          0.25 and 0.75                0.650        14 (6 to 18)
+   0.833 ns 0.500 ns          0.25 and 0.75                0.400        14 (6 to 18)
+   ======== ================= ============================ ============ =====================
+
+At 0.833 ns the bench's own phase is the one that ring_clk showed as each
+sweep began, 0.349 ns in the reset_clk run and 0.414 ns in the edges run; the
+prediction in the first such row is the TABLE sweep's. The 0.833 ns rows are
+those of run 28 (runs/grade_1200.rst), and the 1 ns rows those of run 27 and
+run 30.
 
 11 Sign-off
 ===========
@@ -734,18 +777,24 @@ forwarding mux stay in one cycle, and the read-modify-write keeps its write at
 t + 3.
 
 The testbench runs at the grade's period, with a time step of 100 fs so that
-each half period of clk is exact. Nine of the twelve runs pass, the workload at
-96.2% of peak. The edges, reset_clk and reset_ring runs fail at 0.833 ns with
-any design, because the testbench's ring_clk phase check assumes that 10 ns is a
-whole number of clk periods and its reset_ring sequence waits with no deadline
-for samples that the engine has already taken. Release 1.1's configuration runs
-the same RTL through all twelve runs, coverage and mutants at 1 ns, and the
-sign-off command proves the grade's netlists equal to that RTL. The open items
-stand in tb/pending.
+each half period of clk is exact. Its runs assumed that 10 ns is a whole number
+of clk periods and that the engine does not outrun the ring by much, and three
+of them failed at 0.833 ns with any design. The testbench was mended so that it
+holds at any clk period (section 10.2): both clock periods are measured, the
+phase check allows for the drift, each sweep case is steered at its deciding
+edge, the stop window follows the clock ratio, the reset_ring run queues more
+tiles when fewer than 200 samples wait, and every wait has a deadline. All
+twelve runs then pass at 0.833 ns, the workload at 96.2% of peak, with the gate
+runs, coverage (628 of 628 lines, 226 of 226 branches) and mutants (30 of 30,
+20 of 20) of the grade's configuration. The mended testbench file and the
+regenerated patch of release 1.1's testbench await review by the lock, which
+no longer holds them.
 
 make grade-layout builds the grade from synthesis to GDS and views in
 build/g1200, make grade-bench and make grade-bench-four-state run its bench in
-the two-state and four-state simulators, make handoff-2.0 (or make handoff)
+the two-state and four-state simulators, make bench-probes runs it at 0.9 ns
+and at a ring period of 10.013 ns, make check-bench-cases runs the bad inputs
+of the testbench's own checks, make handoff-2.0 (or make handoff)
 builds its hand-off views, and the grade's own checks are the targets of
 release 1.0 with the prefix grade-. make ci runs the grade's lock, design,
 bench, coverage and mutant checks, its flow through placement, the equivalence

@@ -11,7 +11,8 @@ Release 2.0 runs grd_engine with release 1.1's function at a clk period of
 layout of release 1.1's RTL: 1.0's files in rtl/ and the ring of the patched
 copy. No unit needed a file of its own. Table 1 gives the runs that decided the
 grade. Runs 22 to 24 were made in a working build folder at 8 threads. Runs 25
-and 26 are the release runs (runs/runs.rst).
+and 26 are the release runs (runs/runs.rst), and runs 27 to 31 those of the
+testbench's mend (section 9).
 
 .. table:: Table 1. Runs of the grade
 
@@ -216,7 +217,8 @@ these runs, the gate-level runs of them, and the coverage and mutant checks
 that need every run to pass stay open in tb/pending. Release 1.1's
 configuration runs the same RTL text through all twelve runs, coverage and
 mutants at 1 ns, and the sign-off command proves the grade's netlists equal to
-that RTL.
+that RTL. Section 9 gives the mend of the testbench, after which all twelve
+runs pass at 0.833 ns.
 
 7 Release runs
 ==============
@@ -255,11 +257,255 @@ bars allow nothing open. It failed the open items alone and passed the other
 * The grade changes no unit, so nothing of section 12 of the plan's RTL options
   (a register select at the grid pins, a carry-skewed split of the accumulate
   loop) was built or tried.
-* Three runs of the testbench, with coverage and mutants at 0.833 ns, are not
-  judged (section 6).
-* The stop sweep of the edges run finds the short gap at offset 13 to 14 at
-  0.833 ns, against 12 at 1 ns, which leaves 2 to 3 cycles of its window. It
-  passes, but with little room.
+* The release run of release 2.0 was not made after the mend; run 26 is the
+  last one, made before it.
+* The probes at 0.9 ns and at a ring period of 10.013 ns ran at RTL only, not
+  on the netlists.
+* The four-state simulator keeps the time step of the testbench's files, 1 ps,
+  so its runs of the grade have a clk period of 0.834 ns.
+* The mend changes release 1.1's reset_ring run at 1 ns too (193 samples wait,
+  so two tiles are added, and the run's later draws differ from run 20's), and
+  moves the lowest sweep phase at 1 ns from 0.1 to 0.101 ns. Coverage and
+  mutants of release 1.1 stay at 100% (run 29).
+* The deadlines of the mended waits are fixed times and cycle counts, judged
+  only at the periods of Table 10.
 * The placed trial was the whole grade, not the output stage laid out alone.
 * Setup was read at SS and hold at FF in the func mode. The other corners and
   the shift mode were read from the sign-off command's figures alone.
+
+9 Testbench mend
+================
+
+The three runs of section 6 failed on the testbench's own assumptions about
+the ratio of clk to ring_clk. The mend is in tb/grd_env_pkg.sv, in the commit
+whose message begins "Mend the testbench's clock-ratio assumptions". The patch
+of release 1.1's testbench, eco/drop_clear_bench.patch, was regenerated on the
+new context in the same commit: its 19 hunks and their lines are unchanged and
+only their line numbers moved, so checks a to h stand as they were. No check
+was removed or loosened, no run was shortened, the 2 ps tolerance of the phase
+check stands, and the seeds and the twelve runs are those of the design file.
+Table 7 gives each hunk and its reason.
+
+.. table:: Table 7. Hunks of the mend
+
+   ===================================== ======================================================================
+   Where                                 What and why
+   ===================================== ======================================================================
+   measure_clocks, wrap_phase,           Both clock periods are measured once from their edges, with one clk
+   clk_phase, phase_error,               edge as reference, and the drift of ring_clk against clk in one ring
+   edge_distance                         cycle is the ring period less the nearest whole number of clk periods.
+                                         The bench took clk's period from its argument, but the simulator
+                                         rounds each half period to its time step (0.834 ns in a 1 ps step).
+   ring_phase_now                        The phase of a ring_clk edge is read against the measured clk edges.
+                                         It still returns at the next clk edge, so the bench's timing at 1 ns
+                                         is as before.
+   set_ring_phase                        The stretch allows for the drift of the stretched cycle, so the first
+                                         edge after it rises at the phase set. The check three edges after the
+                                         one measured expects that phase plus two cycles of drift, wrapped into
+                                         one clk period, within 2 ps.
+   sweep_low, sweep_high, sweep_phases   The phases are 0.35 and 0.6 of the measured period, and the lowest
+                                         0.1 of it rounded up to the picosecond and one picosecond more. A
+                                         probe at 1 ns with seed 1 in a 1 ps step steered a case to 0.1 ns and
+                                         read 0.099 ns, since the simulator rounds a stretched half period of
+                                         ring_clk by up to 1 ps. The lowest phase at 1 ns is 0.101 ns.
+   own_sweep_phase                       Where ring_clk drifts the bench has no phase of its own: the first
+                                         sweep takes the phase that ring_clk shows as it starts, moved out to
+                                         0.1 of a cycle from the nearer clk edge where it lies closer.
+   steer_status_edge,                    Once a swept packet's header is on ring_in, the next low phase is
+   status_edge_phase, check_sweep_edge   stretched so that the edge that takes the status word rises at the
+                                         sweep's phase. The phase of that edge is computed from the edge that
+                                         drives the status word, printed beside the outcome, and a case fails
+                                         if it lies within 0.1 of a clk cycle of a clk edge or more than 2 ps
+                                         from the phase steered. A steered packet must go without gaps.
+   table_cut_sweep, table_cut_by_reset   Each step of the TABLE sweep is steered. rst_n falls -2.75 to +4.75
+                                         clk cycles from the deciding edge, in half cycles, which is the
+                                         former -2.75 to +4.75 ns at 1 ns, so the sweep covers the same clk
+                                         cycles, and the rst_n steps stand at the same fractions of a cycle
+                                         from the deciding edge, at every period. The outcome criteria are unchanged.
+   stop_tlast_sweep_at,                  Each case of the stop sweep is steered. The window is six offsets
+   stop_tlast_sweep                      either side of the nearest whole number of clk cycles in a ring
+                                         cycle, 4 to 16 at 1 ns as before and 6 to 18 at 0.833 ns. Each case
+                                         prints its offset, phase and gap, and the summary the window, the
+                                         offset of the same cycle and the offsets to spare.
+   test_reset_ring                       Before the stop in flight the run prints the samples queued and queues
+                                         two more tiles of 100 to 200 samples while fewer than 200 wait, so
+                                         that a tile opens with more than ten samples however many the clk
+                                         domain has taken.
+   wait_tile_samples and every wait      Each wait that had no deadline fails on one with its own message:
+   without a deadline                    wait_tile_samples (50,000 ns), ring_acquire (200,000 ns),
+                                         wait_quiet_source (20,000 cycles), stop_background (20,000 ns), the
+                                         ring run's wait for the last beat of a tile (50,000 ns), the reset_clk
+                                         run's wait for the seek to end (20,000 ns), wait_status_driven (100
+                                         ring cycles), the header of a steered packet (20 ring cycles) and
+                                         watch_tlast's wait for the last plane (20,000 cycles).
+   ===================================== ======================================================================
+
+The same commit adds make check-bench-cases, which applies each bad input in
+tests/cases/bench_*.patch to a scratch copy of the file and requires the named
+run to fail with the named message, and runs it in make ci. A later commit
+adds make bench-probes and the TB_PLUSARGS variable for the probes below.
+
+9.1 Audit
+---------
+
+Table 8 lists every absolute time in nanoseconds in the testbench and every
+assumption about the number of clk cycles in a ring cycle, and what the mend
+does with each. The files that stay locked (tb/grd_tb.sv, tb/grd_tb_if.sv,
+tb/grd_stimulus_pkg.sv, the model and the clock-gate cell model) were read as
+well: their times are in the last rows, and none needed a change.
+
+.. table:: Table 8. Times and clock-ratio assumptions of the testbench
+
+   ==================================================== ======================================================
+   Item                                                 What the mend does
+   ==================================================== ======================================================
+   ring_clk phase check: 2 ps three ring cycles after   compares against the set phase plus two cycles of the
+   a stretch, which assumed no drift                    measured drift (Table 7)
+   phase sweeps: the phase set before a sweep was       each case steered at its deciding edge, printed and
+   taken as that of every case                          kept 0.1 of a cycle from a clk edge
+   sweep phases 0.1, 0.35 and 0.6 of clk_period         0.35 and 0.6 of the measured period; the lowest 0.1 of
+                                                        it rounded up to 1 ps and 1 ps more
+   ring_phase_now: a phase within 1 ps of a period is   replaced by the wrap into one measured period, within
+   read as 0                                            1 fs
+   TABLE sweep: rst_n at -2.75 to +4.75 ns in 0.5 ns    -2.75 to +4.75 clk cycles in half cycles; the same at
+   steps from the deciding edge                         1 ns
+   TABLE sweep: rst_n at the measured ring period less  the measured ring period less 0.1 ns plus the offset,
+   0.1 ns plus the offset after the driving edge        as before
+   stop sweep: offsets 4 to 16 clk cycles from the      six either side of the nearest whole number of clk
+   driving edge, for 10 clk cycles a ring cycle         cycles in a ring cycle
+   reset_ring: samples left after the ring cases,       two tiles more while fewer than 200 samples wait
+   which assumed the engine does not outrun the ring
+   ring run: wait for a tile of more than 20 samples    kept, with the deadline of wait_tile_samples; 2.0
+   before a stop in the middle of a tile                passes it at 0.833 and 0.9 ns
+   0.1 ns after a ring_clk edge to read ring_in         kept: the ring_in words change at that edge
+   (wait_status_driven, steering)
+   1 ns and 3 ns after a ring_clk edge (ring_packet,    kept: fractions of the 10 ns ring period, in the ring
+   ring_script, ring_reset_hold, reset_ring's           domain alone
+   releases of ring_rst_n)
+   power-on: rst_n released after 40.3 clk periods,     kept: the ring domain's release, 3.7 ring cycles
+   ring_rst_n 37.1 ns later                             later
+   reset_clk: rst_n held for 25 ns                      kept: 25 clk edges at 1 ns and 30 at 0.833 ns,
+                                                        against the 4 that the reset needs
+   reset_clk: rst_n falls and rises 0.1, 0.4, 0.6 and   kept: fractions of clk_period
+   0.9 of a cycle after a clk edge, less 0.01 cycle
+   waits with a timeout in ns: wait_status (20,000 and  kept: at 0.833 ns each gives more clk cycles than at
+   5,000), wait_source_empty, wait_planes_out,          1 ns, and the shortest, 5,000 ns, is 6,000 cycles
+   wait_stopped and finish_run (20,000 to 800,000),
+   wait_counter (20,000)
+   the new deadlines (20,000 to 200,000 ns, 20,000      fixed values; none was reached in the runs of Table
+   cycles, 20 and 100 ring cycles)                      10
+   watchdog: 400,000 ns, then a fixed part of 60,000    kept: the per-sample part already scales with
+   to 1,000,000 ns plus 12 clk periods a sample slot    clk_period
+   waits in ring cycles for the clk domain: 20 after a  kept: at a shorter clk period each ring cycle holds
+   start (stop sweep, late and ring runs), 15 after     more clk cycles, so each wait gives the clk domain
+   rst_n falls, 12 after a ring reset, 20 and 25 after  more time
+   ring_rst_n, 6 between TABLE writes, up to 40 BUSY
+   retries with 0 to 3 ring cycles between
+   watch_tlast: 400 cycles for the tlast beat, 100 for  kept: in clk cycles; the stop meets tlast 14 cycles
+   sample_tready's fall                                 after the edge that drives its status word at 0.833
+                                                        ns
+   wait_for_port: 20,000 cycles                         kept: in clk cycles
+   locked bench: ring_clk starts at 3.3 + 1.13 (seed    kept (locked); a seed's ring period drifts against
+   mod 7) ns with a period of 10 + 0.013 (seed mod 3)   clk at 1 ns, which the mend measures; the random runs
+   ns, so the random runs' seeds 1 and 2 give 10.013    (seeds 1 and 2) have no phase sweep, and the probe of
+   and 10.026 ns                                        Table 10 runs every run at 10.013 ns
+   locked bench: ring_clk at 1 ns while the counters    kept (locked): a flood in the ring domain only
+   run floods the ring; a stretch lengthens one low
+   phase
+   locked bench: the watchdog checks every 1,000 ns,    kept (locked): in clk cycles or independent of the
+   the stall limit is 6,000 clk cycles, reset reaches   ratio
+   the logic within 4 edges of its own clock
+   timescale 1ns/1ps of the files; the grade's design   kept (locked); the bench reads the periods that the
+   file gives the simulator 1ns/100fs                   simulator runs
+   ==================================================== ======================================================
+
+9.2 Bad inputs
+--------------
+
+Each changed check was seen to fail once on a bad input in a scratch copy
+(make check-bench-cases, run 27), with these messages::
+
+    bench_wrong_stretch (a stretch 10 ps too long, edges run):
+    ERROR at 36254.500 ns: ring_clk rises 0.111 ns after clk, 0.101 ns was set and 0.101 ns is due
+        after two ring cycles of 0.0000 ns drift
+    bench_tile_deadline (every queued sample taken before the stop in flight, no tile added,
+    reset_ring run):
+    ERROR at 78777.500 ns: no open tile of more than 10 samples within 50000 ns: 0 samples queued,
+        tile open 0 with 0 samples
+    bench_sweep_near_edge (a sweep phase 0.05 of a cycle after a clk edge, edges run):
+    ERROR at 36966.510 ns: stop at sample_tlast, offset 4: the status word was taken 0.050 ns after
+        clk, 0.050 of a cycle from a clk edge (0.1 at least)
+
+The copy of release 2.0's testbench without the two added tiles, run at 0.833
+ns, ends the same way, on the deadline and no longer on the watchdog::
+
+    [27264.300 ns] 0 samples queued before the stop in flight
+    ERROR at 77266.997 ns: no open tile of more than 10 samples within 50000 ns: 0 samples queued,
+        tile open 0 with 0 samples
+    BENCH FAIL: 1 errors in test reset_ring
+
+9.3 Runs
+--------
+
+Table 10 gives the runs of the mend. Run 27 was made in the working checkout
+at 1 to 12 threads; runs 28 to 30 in the fresh clone of run 25, moved to the
+commit "Drop release 2.0's rows from tb/pending: with the mended testbench the
+edges, reset_clk and reset_ring runs pass at 0.833 ns, and with them their
+gate-level runs, coverage, mutants and the four-state runs", on run 25's
+build, at 8 threads. The layouts were not rebuilt. Run 31 was make ci through
+.ci/run in a clean clone at the commit "Add make bench-probes: the grade's
+twelve runs at 0.9 ns and at 0.833 ns with seed 1 (a 10.013 ns ring period),
+and release 1.0's at 1 ns with seed 1, through a TB_PLUSARGS that adds
+arguments to every run", with an empty HOME and no other environment than the
+search path.
+
+.. table:: Table 10. Runs of the testbench mend
+
+   ==== =============================================== =========== ============================================
+   Run  Content                                         Wall time   Outcome
+   ==== =============================================== =========== ============================================
+   27   the twelve runs at RTL with the sign-off         5 s a set   every set passes all twelve; the sweeps as
+        command's simulator options: release 1.0 and     at 12       Table 8 of the specification; reset_ring
+        1.1 at 1 ns, 2.0 at 0.833 ns, and probes at 0.9  threads;    queued 452 (1.0), 193 (1.1) and 0 (2.0)
+        ns and with seed 1 at 1 and 0.833 ns; make       72 s; 41    samples before the stop in flight; the
+        bench-probes; make check-bench-cases; the        s; 7, 5     bad inputs fail with their messages
+        four-state runs of the three releases (make      and 5 s;    (section 9.2); make bench-lanes passes at
+        grade-bench-four-state, eco-bench-four-state,    72 s        L = 2, 4 and 8, and the table check
+        bench-four-state), make bench-lanes and make                 rejects the asymmetric kernel
+        bench-table-check in run 25's clone
+   28   signoff run signoff/grd_engine_1200.toml         13 min      SIGNOFF PASS, 29 passed; lock, antenna,
+                                                                     rebuilt, levels and faults not applicable;
+                                                                     bench 16 of 16 items, gatesim 24 of 24,
+                                                                     coverage 628 of 628 lines and 226 of 226
+                                                                     branches, mutants 30 of 30 and 20 of 20,
+                                                                     record 16 of 16 against runs/signoff.csv
+   29   signoff run signoff/grd_engine_drop_clear.toml   14 min      SIGNOFF PASS, 30 passed; lock, antenna,
+                                                                     rebuilt and levels not applicable; bench,
+                                                                     gatesim 24 of 24, coverage 628 of 628
+                                                                     lines and 226 of 226 branches, mutants 30
+                                                                     of 30 and 20 of 20, faults 3 of 3, record
+   30   signoff run signoff/grd_engine.toml              13 min      SIGNOFF PASS, 28 passed; lock, frozen,
+                                                                     antenna, rebuilt, levels and faults not
+                                                                     applicable; bench, gatesim 24 of 24,
+                                                                     coverage 628 of 628 lines and 226 of 226
+                                                                     branches, mutants 30 of 30 and 20 of 20,
+                                                                     record
+   31   make ci in a clean clone with an empty HOME      9 min 54 s  passed; the three releases' bench, coverage
+                                                                     and mutants, the three bad inputs of
+                                                                     make check-bench-cases, and the rest of
+                                                                     make ci as before
+   ==== =============================================== =========== ============================================
+
+The three sign-off runs ended::
+
+    SIGNOFF PASS grd_engine_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grd_engine_drop_clear: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS grd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Their figures equal runs/signoff.csv, which each record check read: release
+2.0 setup +23.1 ps at SS, hold +7.9 ps at FF, 47.2 mW and 96.2% of peak on the
+workload; releases 1.1 and 1.0 setup +49.2 ps, hold +7.6 ps, 39.25 mW and
+96.2%. The lock is not applicable in the clone, which has no shared folder
+beside it; in the working checkout ``signoff lock`` passed with none of its
+seven files missing or changed and no pending row off its list. Release 2.0's
+sign-off run is not a release run, and runs/signoff.csv was not changed.
