@@ -1,6 +1,6 @@
 --- a/tb/grd_env_pkg.sv
 +++ b/tb/grd_env_pkg.sv
-@@ -390,7 +390,12 @@
+@@ -396,7 +396,12 @@
        read_seen.delete();
      endtask
  
@@ -14,7 +14,7 @@
      task ring_packet(input int opcode, input int hop, input int address, input logic [15:0] body[8],
                       input int words, input int status_kind, output logic [15:0] status, output logic [15:0] data);
        ring_acquire();
-@@ -398,7 +403,7 @@
+@@ -404,7 +409,7 @@
        for (int n = 0; n < words; n++) begin
          if (ring_gap_percent > 0 && rng.chance(ring_gap_percent))
            ring_idle(rng.range(1, 3));
@@ -23,7 +23,7 @@
        end
        if (ring_gap_percent > 0 && rng.chance(ring_gap_percent))
          ring_idle(rng.range(1, 3));
-@@ -417,9 +422,10 @@
+@@ -423,9 +428,10 @@
                         address));
        else
          status = status_seen.pop_front();
@@ -36,7 +36,7 @@
          else
            data = read_seen.pop_front();
        end
-@@ -528,6 +534,33 @@
+@@ -534,6 +540,33 @@
                         mask));
      endtask
  
@@ -70,7 +70,7 @@
      task table_write(int phase, int taps[4], logic [15:0] expected, bit sign_extend);
        logic [15:0] body[8];
        logic [15:0] status;
-@@ -1220,8 +1253,12 @@
+@@ -1226,8 +1259,12 @@
          if (value !== 16'h0)
            fail($sformatf("refused READ %02h returned %04h", unknown[n], value));
        end
@@ -85,7 +85,7 @@
        reg_write(8'h80, 16'h0001, ST_REFUSED, "write to an unknown register");
        reg_write(REG_CONTROL, 16'h0, ST_OK, "stop while stopped");
  
-@@ -1320,6 +1357,81 @@
+@@ -1326,6 +1363,81 @@
        read_expect(REG_PLANES, planes_mirror, 16'hFFFF, "PLANES after a WRITE cut by an unknown opcode");
        read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF, "DROP_COUNT after a WRITE cut by an unknown opcode");
  
@@ -167,7 +167,7 @@
        // two clk-domain commands back to back: the second is BUSY
        wait_ring_cycles(20);
        begin
-@@ -1359,6 +1471,8 @@
+@@ -1365,6 +1477,8 @@
        reg_write(REG_CONTROL, 16'h1, ST_REFUSED, "start during a run");
        reg_write(REG_PLANES, 16'h0F00, ST_REFUSED, "PLANES during a run");
        read_expect(REG_PLANES, 16'h0902, 16'hFFFF, "PLANES after a refused write");
@@ -176,7 +176,7 @@
  
        // stop in the middle of a tile; BUSY comes before REFUSED
        wait_tile_samples(20);
-@@ -1432,6 +1546,8 @@
+@@ -1438,6 +1552,8 @@
          taps[k] = model.ktab[k][5];
        table_write(5, taps, ST_CLK_RESET, 0);
        read_expect(REG_DROP, 16'(drops_expected), 16'hFFFF, "DROP_COUNT during rst_n");
@@ -185,7 +185,7 @@
        reg_read(REG_LATE, value, ST_CLK_RESET);
        reg_read(REG_PLANES, value, ST_CLK_RESET);
        reg_write(REG_PLANES, 16'h0F00, ST_CLK_RESET, "PLANES during rst_n");
-@@ -1513,7 +1629,34 @@
+@@ -1519,7 +1635,34 @@
            wait_clk_cycles(rng.range(200, 1500));
          end
        end
@@ -221,7 +221,7 @@
        check_registers("at the end of reset_clk");
        if (model.beats_after_reset < 32 * 5)
          fail($sformatf("only %0d beats carried grid_tuser[9]", model.beats_after_reset));
-@@ -1539,7 +1682,7 @@
+@@ -1545,7 +1688,7 @@
            word.kind = K_HEADER;
          end else if (n <= count) begin
            word.data = body[n - 1];
@@ -230,7 +230,7 @@
          end else begin
            word.data = 16'h0;
            word.kind = (decoded && hop == 0) ? K_STATUS : K_PASS;
-@@ -1567,7 +1710,9 @@
+@@ -1573,7 +1716,9 @@
        drops_expected = 0;
      endtask
  
@@ -241,7 +241,7 @@
      function int scenario_packet(int which, bit running, ref logic [15:0] body[8], output int opcode,
                                   output int address, output logic [15:0] answer);
        body = '{default: 16'h0};
-@@ -1589,13 +1734,20 @@
+@@ -1595,13 +1740,20 @@
            answer  = running ? ST_REFUSED : ST_OK;
            return 4;
          end
@@ -263,7 +263,7 @@
        endcase
      endfunction
  
-@@ -1605,7 +1757,7 @@
+@@ -1611,7 +1763,7 @@
        int          opcode;
        int          address;
        int          count;
@@ -272,7 +272,7 @@
          count = scenario_packet(which, running, body, opcode, address, answer);
          for (int k = 0; k <= count + 1; k++) begin
            ring_word words[$];
-@@ -1630,6 +1782,8 @@
+@@ -1636,6 +1788,8 @@
                model.set_table(9, body[0], body[1], body[2], body[3]);
              if (opcode == OP_READ && address == REG_PLANES && (read_seen.size() != 1 || read_seen[0] !== 16'h0))
                fail("READ PLANES right after ring_rst_n did not return 0");
@@ -281,7 +281,7 @@
            end else if (status_seen.size() != 0) begin
              fail($sformatf("packet %0d cut at word %0d by ring_rst_n was answered", which, k));
            end
-@@ -1667,7 +1821,7 @@
+@@ -1673,7 +1827,7 @@
        read_expect(REG_STATUS, STATUS_RUNNING, STATUS_RUNNING | STATUS_READY, "STATUS after ring resets in a run");
  
        // assertion in the middle of a packet
@@ -290,7 +290,7 @@
          count = scenario_packet(which, 1, body, opcode, address, answer);
          for (int a = 1; a <= count + 1; a++) begin
            ring_word words[$];
-@@ -1695,7 +1849,7 @@
+@@ -1701,7 +1855,7 @@
        // upstream released in a packet: its tail arrives without a first word.
        // After a packet for this engine the tail is too long; after a packet
        // for another engine it is not checked.
@@ -299,7 +299,7 @@
          count = scenario_packet(which, 1, body, opcode, address, answer);
          for (int j = 1; j <= count + 1; j++) begin
            ring_word    words[$];
-@@ -1719,7 +1873,7 @@
+@@ -1725,7 +1879,7 @@
        read_expect(REG_PLANES, planes_mirror, 16'hFFFF, "PLANES after packet tails");
  
        // upstream reset cut a packet: the next header makes it too short
@@ -308,7 +308,7 @@
          count = scenario_packet(which, 1, body, opcode, address, answer);
          for (int i = 1; i <= count + 1; i++) begin
            ring_word words[$];
-@@ -1727,8 +1881,13 @@
+@@ -1733,8 +1887,13 @@
            foreach (words[n])
              if (opcode == OP_READ && n > 0)
                words[n].kind = K_ANY;
@@ -322,7 +322,7 @@
            drops_expected++;
            read_expect(REG_PLANES, planes_mirror, 16'hFFFF, "PLANES after a cut packet");
          end
-@@ -2255,6 +2414,12 @@
+@@ -2252,6 +2411,12 @@
                      $sformatf("DROP_COUNT after WRITE cut by an unknown opcode %0d near saturation", round));
        end
        check_registers("at the end of the counters run");

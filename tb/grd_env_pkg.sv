@@ -317,6 +317,21 @@ package grd_env_pkg;
         phase = sweep_high();
     endtask
 
+    // Returns just after the ring_clk edge that drives the next word of this
+    // kind onto ring_in, or fails after limit ring cycles
+    task wait_word_driven(int kind, int limit, string what);
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge vif.ring_clk);
+        #(0.1);
+        if (++waited > limit) begin
+          fail($sformatf("no %s came onto ring_in within %0d ring cycles", what, limit));
+          return;
+        end
+      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == kind));
+    endtask
+
     // Where ring_clk drifts against clk, a phase set before a packet has
     // moved on when its status word is taken. A phase sweep steers the
     // packet instead: once its header is on ring_in, the next low phase is
@@ -324,16 +339,7 @@ package grd_env_pkg;
     // cycles after the header's, rises phase ns after clk. The packet must
     // go without gaps, and its later edges are not stretched.
     task steer_status_edge(real phase, int edges);
-      int waited;
-      waited = 0;
-      do begin
-        @(posedge vif.ring_clk);
-        #(0.1);
-        if (++waited > 20) begin
-          fail("no header came onto ring_in within 20 ring cycles of a steered packet");
-          return;
-        end
-      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_HEADER));
+      wait_word_driven(K_HEADER, 20, "header of a steered packet");
       if (ring_gap_percent != 0)
         fail("a steered packet must go without gaps");
       vif.ring_stretch = wrap_phase(phase - clk_phase($realtime - 0.1) - edges * ring_drift);
@@ -1815,16 +1821,7 @@ package grd_env_pkg;
     // Returns just after the ring_clk edge that drives the next status word
     // onto ring_in; the engine takes it one ring_clk cycle later
     task wait_status_driven();
-      int waited;
-      waited = 0;
-      do begin
-        @(posedge vif.ring_clk);
-        #(0.1);
-        if (++waited > 100) begin
-          fail("no status word came onto ring_in within 100 ring cycles");
-          return;
-        end
-      end while (!(vif.ring_in_valid === 1'b1 && vif.ring_in_kind == K_STATUS));
+      wait_word_driven(K_STATUS, 100, "status word");
     endtask
 
     // Sub-phase 0 on one axis at a time, so each grid column or row carries one tap of the phase
