@@ -130,7 +130,7 @@ the specification) unless a flow stage is named.
    SG-6  serious  The testbench checked a ring_clk phase that  Both clock periods are measured from their   run 27 (grade record): twelve runs
                   it set as if 10 ns were a whole number of    edges. The phase check expects the set       pass at 1 ns (1.0, 1.1) and 0.833 ns
                   clk periods (4 ps a ring cycle off at 0.833  phase plus two cycles of drift, within 2     (2.0), and at 0.9 ns and seed 1;
-                  ns), its sweeps took the phase set as the    ps. Each sweep case is steered so that the   runs 28 to 30: bench, gatesim,
+                  ns), its sweeps took the phase set as the    ps. Each sweep case is steered so that the   runs 28 to 30, 32: bench, gatesim,
                   phase of each case, and reset_ring waited    edge taking the status word rises at the     coverage and mutants pass on each
                   with no deadline for a tile after the engine sweep's phase, prints it, and fails within   release; make check-bench-cases:
                   had taken every sample.                      0.1 of a clk cycle of a clk edge. reset_ring a wrong stretch, a tile wait at its

@@ -11,7 +11,7 @@ Release 2.0 runs grd_engine with release 1.1's function at a clk period of
 layout of release 1.1's RTL: 1.0's files in rtl/ and the ring of the patched
 copy. No unit needed a file of its own. Table 1 gives the runs that decided the
 grade. Runs 22 to 24 were made in a working build folder at 8 threads. Runs 25
-and 26 are the release runs (runs/runs.rst), and runs 27 to 31 those of the
+and 26 are the release runs (runs/runs.rst), and runs 27 to 33 those of the
 testbench's mend (section 9).
 
 .. table:: Table 1. Runs of the grade
@@ -278,7 +278,12 @@ bars allow nothing open. It failed the open items alone and passed the other
 
 The three runs of section 6 failed on the testbench's own assumptions about
 the ratio of clk to ring_clk. The mend is in tb/grd_env_pkg.sv, in the commit
-whose message begins "Mend the testbench's clock-ratio assumptions". The patch
+whose message begins "Mend the testbench's clock-ratio assumptions", and the
+commit "Take the header wait of a steered packet and the status-word wait
+through one wait for a word of a kind on ring_in, which the repeated-code
+check found twice; the patch of release 1.1's bench and a bad input
+regenerated on the moved lines, with the twelve runs passing at 1 and 0.833 ns
+as before" joins two of its waits into one task. The patch
 of release 1.1's testbench, eco/drop_clear_bench.patch, was regenerated on the
 new context in the same commit: its 19 hunks and their lines are unchanged and
 only their line numbers moved, so checks a to h stand as they were. No check
@@ -457,7 +462,13 @@ build, at 8 threads. The layouts were not rebuilt. Run 31 was make ci through
 twelve runs at 0.9 ns and at 0.833 ns with seed 1 (a 10.013 ns ring period),
 and release 1.0's at 1 ns with seed 1, through a TB_PLUSARGS that adds
 arguments to every run", with an empty HOME and no other environment than the
-search path.
+search path. Runs 32 and 33 were made at the commit "Take the header wait of a
+steered packet and the status-word wait through one wait for a word of a kind
+on ring_in, which the repeated-code check found twice; the patch of release
+1.1's bench and a bad input regenerated on the moved lines, with the twelve
+runs passing at 1 and 0.833 ns as before", run 32 in a fresh clone with an
+empty HOME and an empty build folder at 8 threads, which rebuilt the three
+releases from synthesis, and run 33 as run 31.
 
 .. table:: Table 10. Runs of the testbench mend
 
@@ -494,6 +505,13 @@ search path.
                                                                      and mutants, the three bad inputs of
                                                                      make check-bench-cases, and the rest of
                                                                      make ci as before
+   32   make signoff in a fresh clone with an empty      59 min      make signoff: every step passed; SIGNOFF
+        HOME and an empty build folder                               PASS for the three releases (27, 29 and 28
+                                                                     passed, the record check not applicable
+                                                                     where the figures are written), every own
+                                                                     check on each layout, the four-state runs
+                                                                     of each release among them
+   33   make ci in a clean clone with an empty HOME      8 min 50 s  passed, as run 31
    ==== =============================================== =========== ============================================
 
 The three sign-off runs ended::
@@ -508,4 +526,16 @@ workload; releases 1.1 and 1.0 setup +49.2 ps, hold +7.6 ps, 39.25 mW and
 96.2%. The lock is not applicable in the clone, which has no shared folder
 beside it; in the working checkout ``signoff lock`` passed with none of its
 seven files missing or changed and no pending row off its list. Release 2.0's
-sign-off run is not a release run, and runs/signoff.csv was not changed.
+sign-off run is not a release run, and runs/signoff.csv was not changed. Run
+32 ended::
+
+    SIGNOFF PASS grd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_engine_drop_clear: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS grd_engine_1200: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    check_clock: PASS at SS, insertion 301.9 ps of at most 350.0, skew 50.4 ps of at most 80.0
+    check_vt: PASS SLVT share 19.28% of at most 25.00%
+    PASS utilization: starting 52.11% (target 52% +- 0.5), 0 flops not yet scan, same die: yes
+    make signoff: every step passed
+
+It wrote the three releases' figures into its runs/signoff.csv, which stayed
+as committed, so every figure repeated.

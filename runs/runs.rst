@@ -47,6 +47,8 @@ macros. The records beside this file give the details.
    29   whole sign-off, PASS   8       +49.2     0     +7.6   0        0     7,699.4     grade_1200.rst
    30   whole sign-off, PASS   8       +49.2     0     +7.6   0        0     7,693.4     grade_1200.rst
    31   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
+   32   make signoff, PASS     8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
+   33   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -81,8 +83,11 @@ three releases, and run 26 the sign-off command's release run of release 2.0
 on its build. grade_1200.png is the picture of run 25's routed grade that the
 finish stage draws, reduced to 800 pixels wide, and the README shows it.
 
-Runs 27 to 31 followed the mend of the testbench, which changed no layout. Run
+Runs 27 to 33 followed the mend of the testbench, which changed no layout. Run
 27 is the testbench's runs at RTL on the three releases, with the probes and
 the bad inputs of its changed checks. Runs 28, 29 and 30 are the sign-off
 command on releases 2.0, 1.1 and 1.0, on run 25's build in its clone, and run
-31 is make ci in a clean clone. None of them is a release run.
+31 is make ci in a clean clone. Run 32 is make signoff from a fresh clone of
+all three releases after a last change of the testbench's waits, and run 33
+make ci at the same commit. None of them is a release run. Rows 32 and 33 give
+release 2.0's figures.
