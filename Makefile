@@ -158,7 +158,7 @@ ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) check-bench-cases eco-sources check-eco-patch-cases
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
-	$(MAKE) grade-sources
+	$(MAKE) grade-sources grade-check-bench-cases
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200
 	$(MAKE) place
 	$(MAKE) equivalence NETLIST=$(BUILD)/flow/placed.v

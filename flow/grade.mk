@@ -65,9 +65,14 @@ grade-layout: $(GRADE_DESIGN) $(GRADE_PIN_DEF)
 
 GRADE_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(GRADE_DESIGN) TB_DIR=$(GRADE_DIR)/tb
 
-.PHONY: grade-bench grade-bench-four-state
+.PHONY: grade-bench grade-bench-four-state grade-check-bench-cases
 grade-bench: $(GRADE_DESIGN)
 	$(GRADE_BENCH) bench
+
+# The bad inputs of the testbench's own checks that name release 2.0, on its
+# bench at 0.833 ns, where ring_clk drifts against clk
+grade-check-bench-cases: $(GRADE_DESIGN)
+	$(GRADE_BENCH) check-bench-cases BENCH_CASE_RELEASE=2.0
 
 grade-bench-four-state: $(GRADE_DESIGN)
 	$(GRADE_BENCH) bench-four-state

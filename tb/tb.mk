@@ -99,27 +99,40 @@ bench-four-state:
 # ============================================================================
 
 # Each tests/cases/bench_*.patch breaks one check of the testbench in a
-# scratch copy of tb/grd_env_pkg.sv, and names in a line "# run: ARGS
-# message: TEXT" the run that must then fail and a text of its messages
-BENCH_CASES    := $(sort $(wildcard tests/cases/bench_*.patch))
-BENCH_CASE_DIR ?= $(TB_DIR)/cases
+# scratch copy of the design file's tb/grd_env_pkg.sv, names in a line "# run:
+# ARGS message: TEXT" the run that must then fail and a text of its messages,
+# and in a line "# releases: ..." the releases whose bench and clk period it
+# runs with (1.0 at 1 ns; 2.0 at 0.833 ns, where ring_clk drifts 4 ps a ring
+# cycle). BENCH_CASE_RELEASE names the release of the design file read.
+BENCH_CASES        := $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_CASE_DIR     ?= $(TB_DIR)/cases
+BENCH_CASE_RELEASE ?= 1.0
+TB_ENV_FILE        := $(filter %tb/grd_env_pkg.sv,$(TB_BENCH_FILES))
 
 check-bench-cases:
 	@test -n "$(BENCH_CASES)" || { echo "no bench cases in tests/cases"; exit 1; }
-	@for case in $(BENCH_CASES); do \
+	@test -n "$(TB_ENV_FILE)" || { echo "$(TB_DESIGN_JSON) lists no tb/grd_env_pkg.sv"; exit 1; }
+	@count=0; \
+	for case in $(BENCH_CASES); do \
 	  name=$$(basename $$case .patch); dir=$(BENCH_CASE_DIR)/$$name; \
 	  run=$$(sed -n 's/^# run: \(.*\) message: .*/\1/p' $$case); \
 	  message=$$(sed -n 's/^# run: .* message: //p' $$case); \
-	  [ -n "$$run" ] && [ -n "$$message" ] || { echo "$$case names no run or no message"; exit 1; }; \
-	  rm -rf $$dir; mkdir -p $$dir/tb; cp tb/grd_env_pkg.sv $$dir/tb/; \
+	  releases=$$(sed -n 's/^# releases: //p' $$case); \
+	  [ -n "$$run" ] && [ -n "$$message" ] && [ -n "$$releases" ] \
+	      || { echo "$$case names no run, no message or no release"; exit 1; }; \
+	  case " $$releases " in *" $(BENCH_CASE_RELEASE) "*) ;; *) continue;; esac; \
+	  rm -rf $$dir; mkdir -p $$dir/tb; cp $(TB_ENV_FILE) $$dir/tb/grd_env_pkg.sv; \
 	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $$dir -i $(abspath $$case) \
 	      > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "$$case does not apply"; exit 1; }; \
 	  $(SIM_VERILATOR) $(VERILATOR_FLAGS) --timescale $(TB_TIMESCALE) -DGRD_LANES=$(TB_LANES) \
-	      --top-module $(TB_TOP) -Mdir $$dir/obj $(subst tb/grd_env_pkg.sv,$$dir/tb/grd_env_pkg.sv,$(TB_SOURCES)) \
+	      --top-module $(TB_TOP) -Mdir $$dir/obj $(patsubst $(TB_ENV_FILE),$$dir/tb/grd_env_pkg.sv,$(TB_SOURCES)) \
 	      > $$dir/build.log 2>&1 || { tail -40 $$dir/build.log; exit 1; }; \
 	  $$dir/obj/V$(TB_TOP) $$run +period_ns=$(TB_PERIOD) > $$dir/run.log 2>&1; \
 	  result=$$(grep -v '^- ' $$dir/run.log | tail -1); \
 	  case "$$result" in "BENCH FAIL"*) ;; *) echo "$$case: the run ended '$$result', not BENCH FAIL"; exit 1;; esac; \
 	  found=$$(grep -F -m 1 -- "$$message" $$dir/run.log) || { echo "$$case: failed without '$$message'"; exit 1; }; \
-	  echo "$$name: $$found"; \
-	done
+	  echo "$$name, release $(BENCH_CASE_RELEASE), clk $(TB_PERIOD) ns: $$found"; \
+	  grep -F -m 1 'ring_clk drifts' $$dir/run.log | sed 's/^/  /' || echo "  the run failed before it measured the clocks"; \
+	  count=$$((count + 1)); \
+	done; \
+	[ $$count -gt 0 ] || { echo "no bench case names release $(BENCH_CASE_RELEASE)"; exit 1; }
