@@ -14,7 +14,8 @@ check and the second while a bench gap was being closed. The change of release
 the 1.0 layout, and gave ECO-1 to ECO-6. The 1.2 GHz grade of release 2.0 was
 reviewed against release 1.x's records, and gave SG-1 to SG-5. The testbench's
 assumptions about the ratio of clk to ring_clk, which the grade's period broke,
-gave SG-6 and SG-7. Table 1 gives each
+gave SG-6 and SG-7, and the bad inputs of its mended checks, seen to fail at
+1 ns alone, gave SG-8. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named.
@@ -140,4 +141,40 @@ the specification) unless a flow stage is named.
                   16 and found its gap at 13 to 14 at 0.833    the nearest whole number of clk cycles in a  of 6 to 18 at 0.833 ns, 12 of 4 to
                   ns, 2 to 3 offsets from its end.             ring cycle, and the run prints the offset    16 at 1 ns and 13 of 5 to 17 at 0.9
                                                                found, the window and the offsets to spare.  ns, 8 before and 4 after in each
+   SG-8  minor    The bad inputs of the mended checks ran at   Each bad input names its releases; make      run 34 (grade record, section 9.2):
+                  1 ns alone, where ring_clk has no drift, so  grade-check-bench-cases runs those of        at 0.833 ns, 4 ps of drift, a stretch
+                  neither the drift-corrected phase check nor  release 2.0 on its bench at 0.833 ns,        without the drift, a stretch 10 ps
+                  the steered-edge check was seen to fail      and a new one leaves the drift out of        too long and a case 0.05 of a cycle
+                  where the drift is not zero.                 the stretch.                                 from a clk edge each fail; make ci
    ===== ======== ============================================ ============================================ ====================================
+
+Weaknesses that stay
+====================
+
+No finding is open, and tb/pending and signoff/pending hold no row. These
+weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
+
+* Macro timing and power rest on the SRAM macros' typical-only views, so every
+  slack through a macro, the clock skew at the macro pins, the power and the
+  IR drop are estimates.
+* The three SPEF corners hold the same wire values, since the kit has one set
+  of extraction rules.
+* Release 2.0's setup margin is +23.1 ps at SS, on grid_tready into the skid
+  register's clock gate, and 163 endpoints lie within +50 ps (runs 25, 36 and
+  37).
+* Hold at FF is +7.9 ps in release 2.0 and +7.6 ps in releases 1.0 and 1.1,
+  the router's repair margin less what extraction takes.
+* The four-state simulator keeps the testbench files' 1 ps time step, so its
+  runs of release 2.0 have a clk period of 0.834 ns, not 0.833 ns.
+* The probes at 0.9 ns and at a ring period of 10.013 ns ran at RTL only, not
+  on the netlists.
+* The deadlines of the testbench's waits are fixed times and cycle counts,
+  judged only at the periods run.
+* In the shift mode a plain timing session on the hand-off constraints passes
+  no edge through a clock gate held open, and leaves 516 ports and 14,089
+  register pins untimed in releases 1.0 and 1.1, and 517 and 14,088 in
+  release 2.0 (run 36). The sign-off command times them.
+* The ECO stage of release 1.1 repeats the routing stage's six layer
+  adjustments instead of sharing them, so that release 1.0's routing script,
+  whose layout release 1.1 freezes, stays as it was released.
+* make ci took 22 min 33 s in run 40, over its aim of 20 minutes.

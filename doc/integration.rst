@@ -507,10 +507,13 @@ new netlist's unit areas, so the macro layouts are merged at the places that
 2.0's ``grd_engine_views.txt`` lists. The port budgets stay in nanoseconds
 (Table 4), and the ring, ring_rst_n and scan ports keep their timing.
 
-The figures below come from run 25, ``make signoff`` in a fresh clone
-(runs/runs.rst). Table 13 gives the port timing of the models beside release
-1.0's, in ps, as the worst over the ports of each row at the smallest slew and
-load of each table (``grd_engine_views.txt``).
+The figures below come from the release of release 2.0: run 36, ``make
+signoff`` in a fresh clone at its release commit, whose views they are, and run
+37, the sign-off command's release run on that build (runs/runs.rst). They
+equal those of run 25, the first build of the grade. Table 13 gives the port
+timing of the models beside release 1.0's, in ps, as the worst over the ports
+of each row at the smallest slew and load of each table
+(``grd_engine_views.txt``).
 
 .. table:: Table 13. Port timing of the models, release 1.0 and 2.0, in ps
 
@@ -539,7 +542,7 @@ check-clock, sign-off power and ir).
 .. table:: Table 14. Clock, power and IR drop, release 1.x and 2.0
 
    ==================================== ======================= =======================
-   Figure                               1.x (runs 15 and 20)    2.0 (run 25)
+   Figure                               1.x (runs 36, 38, 39)   2.0 (runs 36, 37)
    ==================================== ======================= =======================
    clk insertion and skew, SS           305.4 ps, 49.9 ps       301.9 ps, 50.4 ps
    clk insertion and skew, FF           200.5 ps, 31.1 ps       199.2 ps, 32.7 ps

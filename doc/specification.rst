@@ -786,17 +786,18 @@ edge, the stop window follows the clock ratio, the reset_ring run queues more
 tiles when fewer than 200 samples wait, and every wait has a deadline. All
 twelve runs then pass at 0.833 ns, the workload at 96.2% of peak, with the gate
 runs, coverage (628 of 628 lines, 226 of 226 branches) and mutants (30 of 30,
-20 of 20) of the grade's configuration. The mended testbench file and the
-regenerated patch of release 1.1's testbench await review by the lock, which
-no longer holds them.
+20 of 20) of the grade's configuration. The lock holds the mended testbench
+file and the regenerated patch of release 1.1's testbench, and release 2.0 is
+released on them.
 
 make grade-layout builds the grade from synthesis to GDS and views in
 build/g1200, make grade-bench and make grade-bench-four-state run its bench in
 the two-state and four-state simulators, make bench-probes runs it at 0.9 ns
 and at a ring period of 10.013 ns, make check-bench-cases runs the bad inputs
-of the testbench's own checks, make handoff-2.0 (or make handoff)
-builds its hand-off views, and the grade's own checks are the targets of
-release 1.0 with the prefix grade-. make ci runs the grade's lock, design,
+of the testbench's own checks at 1 ns and make grade-check-bench-cases those
+that name release 2.0 on its bench at 0.833 ns, make handoff-2.0 (or make
+handoff) builds its hand-off views, and the grade's own checks are the targets
+of release 1.0 with the prefix grade-. make ci runs the grade's lock, design,
 bench, coverage and mutant checks, its flow through placement, the equivalence
 of its placed netlist, the early sign-off run and its floorplan and scan
 checks. The runs/ record of the grade gives its runs and figures.

@@ -11,8 +11,9 @@ Release 2.0 runs grd_engine with release 1.1's function at a clk period of
 layout of release 1.1's RTL: 1.0's files in rtl/ and the ring of the patched
 copy. No unit needed a file of its own. Table 1 gives the runs that decided the
 grade. Runs 22 to 24 were made in a working build folder at 8 threads. Runs 25
-and 26 are the release runs (runs/runs.rst), and runs 27 to 33 those of the
-testbench's mend (section 9).
+and 26 are the first release runs (runs/runs.rst), runs 27 to 33 those of the
+testbench's mend (section 9), and runs 34 to 40 the release of release 2.0
+(section 10).
 
 .. table:: Table 1. Runs of the grade
 
@@ -257,8 +258,6 @@ bars allow nothing open. It failed the open items alone and passed the other
 * The grade changes no unit, so nothing of section 12 of the plan's RTL options
   (a register select at the grid pins, a carry-skewed split of the accumulate
   loop) was built or tried.
-* The release run of release 2.0 was not made after the mend; run 26 is the
-  last one, made before it.
 * The probes at 0.9 ns and at a ring period of 10.013 ns ran at RTL only, not
   on the netlists.
 * The four-state simulator keeps the time step of the testbench's files, 1 ps,
@@ -449,6 +448,44 @@ ns, ends the same way, on the deadline and no longer on the watchdog::
         tile open 0 with 0 samples
     BENCH FAIL: 1 errors in test reset_ring
 
+At 1 ns ring_clk has no drift, so these cases did not show the
+drift-corrected phase check or the steered-edge check failing where the drift
+is not zero. Each case in tests/cases now names in a line "# releases:" the
+releases whose bench and clk period it runs with, and make
+grade-check-bench-cases (in make ci) runs those that name release 2.0 on the
+grade's bench, release 1.1's patched copy of the file, at 0.833 ns, where the
+design file's 100 fs time step makes each half period of clk exact. A new
+case, bench_drift_dropped, leaves the drift out of set_ring_phase's stretch;
+it names release 2.0 only, since at 1 ns the drift is zero and that stretch is
+right. Run 34 (commit "Run the testbench's bad inputs on release 2.0's bench
+at 0.833 ns as well, ...") gave, at 1 ns, the three messages above unchanged,
+and at 0.833 ns::
+
+    bench_drift_dropped (the stretch without the drift, edges run):
+    ERROR at 33261.274 ns: ring_clk rises 0.097 ns after clk, 0.085 ns was set and 0.093 ns is due
+        after two ring cycles of 0.0040 ns drift
+    bench_sweep_near_edge (a sweep phase 0.05 of a cycle after a clk edge, edges run):
+    ERROR at 33920.185 ns: stop at sample_tlast, offset 6: the status word was taken 0.042 ns after
+        clk, 0.050 of a cycle from a clk edge (0.1 at least)
+    bench_tile_deadline (every queued sample taken before the stop in flight, no tile added,
+    reset_ring run):
+    ERROR at 77266.997 ns: no open tile of more than 10 samples within 50000 ns: 0 samples queued,
+        tile open 0 with 0 samples
+    bench_wrong_stretch (a stretch 10 ps too long, edges run):
+    ERROR at 33261.274 ns: ring_clk rises 0.103 ns after clk, 0.085 ns was set and 0.093 ns is due
+        after two ring cycles of 0.0040 ns drift
+
+The edges runs printed before them::
+
+    [22973.300 ns] clk 0.8330 ns, ring_clk 10.0000 ns (12.005 clk cycles): ring_clk drifts 0.0040 ns a ring cycle
+
+and the runs at 1 ns ``ring_clk drifts 0.0000 ns a ring cycle``. The reset_ring
+runs fail before they measure the clocks, and print no drift. Without the
+drift the first edge after the stretch rises one drift late and the check,
+two ring cycles on, reads it 4 ps from the phase due, twice the tolerance;
+with the drift it passes (run 27). Every case failed at both periods where it
+runs, so nothing went to tb/pending.
+
 9.3 Runs
 --------
 
@@ -539,3 +576,110 @@ sign-off run is not a release run, and runs/signoff.csv was not changed. Run
 
 It wrote the three releases' figures into its runs/signoff.csv, which stayed
 as committed, so every figure repeated.
+
+10 Release
+==========
+
+Release 2.0 was released at the commit "Run the testbench's bad inputs on
+release 2.0's bench at 0.833 ns as well, where ring_clk drifts 4 ps a ring
+cycle: each case names its releases, make grade-check-bench-cases (in make ci)
+runs those that name 2.0, and a new case that leaves the drift out of
+set_ring_phase's stretch fails the 2 ps phase check there (0.097 ns against
+0.093 ns due), as do the wrong stretch and the sweep phase near a clk edge",
+the release commit. By then the lock held the mended tb/grd_env_pkg.sv and
+eco/drop_clear_bench.patch again, nine locked files in all, and ``signoff
+lock`` in the working checkout passed with none of them missing or changed and
+no pending row off its list. Run 34 gave the bad inputs at 1 ns and at 0.833
+ns of section 9.2. Table 11 gives the other runs. Runs 36 to 39 were made in
+one fresh clone at the release commit, placed beside the locked copy so that
+the lock was compared, with an empty HOME, no other environment than the search
+path and an empty build folder, at 8 threads. Runs 35 and 40 were make ci
+through .ci/run in clean clones, run 35 at the release commit beside run 36,
+and run 40 at the same commit alone.
+
+.. table:: Table 11. Release runs of release 2.0
+
+   ==== =============================================== =========== ============================================
+   Run  Content                                         Wall time   Outcome
+   ==== =============================================== =========== ============================================
+   34   make check-bench-cases and make                 1 min 37 s  every case fails its run with its message,
+        grade-check-bench-cases in the working          and 2 min   three at 1 ns and four at 0.833 ns (section
+        checkout                                        10 s, side  9.2)
+                                                        by side
+   35   make ci in a clean clone with an empty HOME,    28 min 49 s passed
+        beside run 36
+   36   make signoff                                    2 h 18 min  make signoff: every step passed; SIGNOFF
+                                                                    PASS for the three releases with the lock
+                                                                    passing (28, 30 and 29 passed, the record
+                                                                    check not applicable where the figures are
+                                                                    written), every own check on each layout,
+                                                                    the hand-off of each release and the
+                                                                    four-state runs among them
+   37   signoff run signoff/grd_engine_1200.toml        28 min      SIGNOFF PASS with the release bars, 30
+        --release                                                   passed; lock 3 of 3 items, bench 16 of 16,
+                                                                    gatesim 24 of 24, coverage 628 of 628 lines
+                                                                    and 226 of 226 branches, mutants 30 of 30
+                                                                    and 20 of 20, frozen, goals, record 16 of
+                                                                    16 against runs/signoff.csv
+   38   signoff run signoff/grd_engine.toml --release   28 min      SIGNOFF PASS with the release bars, 29
+                                                                    passed; lock, record 16 of 16
+   39   signoff run                                     28 min      SIGNOFF PASS with the release bars, 31
+        signoff/grd_engine_drop_clear.toml --release                passed; lock, frozen 6 of 6, faults 3 of 3,
+                                                                    record 16 of 16
+   40   make ci in a clean clone with an empty HOME     22 min 33 s passed
+   ==== =============================================== =========== ============================================
+
+Run 36 took 2 hours 18 minutes against run 32's 59 at the same thread count:
+its layouts took 17 minutes for the three releases, and each of its sign-off
+runs 27 to 29 minutes, against 13 to 14 in runs 28 to 30. Run 35 shared the
+machine with the first 29 minutes. Runs 37 to 39 took 28 minutes each alone.
+The cause of the longer sign-off runs was not looked into; the gate-level,
+mutant, power and IR checks took most of each. Run 36 ended::
+
+    SIGNOFF PASS grd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_engine_drop_clear: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS grd_engine_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check_clock: PASS at SS, insertion 301.9 ps of at most 350.0, skew 50.4 ps of at most 80.0
+    check_vt: PASS SLVT share 19.28% of at most 25.00%
+    PASS utilization: starting 52.11% (target 52% +- 0.5), 0 flops not yet scan, same die: yes
+    handoff: views in build/g1200/backend/handoff, stack and constraint checks passed
+    make signoff: every step passed
+
+The figures that it wrote into its runs/signoff.csv left the file as
+committed. The release runs ended::
+
+    SIGNOFF PASS grd_engine_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS grd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS grd_engine_drop_clear: 31 passed; not applicable: antenna, rebuilt, levels
+
+The lock check passed in each, and the record check compared every figure
+with runs/signoff.csv: none moved, so nothing was recorded again. Release 2.0
+gave setup +23.1 ps at SS on grid_tready into the skid register's clock gate,
+hold +7.9 ps at FF, 47.21 mW on the workload, 96.2% of peak, IR drop 2.44% on
+VDD (15.4 mV) and 2.37% on VSS, and shift-mode setup +615.9 ps at SS. Releases
+1.0 and 1.1 gave +49.2 ps, +7.6 ps, 39.25 mW and 96.2%, and release 1.1 caught
+its three faults.
+
+The hand-off of release 2.0 in run 36 (make handoff-2.0, which make handoff
+names) wrote the GDS, the LEF abstract, Liberty at SS, TT and FF, the logical
+and physical netlists, SPEF and the SDC of each mode, and the pin map. The
+stack check passed on its GDS and LEF with nothing on V7, M8, V8, M9, V9 or
+Pad, and each SDC read cleanly in the plain timing session at SS, TT and FF
+with the netlist, Liberty and SPEF, while the three bad constraint files
+failed as they must::
+
+    check_sdc: PASS grd_engine_func.sdc at SS, clocks clk, ring_clk, untimed 0 ports and 0 register pins,
+        worst setup slack 24.8 ps, worst hold slack 21.1 ps
+    check_sdc: PASS grd_engine_func.sdc at FF, clocks clk, ring_clk, untimed 0 ports and 0 register pins,
+        worst setup slack 113.9 ps, worst hold slack 7.9 ps
+    check_sdc: PASS grd_engine_shift.sdc at SS, clocks clk, ring_clk, untimed 517 ports and 14088 register
+        pins, worst setup slack 852.5 ps, worst hold slack 27.5 ps
+
+The port timing of its models equals Table 13 of the integration notes.
+make handoff was not run again on its own after run 36; make signoff runs it
+as make handoff-2.0.
+
+Run 40, make ci alone, took 22 min 33 s, over the aim of 20 minutes and against
+8 min 50 s in run 33. The bad inputs at 0.833 ns add about two minutes; the
+rest of the rise came with the slower sign-off runs of this session, whose
+cause was not looked into.

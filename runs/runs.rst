@@ -49,6 +49,13 @@ macros. The records beside this file give the details.
    31   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
    32   make signoff, PASS     8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
    33   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
+   34   bench bad inputs       8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
+   35   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
+   36   make signoff, PASS     8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
+   37   release sign-off, PASS 8       +23.1     0     +7.9   0        0     7,930.1     grade_1200.rst
+   38   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,693.4     grade_1200.rst
+   39   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,699.4     grade_1200.rst
+   40   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -91,3 +98,12 @@ command on releases 2.0, 1.1 and 1.0, on run 25's build in its clone, and run
 all three releases after a last change of the testbench's waits, and run 33
 make ci at the same commit. None of them is a release run. Rows 32 and 33 give
 release 2.0's figures.
+
+Runs 34 to 40 are the release of release 2.0 at the commit that runs the
+testbench's bad inputs at 0.833 ns as well, with the lock holding the mended
+testbench. Run 34 is those bad inputs at 1 and 0.833 ns, run 36 make signoff
+from a fresh clone beside the locked copy, and runs 37, 38 and 39 the sign-off
+command's release runs of releases 2.0, 1.0 and 1.1 on its build, each with
+the lock passing and every figure of runs/signoff.csv. Runs 35 and 40 are make
+ci in clean clones. Row 36 gives release 2.0's figures; releases 1.0 and 1.1
+repeated theirs.
