@@ -68,11 +68,31 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/grid.odb FORCE
 $(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def &: $(FLOW_DIR)/scan.hash
 	$(call run_stage,flow/scan_insert.tcl,scan)
 
-# Global placement, stitched chains, repair and legal placement
-$(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
-	$(call update_hash,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/scan.odb $(SDC_FUNC))
+# Spare cells on the globally placed database of a base release
+SPARE_START ?=
+export SPARE_START
 
-$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/place.hash
+.PHONY: spares
+spares: $(FLOW_DIR)/spares.odb
+
+$(FLOW_DIR)/spares.hash: $(SPARE_START) FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/spares.tcl flow/settings_spares.tcl $(SPARE_START))
+
+$(FLOW_DIR)/spares.odb $(FLOW_DIR)/spares.def $(FLOW_DIR)/reports/spares.tsv $(FLOW_DIR)/reports/spare_clusters.tsv &: \
+        $(FLOW_DIR)/spares.hash
+	$(call run_stage,flow/spares.tcl,spares)
+
+# Global placement, stitched chains, repair and legal placement. A release
+# with spare cells starts from its spare stage, after global placement.
+PLACE_START  ?=
+PLACE_INPUT  := $(if $(PLACE_START),$(PLACE_START),$(FLOW_DIR)/scan.odb)
+PLACE_GLOBAL := $(if $(PLACE_START),,$(FLOW_DIR)/gplaced.odb)
+export PLACE_START
+
+$(FLOW_DIR)/place.hash: $(PLACE_INPUT) FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUT) $(SDC_FUNC))
+
+$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(PLACE_GLOBAL) &: $(FLOW_DIR)/place.hash
 	$(call run_stage,flow/place.tcl,place)
 
 $(FLOW_DIR)/report.hash: $(FLOW_DIR)/placed.odb FORCE
@@ -90,18 +110,20 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/placed_image.tcl flow/settin
 # Floorplan and scan targets
 # ============================================================================
 
-CHECK_FLOORPLAN_ENV = CHECK_START_DEF=$(FLOW_DIR)/scan.def
+# The layout before placement, which a release with spares takes from its base
+FLOORPLAN_START_DEF ?= $(FLOW_DIR)/scan.def
+CHECK_FLOORPLAN_ENV  = CHECK_START_DEF=$(FLOORPLAN_START_DEF)
 
 .PHONY: check-floorplan check-floorplan-cases
 
-check-floorplan: check-floorplan-cases $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan.def
+check-floorplan: check-floorplan-cases $(FLOW_DIR)/placed.def $(FLOORPLAN_START_DEF)
 	$(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(FLOW_DIR)/placed.def \
 	    $(PNR) -exit -no_splash checks/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 # Each bad layout must fail the check on the item that its generator broke
 FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
 
-check-floorplan-cases: $(FLOW_DIR)/placed.def $(FLOW_DIR)/scan.def
+check-floorplan-cases: $(FLOW_DIR)/placed.def $(FLOORPLAN_START_DEF)
 	@mkdir -p $(FLOW_DIR)/cases
 	test -n "$(FLOORPLAN_CASES)" || { echo "no bad floorplan cases in tests/cases"; exit 1; }
 	for case in $(FLOORPLAN_CASES); do \

@@ -16,6 +16,12 @@ HANDOFF_VIEWS  := $(DESIGN).lef $(DESIGN).v \
 HANDOFF_COPIES := $(DESIGN).gds $(HANDOFF_VIEWS)
 HANDOFF_BUILT  := $(DESIGN)_physical.v $(HANDOFF_MODES:%=$(DESIGN)_%.sdc) \
                   $(DESIGN)_pins.txt $(DESIGN)_views.txt
+
+# A release with spare cells hands over their list as well
+HANDOFF_SPARES ?=
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_BUILT  += $(DESIGN)_spares.txt
+endif
 HANDOFF_FILES  := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_BUILT))
 
 .PHONY: handoff-layout handoff-views check-handoff-stack check-handoff-sdc check-handoff-sdc-cases
@@ -47,6 +53,16 @@ $(HANDOFF_DIR)/netlist.hash: $(BACKEND_DIR)/final.odb FORCE
 
 $(HANDOFF_DIR)/$(DESIGN)_physical.v: $(HANDOFF_DIR)/netlist.hash
 	$(call run_backend,flow/handoff_netlist.tcl,handoff_netlist,HANDOFF_NETLIST=$@)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+$(HANDOFF_DIR)/spares.hash: $(BACKEND_DIR)/final.odb FORCE
+	$(call update_hash,flow/handoff.mk flow/spare_list.tcl $(BACKEND_DIR)/final.odb)
+
+$(HANDOFF_DIR)/$(DESIGN)_spares.txt: $(HANDOFF_DIR)/spares.hash
+	$(call run_backend,flow/spare_list.tcl,handoff_spares,SPARE_LIST_DB=$(BACKEND_DIR)/final.odb SPARE_LIST_OUT=$@)
 
 # ============================================================================
 # Constraints by mode

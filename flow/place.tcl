@@ -7,7 +7,18 @@ set_thread_count $thread_count
 file mkdir $build_dir/reports
 
 source $flow_dir/libraries.tcl
-read_db $build_dir/scan.odb
+
+# A release with spare cells starts from the globally placed database of its
+# base, with the spares added by the spare stage
+set place_start ""
+if {[info exists ::env(PLACE_START)]} {
+    set place_start $::env(PLACE_START)
+}
+if {$place_start eq ""} {
+    read_db $build_dir/scan.odb
+} else {
+    read_db $place_start
+}
 read_sdc $sdc_func
 source $rc_script
 
@@ -21,14 +32,17 @@ unset_case_analysis [get_ports $scan_enable]
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+if {$place_start eq ""} {
+    global_placement -timing_driven -density $place_density
 
-# ============================================================================
-# Scan chains
-# ============================================================================
+    # ========================================================================
+    # Scan chains
+    # ========================================================================
 
-source $flow_dir/scan_stitch.tcl
-global_connect
+    source $flow_dir/scan_stitch.tcl
+    global_connect
+    write_db $build_dir/gplaced.odb
+}
 
 # ============================================================================
 # Repair

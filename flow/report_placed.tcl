@@ -19,9 +19,42 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # Constraints, supplies and legality
 # ============================================================================
 
-if {![check_setup -verbose]} {
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+        -loops -generated_clocks -clock_gating]} {
     error "report_placed: the functional constraints leave ends or ports untimed"
 }
+
+# An unused spare flop has its clock pin on its cluster's tie-low net, and
+# no clock by design. Every other register must have a clock.
+check_setup -verbose -no_clock > $build_dir/reports/unclocked.txt
+set unclocked {}
+set spare_flops 0
+set listed 0
+set file [open $build_dir/reports/unclocked.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked} $line -> count]} {
+        set listed $count
+    } elseif {[regexp {^\s+(\S+)/(\S+)$} $line -> name pin]} {
+        set inst [$block findInst $name]
+        set net  [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+        if {[regexp {^spare_([^_]+)_} $name -> cluster] && $net ne "NULL"
+            && [$net getName] eq "spare_${cluster}_tie_low"} {
+            incr spare_flops
+        } else {
+            lappend unclocked $name/$pin
+        }
+    } elseif {[string trim $line] ne ""} {
+        error "report_placed: unread line in the clock check: $line"
+    }
+}
+close $file
+if {$spare_flops + [llength $unclocked] != $listed} {
+    error "report_placed: the clock check listed $listed pins, [expr {$spare_flops + [llength $unclocked]}] were read"
+}
+if {[llength $unclocked]} {
+    error "report_placed: [llength $unclocked] register clock pins have no clock, such as [lindex $unclocked 0]"
+}
+puts "report_placed: $spare_flops unused spare flops have their clock pin tied low"
 
 set floating {}
 foreach inst [$block getInsts] {
