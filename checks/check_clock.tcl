@@ -60,12 +60,46 @@ if {[$block getName] ne $design} {
 # Sinks
 # ============================================================================
 
+# An unused spare has every input on a tie net of its own cluster and drives
+# nothing, so its flops have their clock pins tied low and are no sinks
+proc unused_spare {inst} {
+    if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL" || [$net getName] ni [list spare_${cluster}_tie_low spare_${cluster}_tie_high]} {
+                return 0
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    return 0
+                }
+            }
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Register clock pins and macro clock pins; clock gates are part of the tree
-set sinks      {}
-set unreached  {}
-set macro_pins 0
+set sinks       {}
+set unreached   {}
+set macro_pins  0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[unused_spare $inst]} {
+        if {[$inst findITerm CLK] ne "NULL"} {
+            incr spare_flops
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -130,8 +164,8 @@ foreach pin $sinks {
 set insertion [lindex $latest 0]
 set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-puts [format "check_clock: %s, %d sinks of %s, %d of them macro clock pins" \
-    $kit_corner [llength $sinks] $clock_pin $macro_pins]
+puts [format "check_clock: %s, %d sinks of %s, %d of them macro clock pins, %d unused spare flops left out" \
+    $kit_corner [llength $sinks] $clock_pin $macro_pins $spare_flops]
 puts [format "check_clock: %s, earliest %.1f ps at %s" $kit_corner {*}$earliest]
 puts [format "check_clock: %s, latest   %.1f ps at %s" $kit_corner {*}$latest]
 

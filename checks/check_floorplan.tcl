@@ -521,16 +521,48 @@ for {set index 0} {$index < [llength $target_chain_clocks]} {incr index} {
     lappend lengths $length
 }
 
+# An unused spare has every input on a tie net of its own cluster and drives
+# nothing, so its flops stay off the chains
+proc unused_spare {inst} {
+    if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL" || [$net getName] ni [list spare_${cluster}_tie_low spare_${cluster}_tie_high]} {
+                return 0
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    return 0
+                }
+            }
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set plain 0
 set off_chain 0
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master]} {
+    set flop [expr {[string match DFF* $master] || [is_scan_flop $inst]}]
+    if {$flop && ![dict exists $on_chain [$inst getName]] && [unused_spare $inst]} {
+        incr spare_flops
+    } elseif {[string match DFF* $master]} {
         incr plain
     } elseif {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} {
         incr off_chain
     }
 }
+set spare_note [expr {$spare_flops ? " but $spare_flops unused spares" : ""}]
 if {$plain} {
     lappend detail "$plain flops without scan"
 }
@@ -539,7 +571,7 @@ if {$off_chain} {
 }
 result [expr {![llength $detail]}] chains \
     [expr {[llength $detail] ? [join [lrange $detail 0 9] {, }] \
-        : "[llength $lengths] chains of [join $lengths { }] flops, each in one clock, every flop on one"}]
+        : "[llength $lengths] chains of [join $lengths { }] flops, each in one clock, every flop on one$spare_note"}]
 
 # ============================================================================
 # Routing layers

@@ -69,10 +69,43 @@ if {$said ne ""} {
 }
 
 sta::redirect_string_begin
-check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
 set said [string trim [sta::redirect_string_end]]
 if {$said ne ""} {
     fail "$label: check_setup: [join [lrange [split $said \n] 0 3] {; }]"
+}
+
+# An unused spare flop has its clock pin on its cluster's tie-low net, and
+# no clock by design. Any other register without a clock fails.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set said [string trim [sta::redirect_string_end]]
+set spare_flops 0
+set unclocked   {}
+set listed      0
+foreach line [split $said \n] {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked} $line -> listed]} {
+        continue
+    }
+    if {![regexp {^\s*(\S+)/(\S+)$} $line -> name pin]} {
+        fail "$label: unparsed check_setup output: $line"
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name/$pin]]
+    if {[regexp {^spare_([^_]+)_} $name -> cluster] && $net ne ""
+        && [get_name $net] eq "spare_${cluster}_tie_low"} {
+        incr spare_flops
+    } else {
+        lappend unclocked $name/$pin
+    }
+}
+if {$spare_flops + [llength $unclocked] != $listed} {
+    fail "$label: check_setup listed $listed unclocked pins, [expr {$spare_flops + [llength $unclocked]}] were read"
+}
+if {[llength $unclocked]} {
+    fail "$label: [llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 2]"
+}
+if {$spare_flops} {
+    puts "check_sdc: note: $label has $spare_flops unused spare flops, whose clock pins are tied low"
 }
 
 # Register pins and ports may still be left untimed, by the mode (functional

@@ -515,6 +515,7 @@ class Design:
         self.roles = {}
         self.drivers = {}
         self.physical = 0
+        self.readers = None
         unknown = set()
 
         for name, cell in cells.items():
@@ -545,6 +546,54 @@ class Design:
 
     def role(self, instance):
         return self.roles[self.netlist.instances[instance][0]]
+
+    def loads(self, net):
+        """Instance input pins, assigns and output ports that read a net."""
+        if self.readers is None:
+            self.readers = {}
+            for name, (cell, pins) in self.netlist.instances.items():
+                role = self.roles.get(cell)
+                if role is None:
+                    continue
+                for pin in role["inputs"]:
+                    for bit in pins.get(pin, []):
+                        self.readers.setdefault(bit, []).append(f"{plain(name)}/{pin}")
+            for target, sources in self.netlist.assigns:
+                self.readers.setdefault(sources[0], []).append(f"assign to {target}")
+            for port, direction in self.netlist.ports.items():
+                if direction in ("output", "inout"):
+                    self.readers.setdefault(port, []).append(f"port {port}")
+        return self.readers.get(net, [])
+
+    def unused_spare(self, instance):
+        """Whether an instance is a spare with every input on a tie net of
+        its own cluster and no output read, and why."""
+        match = re.fullmatch(r"spare_([^_]+)_\w+", plain(instance))
+        if not match:
+            return False, "not named as a spare"
+        cluster = match.group(1)
+        ties = {f"spare_{cluster}_tie_low", f"spare_{cluster}_tie_high"}
+        role = self.role(instance)
+        used = set()
+        for pin in role["inputs"]:
+            net = self.pin_net(instance, pin)
+            if net is None:
+                return False, f"{pin} is unconnected"
+            if net not in ties:
+                return False, f"{pin} on net {net}, not a tie net of cluster {cluster}"
+            found, problem = self.driver(net)
+            if problem:
+                return False, f"{pin}: {problem}"
+            if found[0] in ("port", "assign", "constant") or self.role(found[0])["kind"] != "constant" \
+                    or not plain(found[0]).startswith(f"spare_{cluster}_"):
+                return False, f"{pin}: net {net} is not driven by a tie cell of cluster {cluster}"
+            used.add(net)
+        for pin in role["outputs"] + role["bus_outputs"]:
+            for net in self.netlist.instances[instance][1].get(pin, []):
+                readers = self.loads(net)
+                if readers:
+                    return False, f"{pin} drives {readers[0]}"
+        return True, f"inputs on {' and '.join(sorted(used))}, outputs read by nothing"
 
     def pin_net(self, instance, pin):
         nets = self.netlist.instances[instance][1].get(pin, [])
@@ -731,16 +780,21 @@ def trace(design, args):
         if not role["test"]:
             findings.append(f"clock gate {plain(gate)}: no test enable pin")
 
-    # Flops on no chain
+    # Flops on no chain; only an unused spare may stay off
     loose = []
     plain_flops = []
+    off_chain = []
     for name, (cell, _) in netlist.instances.items():
         role = design.roles.get(cell)
-        if role is None:
+        if role is None or role["kind"] not in ("scan_flop", "flop") or name in on_chain:
             continue
-        if role["kind"] == "scan_flop" and name not in on_chain:
+        spare, reason = design.unused_spare(name)
+        off_chain.append((plain(name), cell, spare, reason))
+        if spare:
+            continue
+        if role["kind"] == "scan_flop":
             loose.append(name)
-        elif role["kind"] == "flop":
+        else:
             plain_flops.append(name)
     if loose:
         findings.append(f"{counted(len(loose), 'scan flop')} on no chain, first {plain(loose[0])}")
@@ -752,7 +806,7 @@ def trace(design, args):
     if extra:
         findings.append(f"{counted(len(extra), 'scan output')} beyond the {len(args.clocks)} chains, first {extra[0]}")
 
-    return chains, findings, len(on_chain)
+    return chains, findings, len(on_chain), off_chain
 
 
 def compare_report(chains, path):
@@ -947,17 +1001,22 @@ def prepare(args):
     print(f"scan_shift: {args.netlist}: {len(netlist.instances)} instances, "
           f"{design.physical} without pins or Liberty")
 
-    chains, findings, flops = trace(design, args)
+    chains, findings, flops, off_chain = trace(design, args)
     findings += compare_report(chains, args.report)
     print_chains(chains)
     print(f"scan_shift: {flops} flops on {len(chains)} chains")
+    spares = sum(1 for _, _, spare, _ in off_chain if spare)
+    print(f"scan_shift: {counted(len(off_chain), 'flop')} off every chain, {spares} of them unused spares")
+    for name, cell, spare, reason in sorted(off_chain):
+        verdict = "left off as an unused spare" if spare else "must be on a chain"
+        print(f"scan_shift: off every chain: {name} ({cell}), {verdict}: {reason}")
 
     ports, rows = stimulus(chains, args)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.txt"), "w") as handle:
         handle.write(stimulus_text(rows))
     with open(os.path.join(args.out, "trace.json"), "w") as handle:
-        json.dump({"chains": chains, "findings": findings, "ports": ports,
+        json.dump({"chains": chains, "findings": findings, "ports": ports, "spares": spares,
                    "seed": args.seed, "margin": args.margin, "clocks": args.clocks}, handle)
     print(f"scan_shift: {len(rows)} shift cycles written, clocks {' '.join(ports)}")
     return 0
@@ -990,6 +1049,8 @@ def decide(args):
     if findings:
         print(f"scan_shift: FAIL, {counted(len(findings), 'finding')}")
         return 1
+    if saved.get("spares"):
+        print(f"scan_shift: {counted(saved['spares'], 'unused spare flop')} on no chain, as allowed")
     print(f"scan_shift: PASS, {len(chains)} chains shift exactly their traced length")
     return 0
 
