@@ -96,7 +96,10 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/spares.mk
+-include flow/trial.mk
 -include checks/scan.mk
+-include checks/spares.mk
 -include tb/tb.mk
 
 # ============================================================================
@@ -152,7 +155,8 @@ CI_THREADS     ?= 8
 # netlist proved equal to the RTL, the constraints and taps of the placed
 # design, and the project's own floorplan, scan, stack and patch checks with
 # their bad inputs, and the bad inputs of the testbench's own checks; release
-# 1.0 and the 1.2 GHz grade are placed
+# 1.0 and the 1.2 GHz grade are placed, and release 2.1 gets its spare cells
+# on the grade's global placement and is placed and checked as well
 .PHONY: ci
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
@@ -168,6 +172,9 @@ ci: tech
 	$(MAKE) grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_1200
 	$(MAKE) grade-check-floorplan grade-check-scan
+	$(MAKE) spare-place
+	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_spares
+	$(MAKE) $(SPARE_CI_CHECKS) SPARE_CHECK_STAGES=placed
 
 # ============================================================================
 # Sign-off
@@ -191,9 +198,11 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
 # Hand-off views of each release from its own layout; make handoff gives the
-# newest, release 2.0
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0
-handoff: handoff-2.0
+# newest, release 2.1
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
+handoff: handoff-2.1
+
+handoff-2.1: spare-handoff-layout
 
 handoff-2.0: grade-handoff-layout
 
@@ -212,12 +221,15 @@ SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-s
 ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
 GRADE_OWN_CHECKS   := grade-check-sources grade-check-floorplan grade-check-clock grade-check-vt \
                       grade-check-stack-views handoff-2.0 grade-check-scan-routed grade-bench-four-state
+SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-clock spare-check-vt \
+                      spare-check-stack-views handoff-2.1 spare-check-scan-routed $(SPARE_CHECKS)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) tech finish views
 	$(MAKE) eco-synth eco-layout
 	$(MAKE) grade-layout
+	$(MAKE) spare-layout
 	@failed=""; open=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -235,6 +247,10 @@ signoff:
 	for check in $(GRADE_OWN_CHECKS); do \
 	    $(MAKE) $$check || { if grep -q "^$$check " tb/pending; then open="$$open $$check"; \
 	                         else failed="$$failed $$check"; fi; }; \
+	done; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed spare-sign-off"; \
+	for check in $(SPARE_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "make signoff: every other step passed; open in tb/pending:$$open"; exit 0; fi; \

@@ -26,7 +26,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory \
 
 SPARE_TARGETS := spares place equivalence cts route finish views \
                  check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
-                 check-scan-routed handoff-layout
+                 check-scan-routed handoff-layout \
+                 check-spares check-spares-distance check-spares-area check-spares-cases
 
 .PHONY: $(addprefix spare-,$(SPARE_TARGETS)) spare-layout spare-base
 $(addprefix spare-,$(SPARE_TARGETS)): spare-%: spare-base
@@ -45,5 +46,22 @@ spare-base: $(GRADE_DESIGN) $(GRADE_PIN_DEF)
 
 # Own checks of the spares on every stage of the layout, and those that CI
 # runs on the placed database
-SPARE_CHECKS    :=
-SPARE_CI_CHECKS := spare-check-floorplan spare-check-scan
+SPARE_CHECKS    := spare-check-spares spare-check-spares-distance spare-check-spares-area spare-check-spares-cases
+SPARE_CI_CHECKS := spare-check-floorplan spare-check-scan $(SPARE_CHECKS)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# OpenROAD draws the layout from the DEF; ImageMagick marks the clusters
+SPARE_IMAGE := $(SPARE_DIR)/backend/spares.png
+
+.PHONY: spare-image
+spare-image: $(SPARE_IMAGE)
+
+$(SPARE_IMAGE): $(SPARE_DIR)/backend/final.def $(SPARE_DIR)/backend/handoff/$(DESIGN)_spares.txt \
+                flow/spare_image.tcl flow/spare_mark.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(@:.png=_plain.png) \
+	    $(OPENROAD) -exit -no_splash flow/spare_image.tcl 2>&1 | tee $(SPARE_DIR)/backend/logs/spare_image.log
+	$(PYTHON_EXE) flow/spare_mark.py --image $(@:.png=_plain.png) \
+	    --spares $(SPARE_DIR)/backend/handoff/$(DESIGN)_spares.txt --out $@
