@@ -15,10 +15,14 @@ the 1.0 layout, and gave ECO-1 to ECO-6. The 1.2 GHz grade of release 2.0 was
 reviewed against release 1.x's records, and gave SG-1 to SG-5. The testbench's
 assumptions about the ratio of clk to ring_clk, which the grade's period broke,
 gave SG-6 and SG-7, and the bad inputs of its mended checks, seen to fail at
-1 ns alone, gave SG-8. Table 1 gives each
+1 ns alone, gave SG-8. The review of the spare plan of release 2.1, spare
+cells in the base of the 1.2 GHz grade for later fixes by metal and via masks
+alone, worked the plan against full scan, the later fix, the budgets and the
+sign-off checks, and gave SP-1 to SP-5. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
-the specification) unless a flow stage is named.
+the specification) unless a flow stage is named, and numbered runs are those of
+the run records.
 
 .. table:: Table 1. Review findings
 
@@ -146,6 +150,31 @@ the specification) unless a flow stage is named.
                   neither the drift-corrected phase check nor  release 2.0 on its bench at 0.833 ns,        without the drift, a stretch 10 ps
                   the steered-edge check was seen to fail      and a new one leaves the drift out of        too long and a case 0.05 of a cycle
                   where the drift is not zero.                 the stretch.                                 from a clk edge each fail; make ci
+   SP-1  serious  The plan's spare flops were plain D flops. A Spare flops are SDFHx1, the design's scan    scan check lists 66 unused spares
+                  metal-only fix that uses one keeps the base  flop, with D, SI, SE and CLK tied low. A fix (run 44), and the bad input
+                  layers, so the flop cannot become a scan     links a used one by metal into the nearest   scan_spare_used fails with 1 scan
+                  flop and stays on no chain, while a scan     chain of its own clock, and the scan check   flop on no chain, first
+                  check that excludes spares by name still     excludes only unused spares.                 spare_t30_dff0. The scan shift
+                  passes. Full scan is lost with the first fix                                              through a chain with the used flop
+                  that needs a flop.                                                                        is release 2.2's and not yet run
+   SP-2  serious  The retire unit's stream control, the        The gates of clusters t70 to t73 and of      run 43 (make spare-trial), the
+                  likeliest fix site, holds the worst path     cluster tready beside the grid_tready tree   tready buffer ahead of the skid
+                  (grid_tready into the skid clock gate,       are SLVT, and a trial wires one spare into   gate's enable at +2.3 ps setup at SS
+                  +23.1 ps in 2.0). A spare LVT gate there     the grid_tready path by metal alone.
+                  adds about 25 ps, so a fix fails setup, and
+                  a metal-only change cannot swap a threshold.
+   SP-3  minor    Tie nets named like the instances            Tie nets are spare_<cluster>_tie_low and     hand-off netlists read in the plain
+                  (spare_<cluster>_<cell>) clash in the        spare_<cluster>_tie_high.                    timing session, the constraint check
+                  netlist's one name space, so the written                                                  passing at SS, TT and FF in both
+                  netlist does not read.                                                                    modes (run 44), and equivalence in
+                                                                                                            sign-off run 42
+   SP-4  minor    A bound of 0.5% of the core (113 um2) is     The spares take at most 88 um2.              area check, 63.03 um2 of at most
+                  more than the 88 um2 between 2.0's 52.11%                                                 88 um2 (run 44), and the bad input
+                  and the floorplan's 52.5%.                                                                spares_extra_clusters fails
+   SP-5  minor    At a 24 um pitch four rows leave 18 um at    27 x 27 um tiles (8 x 4) with a cluster at   distance check, largest 26.97 um
+                  the north and south edges, so a corner cell  each centre, and clusters added where a cell (run 44) with no cluster added, and
+                  is 30 um from its cluster before any cluster lies beyond 28 um after the moves.           the bad input spares_cluster_removed
+                  moves off a macro.                                                                        fails
    ===== ======== ============================================ ============================================ ====================================
 
 Weaknesses that stay
@@ -173,8 +202,37 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
 * In the shift mode a plain timing session on the hand-off constraints passes
   no edge through a clock gate held open, and leaves 516 ports and 14,089
   register pins untimed in releases 1.0 and 1.1, and 517 and 14,088 in
-  release 2.0 (run 36). The sign-off command times them.
+  releases 2.0 and 2.1 (runs 36 and 44). The sign-off command times them.
 * The ECO stage of release 1.1 repeats the routing stage's six layer
   adjustments instead of sharing them, so that release 1.0's routing script,
   whose layout release 1.1 freezes, stays as it was released.
-* make ci took 22 min 33 s in run 40, over its aim of 20 minutes.
+* make ci took 22 min 33 s in run 40, over its aim of 20 minutes. It was not
+  timed again after release 2.1's placement and spare checks were added to it.
+* Release 2.1's setup margin is +20.2 ps at SS and its hold margin +5.4 ps at
+  FF, against +23.1 ps and +7.9 ps in release 2.0, because the layout tool's
+  repair after the database is read back gives fewer buffers and SLVT cells
+  (runs 41 and 42).
+* The spare trial's +2.3 ps on grid_tready lies within the 8 ps by which the
+  sign-off timing and the layout tool's timer disagree, so a fix on the
+  grid_tready path itself has no margin (run 43).
+* The four-state runs are RTL runs and do not see the spares. Gate-level
+  simulation does.
+* The spare tie cells drive 16 and 15 pins, where the layout tool's repair
+  would give each load its own tie cell.
+* The project's clock, floorplan and scan checks pass unused spare flops by
+  rule, by their name, every input on their own cluster's tie nets and no
+  output loaded. The placed report and the hand-off constraint check pass a
+  spare flop's clock pin held low by its name and its clock net alone. The
+  hand-off check's change fails on a bad input without ring_clk, and the
+  placed report's change was seen to fail on no bad input.
+* The spare clusters are fixed and compact, about 2 x 2 um each, so a large
+  fix must draw on several clusters.
+* The trial's netlist change is not proved, since it changes the function and
+  has no equivalence check.
+* The scan shift simulation of release 2.2 with a used spare flop on a chain
+  is not yet done.
+* Each sign-off check took 2.5 to 3 times longer on identical inputs in the
+  latest runs than in earlier ones, with the same configuration and thread
+  count. Release 1.0's equivalence took 112 s in run 16 and 339 s in run 38,
+  its DRC 613 s and 1,564 s, and its gate-level simulation 729 s and 1,458 s.
+  The cause lies outside the project, and nothing was changed for it.

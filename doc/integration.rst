@@ -23,7 +23,9 @@ passed, the hand-off and ``make check-clock`` among them. Each figure names the
 report or check that gave it. Release 1.1 adds a register function by an ECO on
 that layout, and section 13 gives every figure of these notes that it changes.
 Release 2.0, the 1.2 GHz grade, is a new layout in the same outline, and
-section 14 gives its figures beside those of release 1.x.
+section 14 gives its figures beside those of release 1.x. Release 2.1 is
+release 2.0 with spare cells for later fixes in the metal and via masks, and
+section 15 gives its figures and how a fix uses the spares.
 
 2 Pins
 ======
@@ -344,11 +346,14 @@ on registers at the pins and does not pass through a macro.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.1 into
-``build/eco/backend/handoff`` from the ECO's layout, and ``make handoff-1.0``
-those of release 1.0 into ``build/backend/handoff`` from its own. Both check
-the views, and ``make signoff`` runs both among the project's own checks. Table
-9 lists the files, which are the same for both releases.
+``make handoff`` builds the views of the newest release, 2.1, into
+``build/g1200s/backend/handoff`` from its layout. ``make handoff-2.0``,
+``make handoff-1.1`` and ``make handoff-1.0`` build those of releases 2.0, 1.1
+and 1.0 from their own layouts into ``build/g1200/backend/handoff``,
+``build/eco/backend/handoff`` and ``build/backend/handoff``. Each checks its
+views, and ``make signoff`` runs each among the project's own checks. Table 9
+lists the files, which are the same for every release except the spare list,
+which only release 2.1 has.
 
 .. table:: Table 9. Hand-off files
 
@@ -371,6 +376,9 @@ the views, and ``make signoff`` runs both among the project's own checks. Table
    grd_engine_views.txt          figures of the views: supply pins, empty cells and macro
                                  places, insertion delay and port timing of the models, SPEF
                                  digests
+   grd_engine_spares.txt         release 2.1 only. Every spare cell with its cell, cluster,
+                                 place, orientation, placement status, dont_touch flag and the
+                                 net on each pin (section 15)
    ============================= ================================================================
 
 The timing models are written from the functional constraints without their
@@ -556,3 +564,140 @@ Power rises with the clock and with the threshold swaps of the grade (19.3% of
 the cells are SLVT, against 11.1%). Each macro draws its specified 1.8 or
 0.6 mW, so their figures are estimates. The chip sizes its grid for eight
 engines that draw about 600 mA together at 0.63 V.
+
+15 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with 495 spare cells in 33 clusters, placed, fixed
+and tied in its base layers, so that a fix found after tape-out needs new metal
+and via masks only (specification, section 15). It has release 2.0's
+function, clk period and port budgets. The sign-off command's frozen check
+found its ports, pins, pin order and outline equal to those of release 2.0's
+final layout (run 42), so ``grd_engine_pins.txt`` is release 2.0's and the chip
+swaps release 2.1 in where release 2.0 or 1.x sits. The macros and supply
+straps are release 2.0's, since release 2.1 starts from release 2.0's globally
+placed database. The netlist, the placement, the clock tree, the routing, the
+GDS, the SPEF and the timing models are new, and the chip must take all of
+them from release 2.1 together.
+
+The figures below come from run 42, the sign-off command on release 2.1's
+configuration in the working checkout, and from run 44, the project's own
+checks on the same layout. Table 15 gives them beside those of release 2.0.
+
+.. table:: Table 15. Figures of release 2.0 and 2.1
+
+   ==================================== ======================= =======================
+   Figure                               2.0 (runs 36, 37)       2.1 (runs 42, 44)
+   ==================================== ======================= =======================
+   setup slack at SS, hold slack at FF  +23.1 ps, +7.9 ps       +20.2 ps, +5.4 ps
+   shift setup slack at SS              +615.9 ps               +615.9 ps
+   clk insertion and skew, SS           301.9 ps, 50.4 ps       293.6 ps, 49.2 ps
+   clk insertion and skew, FF           199.2 ps, 32.7 ps       193.3 ps, 30.7 ps
+   power on the workload, SS            47.2 mW                 47.05 mW
+   power in the macros                  31.4 mW                 31.39 mW
+   IR drop, worst rail                  2.44% (15.4 mV)         2.42% (15.2 mV)
+   SLVT share                           19.3%                   18.31%
+   placed cells                         52,298                  52,379
+   ==================================== ======================= =======================
+
+The clock check counts the same 9,608 clk sinks in both releases, since the
+66 unused spare flops have their clock pins tied low and are left out. The
+setup and hold margins are lower than release 2.0's because the layout tool's
+repair, run on the database read back after the spare stage, gives fewer
+buffers and SLVT cells. From the same database, placement with the spares gave
++4.9 ps at SS and placement without them +5.3 ps (run 41), against +8.2 ps in
+release 2.0, whose repair follows global placement in one session.
+
+15.1 Spare cells
+----------------
+
+Each cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1,
+an AOI22x1, an XOR2x1, a BUFx4, two SDFHx1 scan flops, a TIELOx1 and a
+TIEHIx1, about 2 x 2 um in all. The gates are LVT except in clusters t70 to
+t73 at the east edge and cluster tready, where they are SLVT and serve the
+retire unit's stream control. The flops and tie cells are LVT. Every input is
+on the cluster's net ``spare_<cluster>_tie_low`` or
+``spare_<cluster>_tie_high``, and no output is connected.
+
+Clusters t00 to t73 stand at the centres of 27 x 27 um tiles, eight columns
+from the west and four rows from the south, and are named t<column><row>.
+Those whose centre fell on a macro or its halo stand on the nearest free
+sites, t60 and t63 up to 7.59 um away in the channel at x = 183 um. Cluster
+tready stands at the centre of the cells that grid_tready drives. No further
+cluster was needed to reach every cell. Every standard cell lies within
+26.97 um (Manhattan) of a cluster, against a limit of 30 um, and Table 16 gives
+the clusters of the likeliest fix sites (run 44).
+
+.. table:: Table 16. Clusters of the likeliest fix sites, run 44
+
+   ================================ ========================= ==========================
+   Logic                            Nearest cluster           Clusters serving its cells
+   ================================ ========================= ==========================
+   ring logic (u_ring, u_control)   t01, 17.31 um             t01 and t00
+   retire unit (u_retire)           t61, 14.89 um             t71 for most cells
+   skid register's clock gate       tready, 1.41 um           tready
+   ================================ ========================= ==========================
+
+The nearest cluster of a unit is the one nearest the centre of its cells.
+The skid register's clock gate is u_retire.u_skid_gate.u_icg.
+
+15.2 A fix with the spares
+--------------------------
+
+A fix is made on release 2.1's routed database as an ECO that changes wires
+and vias alone. Its sign-off configuration has a frozen table that keeps
+base_layers, ports, pins, pin_order and outline. The fix takes these steps:
+
+1. Find the spares by the pattern ``spare_<cluster>_<cell>`` and pick a
+   cluster near the fix from ``grd_engine_spares.txt``, which gives each
+   spare's instance, cell, cluster and place. A large fix draws on several
+   clusters.
+2. Disconnect each input of the chosen spare from its tie net and connect it
+   to the fix's net, and connect the spare's output to its loads. The spare
+   gates, tie cells and tie nets are dont_touch, which bars every pin edit, so
+   the fix lifts the flag around its edits and sets it again.
+3. Reroute the touched nets only.
+4. Link a spare flop that the fix uses into the nearest chain of its own clock
+   in the same change. Its SI goes onto the previous flop's scan output net,
+   its QN onto the next flop's SI, its SE onto the chain's scan_en net and its
+   CLK onto the clock leaf net of that chain's clock. The flop has only QN, so
+   the chain inverts there, as every chain of the design does.
+
+The scan check then counts a used spare flop as a functional flop, and the
+scan shift simulation must pass through every chain.
+
+15.3 Trial on the grid_tready path
+----------------------------------
+
+``make spare-trial`` made such a change on a scratch copy of the routed
+database, which is not released (run 43). It wired spare_tready_buf, the SLVT
+BUFx4 of cluster tready, between the skid clock gate's enable net (_12891_,
+driven by remap10262, an SLVT NOR2x1) and u_retire.u_skid_gate.u_icg/ENA.
+Three nets were rerouted with no router violation. The sign-off command's
+frozen check found no change to the base layers, ports, pins, pin order or
+outline, and it counted no cell added, removed, moved or resized.
+
+The sign-off slack from grid_tready to the gate's enable in the functional
+mode at SS is +2.3 ps, against +26.7 ps at that pin before, and the buffer
+adds 24.6 ps. The layout tool's own timer reads -5.6 ps for the same path, so
+the margin lies within the 8 ps by which the two timers disagree. A fix on the
+grid_tready path itself therefore has no margin. These fixes of the stream
+control would need new base masks:
+
+* registering grid_tready, which needs a second 512-bit skid entry
+* replacing the skid clock gate by a load enable, which needs a mux before each
+  of the 512 skid_data flops
+* upsizing the enable's driver or the grid_tready input buffer, or adding a
+  delay cell for useful skew
+* any fix that puts more than one gate between grid_tready and the enable
+
+15.4 Timing sessions
+--------------------
+
+A plain timing session on release 2.1's netlist finds the clock pins of the 66
+unused spare flops tied low and reports them as register clock pins without a
+clock (check_setup -no_clock). The project's hand-off constraint check passes
+such a pin only where it is on its cluster's tie_low net, and it passed in the
+func and shift modes at SS, TT and FF (run 44). In the shift mode the plain
+session leaves 517 ports and 14,088 register pins untimed, as in release 2.0,
+and the sign-off command times them.

@@ -599,9 +599,11 @@ run 30.
 There is one level, ``grd_engine``, closed flat, so flat timing across a
 hierarchy does not apply. Each release has its own configuration,
 signoff/grd_engine.toml for release 1.0, signoff/grd_engine_drop_clear.toml
-for release 1.1 (section 13) and signoff/grd_engine_1200.toml for release 2.0
-(section 14). The first two include the same limits and modes, and all three
-include the same setup of macros, corners and crossings. The sign-off configuration includes the specification's
+for release 1.1 (section 13), signoff/grd_engine_1200.toml for release 2.0
+(section 14) and signoff/grd_engine_1200_spares.toml for release 2.1 (section
+15). The first two include the same limits and modes, the last two the
+grade's, and all four include the same setup of macros, corners and
+crossings. The sign-off configuration includes the specification's
 limits: the clocks by mode, the port budgets, drivers and loads, the planned
 cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
 macros' power with the power corner at SS, and the goal of a sustained workload
@@ -614,7 +616,9 @@ control output is unknown after reset, utilization and outline, insertion delay
 and skew over every clk sink at SS and FF, the SLVT share, pin sides, macro
 orientation, routing layers, the absence of any M8, M9, V7 or V8 shape in the
 GDS and the LEF, and the hand-off constraints read in a plain timing session
-at SS, TT and FF. make signoff runs them on the layout of each release.
+at SS, TT and FF. For release 2.1 they also hold the spare cells on every
+stage, their reach and their area (section 15). make signoff runs them on the
+layout of each release.
 
 12 RTL freeze
 =============
@@ -795,9 +799,207 @@ build/g1200, make grade-bench and make grade-bench-four-state run its bench in
 the two-state and four-state simulators, make bench-probes runs it at 0.9 ns
 and at a ring period of 10.013 ns, make check-bench-cases runs the bad inputs
 of the testbench's own checks at 1 ns and make grade-check-bench-cases those
-that name release 2.0 on its bench at 0.833 ns, make handoff-2.0 (or make
-handoff) builds its hand-off views, and the grade's own checks are the targets
+that name release 2.0 on its bench at 0.833 ns, make handoff-2.0 builds its
+hand-off views, and the grade's own checks are the targets
 of release 1.0 with the prefix grade-. make ci runs the grade's lock, design,
 bench, coverage and mutant checks, its flow through placement, the equivalence
 of its placed netlist, the early sign-off run and its floorplan and scan
 checks. The runs/ record of the grade gives its runs and figures.
+
+15 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with spare cells in its base layers. A functional
+fix found after tape-out can then be made by changing the metal and via masks
+alone, with cells that are already placed and tied. Releases 1.0, 1.1 and 2.0
+have no spares, so any change to them needs new base masks. They stay signed
+off and buildable as they are.
+
+Everything but the spares is release 2.0's. Release 2.1 keeps release 2.0's
+RTL with the function of release 1.1, its synthesis and netlist, constraints,
+floorplan, power grid, scan insertion and stitching, and global placement, and
+starts from release 2.0's globally placed database. It is held to the grade's
+locked limits at 0.833 ns. The die, the ports with their pins, layers, places and order, and
+the 20 macros are those of release 2.0, so the chip can swap release 2.1 in
+where release 2.0 or 1.x sits. The sign-off configuration
+signoff/grd_engine_1200_spares.toml includes the grade's locked limits and
+holds the ports, pins, pin order and outline of release 2.0's final DEF in its
+frozen table.
+
+15.1 Spare stage
+----------------
+
+The spare stage runs on the globally placed database after scan stitching, and
+repair and legal placement follow on the database that it writes. It finds
+every object by query: the masters of the mix among the cells that the design
+uses, the free sites from the rows and the fixed cells, and the cells that
+grid_tready drives. It runs only in the build folder of release 2.1, so the
+stages and results of release 2.0 do not change.
+
+The die is divided into tiles of 27 x 27 um, 8 columns and 4 rows, and a
+cluster is placed at the centre of each tile, so that no point of a tile lies
+more than 27 um (Manhattan) from its centre. The 32 clusters are named
+``t<column><row>`` from the south-west corner, t00 to t73. A 33rd cluster,
+tready, is placed at the centre of the cells that grid_tready drives, beside
+its buffer tree at the east edge. The retire unit's stream control is the
+likeliest site of a fix, and grid_tready into the skid register's clock gate
+was release 2.0's worst setup path. While a cell of the global placement lies
+more than 28 um from every cluster, the stage adds a cluster ``a<n>`` at the
+farthest one. The 28 um is the 30 um reach less 2 um for the moves of repair
+and legal placement. No cluster was added, and the farthest cell lay 26.99 um
+from a cluster (run 41).
+
+A cluster whose centre falls on a macro or its halo takes the nearest free
+sites beside it. In run 41 t60 and t63 moved by up to 7.59 um into the channel
+at x = 183 um, t50 and t53 by 6.24 um, t40 and t43 by 4.83 um, t30 and t33 by
+3.43 um and t70 and t73 by 0.62 um. Every other cluster moved by less than
+1 um.
+
+15.2 Cells and tie-off
+----------------------
+
+Each cluster holds the 15 cells of Table 12. Each function takes the size that
+the design uses most, and the flops are SDFHx1, the design's own scan flop.
+The gates are LVT in clusters t00 to t63 and SLVT in t70 to t73 and tready,
+which serve the retire unit's stream control, since a metal-only change cannot
+swap a threshold later. The flops and the tie cells are LVT in every cluster.
+
+.. table:: Table 12. Cells of a spare cluster
+
+   ============ ============= ======================== ========================================
+   Cells        Cell          Inputs tied to           Use
+   ============ ============= ======================== ========================================
+   inv0         INVx1         tie_low                  a polarity fix
+   inv1         INVx1         tie_high                 a polarity fix
+   nand0, nand1 NAND2x1       tie_high                 a missing or extra term
+   nor0, nor1   NOR2x1        tie_low                  a missing or extra term
+   aoi21        AOI21x1       tie_high                 a term added to a condition in one stage
+   oai21        OAI21x1       tie_high                 a term added to a condition in one stage
+   aoi22        AOI22x1       tie_high                 a term added to a condition in one stage
+   xor          XOR2x1        tie_low                  a compare or a toggle
+   buf          BUFx4         tie_low                  drive for a long net of a fix
+   dff0, dff1   SDFHx1, LVT   tie_low (D, SI, SE, CLK) a delayed or sticky bit
+   tielo        TIELOx1, LVT  none                     drives tie_low, 16 pins
+   tiehi        TIEHIx1, LVT  none                     drives tie_high, 15 pins
+   ============ ============= ======================== ========================================
+
+Every input of a spare is tied, so that each output is a constant and nothing
+floats. The tie-low cell of a cluster drives its net
+``spare_<cluster>_tie_low``, which holds the inputs of inv0, nor0, nor1, xor
+and buf and the D, SI, SE and CLK pins of both flops, 16 pins in all. The
+tie-high cell drives ``spare_<cluster>_tie_high``, which holds the inputs of
+inv1, nand0, nand1, aoi21, oai21 and aoi22, 15 pins in all. With their clock
+pins tied low the flops add no clock sink and no clock load. Outputs are left
+unconnected. The instances are named ``spare_<cluster>_<cell>``, so that a fix
+and every check find them by pattern, and the tie nets take names of their own
+because nets and instances share one name space in the netlist.
+
+A tie cell drives at most 16 pins, the bound in the spare settings, which the
+stage checks as it builds each cluster. The kit's Liberty and the constraints
+set no fan-out limit on ASAP7, and the tie cells have no capacitance limit, so
+no limit of the layout gives the bound. The layout tool's repair would give
+each load a tie cell of its own, and it warns that the spare tie cells hold too
+many pins. A tie cell for each of the 31 tied pins of a cluster would take
+about 45 um2 more in all and break the bound of 88 um2 (section 15.3).
+
+15.3 Placement and size
+-----------------------
+
+Each cell takes the free row site nearest its cluster's target, searching the
+rows within 8 um above and below it, the widest cells first so that the flops
+sit nearest the target. The cells are fixed. The gates, the tie cells and both
+tie nets are dont_touch, so that repair and the later stages neither resize,
+remove nor reconnect them. The flops are not dont_touch, because a dont_touch
+flop stops the clock tree builder, and the spare checks show after each stage
+that none was removed, resized or moved.
+
+The 33 clusters hold 495 cells in 63.03 um2, 1.91 um2 a cluster (run 41). The
+bound is 88 um2, the room that release 2.0's starting utilization of 52.11%
+leaves below the floorplan's 52.5%, so that it holds even if the spares are
+counted as starting area. The netlist that enters the floorplan is release
+2.0's, and the starting utilization stays 52.11%. The placed utilization is
+53.78% with the spares and 53.51% without them (run 44).
+
+Repair and legal placement run on the database that the spare stage writes.
+In run 41 they gave 42,700 cells without taps and +4.9 ps of setup at SS after
+placement. The same stages without spares on the same database gave 42,050
+cells and +5.3 ps. Release 2.0, whose repair follows global placement in one
+session, has 42,530 cells and +8.2 ps there. The layout tool's repair after a
+database is read back gives fewer buffers and SLVT cells, which costs more
+slack than the spares do.
+
+15.4 Scan
+---------
+
+Unused spare flops are on no scan chain, because they carry no function, and
+every functional flop stays on a chain. The scan check passes a flop off the
+chains only if it is an unused spare, named as a spare, with every input on its
+own cluster's tie nets and no output loaded, and it lists each such flop. The
+floorplan and clock checks apply the same rule. The hand-off constraint check
+passes a register clock pin without a clock only if it belongs to a spare flop
+and is on its cluster's tie_low net.
+
+A spare flop that a fix brings into use is linked by metal into the nearest
+chain of its own clock in the same change. Its SI takes the previous flop's
+scan output net, its QN drives the next flop's SI, its SE goes onto the
+chain's scan_en net and its CLK onto the clock leaf net of that chain's clock.
+The flop has only QN, so the chain inverts there, as every chain of the design
+does. The scan check then counts it as a functional flop, and the scan shift
+simulation must pass through every chain.
+
+15.5 Checks and sign-off
+------------------------
+
+The project's spare checks run on the placed, clock tree, routed and final
+databases. make spare-check-spares finds each spare of the stage's list
+present, of its cell, fixed on its sites, tied and unloaded. make
+spare-check-spares-distance finds every standard cell within 30 um (Manhattan)
+of a cluster's centre and names the clusters nearest the ring logic and the
+retire unit. make spare-check-spares-area holds the spares to 88 um2 and the
+starting utilization to release 2.0's on the placed database. In run 44 each
+passed, with 495 spares and a largest distance of 26.97 um on the clock tree,
+routed and final databases (26.98 um placed).
+
+Table 13 gives the bad inputs of these rules, each of which must fail its
+check with the line given, and each did in run 44. make
+spare-check-spares-cases runs the first seven on copies of the placed layout,
+or of the final one for the clock check. The last leaves ring_clk undefined, and the hand-off constraint check of every
+release runs it, so that the rule for unused spare flops is seen to pass no
+other register without a clock.
+
+.. table:: Table 13. Bad inputs of the spare checks
+
+   ========================= ==================== ===============================================================
+   Bad input                 Check                Line of the failure
+   ========================= ==================== ===============================================================
+   spares_removed            spares               spare_t52_nand0 is missing
+   spares_resized            spares               spare_t41_buf is BUFx2_ASAP7_75t_L, listed BUFx4_ASAP7_75t_L
+   spares_cluster_removed    spare distance       33 cells beyond 30.0 um of every cluster, the farthest
+                                                  input2718 at 39.42 um from t10
+   spares_extra_clusters     spare area           705 spare cells take 89.77 um2, over 88.00 um2
+   scan_spare_used           scan                 1 scan flop on no chain, first spare_t30_dff0
+   spares_chain_used         floorplan            chains: 1 scan flops on no chain
+   spares_clock_used         clock                1 register or macro clock pins reached by no clock, such as
+                                                  spare_t30_dff0/CLK
+   handoff_sdc_no_ring_clock hand-off constraints 256 register clock pins have no clock
+   ========================= ==================== ===============================================================
+
+The layout must reach every target of the locked limits at 0.833 ns, with the
+spares in the netlist and no exception written for them. If a check flags a
+spare, its tie-off is changed, never the check. In run 42 the configuration of
+release 2.1 passed 29 checks, among them setup at +20.2 ps (SS), hold at
++5.4 ps (FF), equivalence, gate-level simulation, LVS, DRC, power, IR drop and
+the frozen ports, pins, pin order and outline. Its record check failed only
+because the run table of sign-off figures had no row for release 2.1 yet. The
+four-state runs are RTL runs and do not see the spares, and gate-level
+simulation of the final netlist does.
+
+make spare-layout builds release 2.1 from release 2.0's global placement to
+GDS and views in build/g1200s, and its own checks are the targets of release
+1.0 with the prefix spare-, with the spare checks above. make handoff (or make
+handoff-2.1) builds its hand-off views with the spare list. make spare-trial
+wires a spare into the grid_tready path on a scratch copy of the routed
+database and signs off that change (Trierarch-GRD integration notes, section
+15). make ci places release 2.1 and runs its early sign-off and its
+floorplan, scan and spare checks on the placed layout. make signoff builds
+release 2.1 after release 2.0, signs it off and runs its own checks.

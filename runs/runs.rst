@@ -56,6 +56,10 @@ macros. The records beside this file give the details.
    38   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,693.4     grade_1200.rst
    39   release sign-off, PASS 8       +49.2     0     +7.6   0        0     7,699.4     grade_1200.rst
    40   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         grade_1200.rst
+   41   spare layout, route    8       +16.2     0     +7.2   0        0     n/a         spares_1200.rst
+   42   whole sign-off, FAIL   8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
+   43   spare trial, PASS      4       +2.3      0     n/a    0        0     n/a         spares_1200.rst
+   44   spare checks, PASS     4       n/a       n/a   n/a    n/a      n/a   n/a         spares_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -107,3 +111,11 @@ command's release runs of releases 2.0, 1.0 and 1.1 on its build, each with
 the lock passing and every figure of runs/signoff.csv. Runs 35 and 40 are make
 ci in clean clones. Row 36 gives release 2.0's figures; releases 1.0 and 1.1
 repeated theirs.
+
+Runs 41 to 44 are release 2.1, release 2.0 with spare cells, in the working
+build folder. Run 41 is the spare stage and the layout, run 42 the sign-off
+command on it, whose only failure was the record check with no row yet, run
+43 the metal-only trial on the grid_tready path (the sign-off command's frozen
+and slack checks alone), and run 44 the project's own checks with their bad
+inputs. spares_1200.png is the picture of run 41's layout with the clusters
+marked (make spare-image), reduced to 800 pixels wide.
