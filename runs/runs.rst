@@ -60,6 +60,9 @@ macros. The records beside this file give the details.
    42   whole sign-off, FAIL   8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
    43   spare trial, PASS      4       +2.3      0     n/a    0        0     n/a         spares_1200.rst
    44   spare checks, PASS     4       n/a       n/a   n/a    n/a      n/a   n/a         spares_1200.rst
+   45   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         spares_1200.rst
+   46   make signoff, PASS     8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
+   47   release sign-off, PASS 8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -119,3 +122,10 @@ command on it, whose only failure was the record check with no row yet, run
 and slack checks alone), and run 44 the project's own checks with their bad
 inputs. spares_1200.png is the picture of run 41's layout with the clusters
 marked (make spare-image), reduced to 800 pixels wide.
+
+Runs 45 to 47 are the release of release 2.1 at the commit that builds and
+signs it off in make signoff. Run 45 is make ci in a clean clone, beside the
+first 25 minutes of run 46, run 46 make signoff from a fresh clone beside the
+locked copy of all four releases, and run 47 the sign-off command's release
+run of release 2.1 on its build. Row 46 gives release 2.1's figures, and
+releases 1.0, 1.1 and 2.0 repeated theirs.

@@ -27,6 +27,20 @@ grd_engine_1200,setup_slack_ns,0.02307
 grd_engine_1200,synth_cells,38264
 grd_engine_1200,timed_endpoints,43516
 grd_engine_1200,wire_length_um,351203
+grd_engine_1200_spares,bench_sample_rate_pct,96.2
+grd_engine_1200_spares,cell_area_um2,7963.2
+grd_engine_1200_spares,core_area_um2,22632.8
+grd_engine_1200_spares,die_area_um2,23328
+grd_engine_1200_spares,excepted_endpoints,684
+grd_engine_1200_spares,exceptions,18
+grd_engine_1200_spares,hold_slack_ns,0.005436
+grd_engine_1200_spares,max_delays_ns,1.833
+grd_engine_1200_spares,period_ns,0.833
+grd_engine_1200_spares,power_mw,47.0453
+grd_engine_1200_spares,setup_slack_ns,0.020173
+grd_engine_1200_spares,synth_cells,38264
+grd_engine_1200_spares,timed_endpoints,43516
+grd_engine_1200_spares,wire_length_um,351110
 grd_engine_drop_clear,bench_sample_rate_pct,96.2
 grd_engine_drop_clear,cell_area_um2,7699.41
 grd_engine_drop_clear,core_area_um2,22632.8

@@ -238,4 +238,51 @@ check runs of run 44.
 6 Release
 =========
 
-The release runs are recorded in section 6.1 once they end.
+The release runs were made at the commit "Build and sign off release 2.1 in
+make signoff with its own checks, give its views in make handoff, and place it
+with its spare stage, early sign-off and spare checks in make ci; make
+spare-image marks the clusters on a picture of the layout". Table 7 gives
+them. Runs 46 and 47 ran in a fresh clone beside the locked copy, with an
+empty HOME and an empty build folder, at 8 threads, and run 45 in a clean
+clone with an empty HOME.
+
+.. table:: Table 7. Release runs of release 2.1
+
+   ==== ============================================ ========== ============================================
+   Run  Content                                      Wall time  Outcome
+   ==== ============================================ ========== ============================================
+   45   make ci, beside the first 25 minutes of run  25 min     passed
+        46                                           12 s
+   46   make signoff: releases 1.0, 1.1, 2.0 and     2 h 22 min every step passed; SIGNOFF PASS for each
+        2.1 from synthesis, their sign-off runs                 release with the lock passing
+        and own checks
+   47   signoff run signoff/grd_engine_1200_spares   22.5 min   SIGNOFF PASS with the release bars, 30
+        .toml --release on run 46's build                       passed, lock and record (16 of 16) passing
+   ==== ============================================ ========== ============================================
+
+Run 46 ended::
+
+    SIGNOFF PASS grd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_engine_drop_clear: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS grd_engine_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_engine_1200_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+Its runs/signoff.csv kept every row of releases 1.0, 1.1 and 2.0 and gained
+the 14 rows of release 2.1, which are committed. Every final DEF of the four
+releases was byte for byte that of the working build, and release 2.1's
+sign-off figures equal run 42's. Each of the four sign-off runs took 20 to 23
+minutes, against 28 in runs 37 to 39, with the same inputs and thread count.
+make handoff, which is make handoff-2.1, ran inside run 46 and wrote release
+2.1's GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the constraints of
+each mode and the spare list, with the stack check and the constraint checks
+passing.
+
+Run 47 ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 294 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grd_engine_1200_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals run 42's but the bench's own simulation time.
