@@ -98,6 +98,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/spares.mk
 -include flow/trial.mk
+-include flow/dropped.mk
 -include checks/scan.mk
 -include checks/spares.mk
 -include tb/tb.mk
@@ -155,8 +156,9 @@ CI_THREADS     ?= 8
 # netlist proved equal to the RTL, the constraints and taps of the placed
 # design, and the project's own floorplan, scan, stack and patch checks with
 # their bad inputs, and the bad inputs of the testbench's own checks; release
-# 1.0 and the 1.2 GHz grade are placed, and release 2.1 gets its spare cells
-# on the grade's global placement and is placed and checked as well
+# 1.0 and the 1.2 GHz grade are placed, release 2.1 gets its spare cells
+# on the grade's global placement and is placed, checked and routed, and
+# release 2.2's ECO runs on it with its early sign-off and own checks
 .PHONY: ci
 ci: tech
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
@@ -175,6 +177,11 @@ ci: tech
 	$(MAKE) spare-place
 	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_spares
 	$(MAKE) $(SPARE_CI_CHECKS) SPARE_CHECK_STAGES=placed
+	$(MAKE) dropped-sources check-dropped-patch-cases
+	$(SIGNOFF) run $(DROP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_dropped
+	$(MAKE) spare-layout dropped-synth dropped-layout
+	$(SIGNOFF) run $(DROP_CONFIG) --early $(DROP_DIR)/backend/final.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_dropped
+	$(MAKE) $(DROP_CI_CHECKS)
 
 # ============================================================================
 # Sign-off
@@ -198,9 +205,11 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
 # Hand-off views of each release from its own layout; make handoff gives the
-# newest, release 2.1
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
-handoff: handoff-2.1
+# newest, release 2.2
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2
+handoff: handoff-2.2
+
+handoff-2.2: dropped-handoff-layout
 
 handoff-2.1: spare-handoff-layout
 
@@ -212,9 +221,9 @@ handoff-1.1: eco-layout
 handoff-1.0: finish views
 	$(MAKE) handoff-layout
 
-# Every level from the checkout to GDS and the hand-off views, for release
-# 1.0 and the ECO on it, the sign-off command on both, and the project's own
-# checks on each layout. Each step runs even when an earlier one failed, and
+# Every level from the checkout to GDS and the hand-off views, for every
+# release, the sign-off command on each, and the project's own checks on
+# each layout. Each step runs even when an earlier one failed, and
 # the target fails if any did, unless tb/pending lists it as open.
 SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff-1.0 \
                       check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
@@ -230,6 +239,7 @@ signoff:
 	$(MAKE) eco-synth eco-layout
 	$(MAKE) grade-layout
 	$(MAKE) spare-layout
+	$(MAKE) dropped-synth dropped-layout
 	@failed=""; open=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -250,6 +260,10 @@ signoff:
 	done; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed spare-sign-off"; \
 	for check in $(SPARE_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run $(DROP_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed dropped-sign-off"; \
+	for check in $(DROP_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -7,16 +7,17 @@
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 
-# ECO_FAULT names one more patch, a deliberate fault for the fault runs of
-# the sign-off configuration
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch)) $(ECO_FAULT)
+# Release 1.1's own two patches, by name, since eco/ also holds those of later
+# releases. ECO_FAULT names one more patch, a deliberate fault for the fault
+# runs of the sign-off configuration.
+ECO_PATCHES ?= eco/drop_clear_bench.patch eco/drop_clear_rtl.patch $(ECO_FAULT)
 
 # ============================================================================
 # Patched copy of the sources
 # ============================================================================
 
-# The frozen sources stay as they are. The patches are applied in name order
-# to a copy of rtl/, tb/ and model/, and the copy gets its own design file
+# The frozen sources stay as they are. The patches are applied in the order
+# given to a copy of rtl/, tb/ and model/, and the copy gets its own design file
 # whose paths point into it. A hunk that does not apply exactly, offsets
 # aside, fails the copy.
 ECO_COPIED    := rtl tb model

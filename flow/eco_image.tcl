@@ -25,9 +25,11 @@ set margin 1.5
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
                [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 
-# Cells only: wires, the supply grid and the fill are left out
+# Cells only, or cells and signal wires for a change made in metal; the
+# supply grid and the fill are left out
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES) eq "1"}]
 save_image -area $area -resolution 0.01 \
-    -display_option {Nets/Signal false} \
+    -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
     -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

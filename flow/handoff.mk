@@ -58,11 +58,15 @@ $(HANDOFF_DIR)/$(DESIGN)_physical.v: $(HANDOFF_DIR)/netlist.hash
 # Spare cells
 # ============================================================================
 
+# A release made with spares marks those in use from the ECO's list
+HANDOFF_SPARES_USED ?=
+
 $(HANDOFF_DIR)/spares.hash: $(BACKEND_DIR)/final.odb FORCE
-	$(call update_hash,flow/handoff.mk flow/spare_list.tcl $(BACKEND_DIR)/final.odb)
+	$(call update_hash,flow/handoff.mk flow/spare_list.tcl $(BACKEND_DIR)/final.odb $(HANDOFF_SPARES_USED))
 
 $(HANDOFF_DIR)/$(DESIGN)_spares.txt: $(HANDOFF_DIR)/spares.hash
-	$(call run_backend,flow/spare_list.tcl,handoff_spares,SPARE_LIST_DB=$(BACKEND_DIR)/final.odb SPARE_LIST_OUT=$@)
+	$(call run_backend,flow/spare_list.tcl,handoff_spares,SPARE_LIST_DB=$(BACKEND_DIR)/final.odb \
+	    SPARE_LIST_OUT=$@ SPARE_LIST_USED=$(HANDOFF_SPARES_USED))
 
 # ============================================================================
 # Constraints by mode
