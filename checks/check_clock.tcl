@@ -60,31 +60,9 @@ if {[$block getName] ne $design} {
 # Sinks
 # ============================================================================
 
-# An unused spare has every input on a tie net of its own cluster and drives
-# nothing, so its flops have their clock pins tied low and are no sinks
-proc unused_spare {inst} {
-    if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
-            if {$net eq "NULL" || [$net getName] ni [list spare_${cluster}_tie_low spare_${cluster}_tie_high]} {
-                return 0
-            }
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
-                    return 0
-                }
-            }
-        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-            return 0
-        }
-    }
-    return 1
+# An unused spare flop has its clock pin tied low, so it is no sink
+if {[catch {source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]} message]} {
+    fail "spare rule: $message"
 }
 
 # Register clock pins and macro clock pins; clock gates are part of the tree

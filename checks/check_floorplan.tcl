@@ -521,32 +521,8 @@ for {set index 0} {$index < [llength $target_chain_clocks]} {incr index} {
     lappend lengths $length
 }
 
-# An unused spare has every input on a tie net of its own cluster and drives
-# nothing, so its flops stay off the chains
-proc unused_spare {inst} {
-    if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
-            if {$net eq "NULL" || [$net getName] ni [list spare_${cluster}_tie_low spare_${cluster}_tie_high]} {
-                return 0
-            }
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
-                    return 0
-                }
-            }
-        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-            return 0
-        }
-    }
-    return 1
-}
+# Unused spare flops carry no function and stay off the chains
+source [file join [file dirname [file normalize [info script]]] spare_rule.tcl]
 
 set plain 0
 set off_chain 0

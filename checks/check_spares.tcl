@@ -50,6 +50,61 @@ if {![dict size $listed]} {
 }
 
 # ============================================================================
+# Used spares
+# ============================================================================
+
+# SPARE_CHECK_USED, if set, lists the spares that an ECO has taken into use,
+# with the net of every pin
+set used [dict create]
+if {[info exists ::env(SPARE_CHECK_USED)] && $::env(SPARE_CHECK_USED) ne ""} {
+    set used_list $::env(SPARE_CHECK_USED)
+    if {![file readable $used_list]} {
+        fail "SPARE_CHECK_USED does not name a readable file"
+    }
+    set channel [open $used_list r]
+    if {[gets $channel header] < 0} {
+        fail "$used_list: empty file"
+    }
+    if {$header ne "instance\tcell\tcluster\tfunction\tpins"} {
+        fail "$used_list: unparsed header '$header'"
+    }
+    set number 1
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        lassign $fields name cell cluster function pin_field
+        if {[llength $fields] != 5 || [string trim $function] eq ""} {
+            fail "$used_list:$number: unparsed line '$line'"
+        }
+        if {![dict exists $listed $name]} {
+            fail "$used_list:$number: $name is not in the reference list"
+        }
+        lassign [lrange [dict get $listed $name] 1 2] listed_cell listed_cluster
+        if {$cell ne $listed_cell || $cluster ne $listed_cluster} {
+            fail "$used_list:$number: $name is $cell in $cluster, listed $listed_cell in $listed_cluster"
+        }
+        if {[dict exists $used $name]} {
+            fail "$used_list:$number: $name is listed twice"
+        }
+        set pins [dict create]
+        foreach item [regexp -all -inline {\S+} $pin_field] {
+            if {![regexp {^([^=]+)=(.+)$} $item -> pin net] || [dict exists $pins $pin]} {
+                fail "$used_list:$number: unparsed pin '$item'"
+            }
+            dict set pins $pin $net
+        }
+        if {![dict size $pins]} {
+            fail "$used_list:$number: no pin listed for $name"
+        }
+        dict set used $name $pins
+    }
+    close $channel
+    if {![dict size $used]} {
+        fail "$used_list: no used spare listed"
+    }
+}
+
+# ============================================================================
 # Layout
 # ============================================================================
 
@@ -90,6 +145,22 @@ proc net_name {iterm} {
     expr {$net eq "NULL" ? "no net" : [$net getName]}
 }
 
+# A list writer may or may not escape brackets in a net name
+proc same_net {name listed} {
+    expr {[string map {\\ {}} $name] eq [string map {\\ {}} $listed]}
+}
+
+# Pins other than the driver's that a net reaches, ports included
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # ============================================================================
 # Spares
 # ============================================================================
@@ -128,6 +199,44 @@ foreach name [lsort [dict keys $listed]] {
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         miss "$name is [$inst getPlacementStatus], not fixed"
+    }
+
+    # A used spare has every pin on its listed net, no input on a tie net
+    # and a loaded output
+    if {[dict exists $used $name]} {
+        set pins [dict get $used $name]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$mterm getName]
+            if {![dict exists $pins $pin]} {
+                miss "used $name pin $pin is not in the used list"
+                continue
+            }
+            set wanted [dict get $pins $pin]
+            dict unset pins $pin
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                miss "used $name pin $pin is unconnected, listed $wanted"
+                continue
+            }
+            if {![same_net [$net getName] $wanted]} {
+                miss "used $name pin $pin is on [$net getName], listed $wanted"
+            }
+            if {[$iterm isInputSignal]} {
+                if {[regexp {^spare_[^_]+_tie_(low|high)$} [$net getName]]} {
+                    miss "used $name pin $pin is left on tie net [$net getName]"
+                }
+            } elseif {![load_count $net]} {
+                miss "used $name pin $pin drives [$net getName], which has no load"
+            }
+        }
+        foreach pin [dict keys $pins] {
+            miss "used $name has no pin $pin, which the used list names"
+        }
+        continue
     }
 
     # Inputs on the cluster's tie net of their level; only tie cells drive
@@ -190,5 +299,10 @@ puts [format "check_spares: %s, %d spares listed in %d clusters, %d found" \
 if {$misses} {
     fail "$misses misses"
 }
-puts "check_spares: PASS every listed spare in place, of its cell, fixed, tied and unloaded"
+if {[dict size $used]} {
+    puts [format "check_spares: PASS every listed spare in place, of its cell and fixed, %d used spares on their listed nets and loaded, the others tied and unloaded" \
+        [dict size $used]]
+} else {
+    puts "check_spares: PASS every listed spare in place, of its cell, fixed, tied and unloaded"
+}
 exit 0

@@ -12,6 +12,10 @@ SPARE_LIST         ?= $(FLOW_DIR)/reports/spares.tsv
 SPARE_CASES_DIR    ?= $(FLOW_DIR)/spare_cases
 SPARE_FLOORPLAN_LOG = $(dir $(FLOORPLAN_START_DEF))logs/floorplan.log
 
+# Spares that a metal-only ECO took into use, with the net of each pin. It
+# stays empty while every spare is tied.
+SPARE_USED_LIST    ?=
+
 # Runs one check script on the database of every stage, in the stage's own
 # folder, and fails at the end if any failed or a database is missing
 define spare_stage_checks
@@ -43,10 +47,11 @@ endef
 
 .PHONY: check-spares check-spares-distance check-spares-area check-spares-cases
 
-# Every listed spare in place, of its cell, tied and unloaded
+# Every listed spare in place, of its cell, tied and unloaded, or on the nets
+# that the used list gives
 check-spares:
 	test -r $(SPARE_LIST) || { echo "check_spares: FAIL no reference list $(SPARE_LIST)"; exit 1; }
-	$(call spare_stage_checks,SPARE_CHECK_LIST=$(SPARE_LIST),check_spares)
+	$(call spare_stage_checks,SPARE_CHECK_LIST=$(SPARE_LIST) SPARE_CHECK_USED=$(SPARE_USED_LIST),check_spares)
 
 # Every standard cell within reach of a cluster
 check-spares-distance:
@@ -64,13 +69,17 @@ check-spares-area: $(FLOW_DIR)/placed.odb
 # ----------------------------------------------------------------------------
 
 # Each case names the check that must fail on it and a line of that
-# failure. The generators copy the placed layout, except the clock case,
-# which copies the final one and runs only when the final stage is checked.
-SPARE_CASES := $(sort $(wildcard tests/cases/spares_*.tcl tests/cases/scan_spare_*.tcl))
+# failure. A generator copies the placed layout, or the final one where the
+# case says '# Stage: final' (the clock case always), and such a case runs
+# only when the final stage is checked. A case that needs the used list runs
+# only where SPARE_USED_LIST names one. A release that is checked on its final
+# layout alone names its own cases and inputs.
+SPARE_CASES       ?= $(sort $(wildcard tests/cases/spares_*.tcl tests/cases/scan_spare_*.tcl))
+SPARE_CASE_INPUTS ?= $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def
 
 SPARE_CHECK_SCAN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan
 
-check-spares-cases: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def
+check-spares-cases: $(SPARE_CASE_INPUTS)
 	@mkdir -p $(SPARE_CASES_DIR) $(FLOW_DIR)/logs
 	@test -n "$(SPARE_CASES)" || { echo "check-spares-cases: FAIL no bad spare inputs in tests/cases"; exit 1; }
 	@{ ran=0; left=0; \
@@ -78,30 +87,61 @@ check-spares-cases: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def
 	    name=$$(basename $$file .tcl); \
 	    kind=$$(sed -n 's/^# Check: //p' $$file); \
 	    expected=$$(sed -n 's/^# Expected miss: //p' $$file); \
+	    stage=$$(sed -n 's/^# Stage: //p' $$file); \
+	    needs=$$(sed -n 's/^# Needs: //p' $$file); \
 	    test -n "$$kind" -a -n "$$expected" || { echo "$$name: FAIL no check or expected miss named"; exit 1; }; \
+	    if [ $$kind = clock ]; then stage=final; fi; \
+	    case $${stage:-placed} in \
+	        placed) input=$(FLOW_DIR)/placed ;; \
+	        final)  input=$(BACKEND_DIR)/final ;; \
+	        *)      echo "$$name: FAIL unknown stage $$stage"; exit 1 ;; \
+	    esac; \
+	    if [ "$$stage" = final ] && [[ " $(SPARE_CHECK_STAGES) " != *" final "* ]]; then \
+	        echo "$$name: not run, the final stage is not among SPARE_CHECK_STAGES"; left=$$((left + 1)); continue; \
+	    fi; \
+	    case "$$needs" in \
+	        "") ;; \
+	        SPARE_USED_LIST) \
+	            if [ -z "$(SPARE_USED_LIST)" ]; then \
+	                echo "$$name: not run, SPARE_USED_LIST names no used list"; left=$$((left + 1)); continue; \
+	            fi; \
+	            test -r "$(SPARE_USED_LIST)" || { echo "$$name: FAIL no used list $(SPARE_USED_LIST)"; exit 1; } ;; \
+	        *) \
+	            echo "$$name: FAIL unknown need $$needs"; exit 1 ;; \
+	    esac; \
 	    out=$(SPARE_CASES_DIR)/$$name; \
 	    log=$$out.log; \
 	    case $$kind in \
+	        floorplan)        input=$$input.def ;; \
+	        scan|scan-report) input= ;; \
+	        *)                input=$$input.odb ;; \
+	    esac; \
+	    if [ -n "$$input" ] && [ ! -r $$input ]; then echo "$$name: FAIL no $${stage:-placed} layout $$input"; exit 1; fi; \
+	    case $$kind in \
 	    inventory|distance|area) \
-	        CASE_IN=$(FLOW_DIR)/placed.odb CASE_OUT=$$out.odb \
+	        CASE_IN=$$input CASE_OUT=$$out.odb CASE_USED=$(SPARE_USED_LIST) \
 	            $(PNR) -exit -no_splash $$file > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
 	        script=check_spares; \
 	        if [ $$kind != inventory ]; then script=check_spares_$$kind; fi; \
 	        bad=0; \
-	        SPARE_CHECK_DB=$$out.odb SPARE_CHECK_LIST=$(SPARE_LIST) SPARE_CHECK_START_DEF=$(FLOORPLAN_START_DEF) \
-	            SPARE_CHECK_FLOORPLAN_LOG=$(SPARE_FLOORPLAN_LOG) \
+	        SPARE_CHECK_DB=$$out.odb SPARE_CHECK_LIST=$(SPARE_LIST) SPARE_CHECK_USED=$(SPARE_USED_LIST) \
+	            SPARE_CHECK_START_DEF=$(FLOORPLAN_START_DEF) SPARE_CHECK_FLOORPLAN_LOG=$(SPARE_FLOORPLAN_LOG) \
 	            $(PNR) -exit -no_splash checks/$$script.tcl > $$log 2>&1 || bad=1 ;; \
+	    report) \
+	        rm -rf $$out; \
+	        mkdir -p $$out; \
+	        CASE_IN=$$input CASE_OUT=$$out/placed.odb \
+	            $(PNR) -exit -no_splash $$file > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
+	        bad=0; \
+	        FLOW_BUILD=$$out $(PNR) -exit -no_splash flow/report_placed.tcl > $$log 2>&1 || bad=1 ;; \
 	    floorplan) \
-	        CASE_IN=$(FLOW_DIR)/placed.def CASE_OUT=$$out.def \
+	        CASE_IN=$$input CASE_OUT=$$out.def \
 	            $(PNR) -exit -no_splash $$file > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
 	        bad=0; \
 	        $(CHECK_FLOORPLAN_ENV) CHECK_DEF=$$out.def \
 	            $(PNR) -exit -no_splash checks/check_floorplan.tcl > $$log 2>&1 || bad=1 ;; \
 	    clock) \
-	        if [[ " $(SPARE_CHECK_STAGES) " != *" final "* ]]; then \
-	            echo "$$name: not run, the final stage is not among SPARE_CHECK_STAGES"; left=$$((left + 1)); continue; \
-	        fi; \
-	        CASE_IN=$(BACKEND_DIR)/final.odb CASE_OUT=$$out.odb \
+	        CASE_IN=$$input CASE_OUT=$$out.odb \
 	            $(PNR) -exit -no_splash $$file > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
 	        bad=0; \
 	        CLOCK_CHECK_DB=$$out.odb CLOCK_CHECK_SPEF=$(VIEW_DIR)/$(DESIGN)_SS.spef \
@@ -110,6 +150,10 @@ check-spares-cases: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def
 	        $(TCLSH) $$file $(SCAN_NETLIST) $$out.v > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
 	        bad=0; \
 	        $(SPARE_CHECK_SCAN) SCAN_NETLIST=$$out.v SCAN_RUN=$$out > $$log 2>&1 || bad=1 ;; \
+	    scan-report) \
+	        $(TCLSH) $$file $(SCAN_REPORT) $$out.txt > $$out.make.log 2>&1 || { echo "$$name: FAIL the generator failed"; exit 1; }; \
+	        bad=0; \
+	        $(SPARE_CHECK_SCAN) SCAN_REPORT=$$out.txt SCAN_RUN=$$out > $$log 2>&1 || bad=1 ;; \
 	    *) \
 	        echo "$$name: FAIL unknown check $$kind"; exit 1 ;; \
 	    esac; \

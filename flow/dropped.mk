@@ -180,12 +180,15 @@ $(DROP_BACKEND)/eco_%.png: $(DROP_REPORTS)/eco_cells.txt flow/eco_image.tcl flow
 # ============================================================================
 
 # Release 2.1's checks on the ECO's layout: the spare inventory takes the
-# used spares and the scan check the new chain order
-DROP_CHECK_MAKE = $(DROP_LAYOUT) HANDOFF_SPARES_USED=$(DROP_USED) \
-    SPARE_LIST=$(SPARE_DIR)/flow/reports/spares.tsv SPARE_USED_LIST=$(DROP_USED) SPARE_CHECK_STAGES=final
+# used spares and the scan check the new chain order. The bad inputs are a
+# used spare left on its tie net and a chain report without the flag's flop.
+DROP_CASES      := tests/cases/spares_used_tied.tcl tests/cases/scan_spare_unreported.tcl
+DROP_CHECK_MAKE  = $(DROP_LAYOUT) HANDOFF_SPARES_USED=$(DROP_USED) \
+    SPARE_LIST=$(SPARE_DIR)/flow/reports/spares.tsv SPARE_USED_LIST=$(DROP_USED) SPARE_CHECK_STAGES=final \
+    SPARE_CASES="$(DROP_CASES)" SPARE_CASE_INPUTS=
 
 DROP_TARGETS := check-sources check-clock check-vt check-stack-views check-scan-routed handoff-layout \
-                check-spares check-spares-distance
+                check-spares check-spares-distance check-spares-cases
 .PHONY: $(addprefix dropped-,$(DROP_TARGETS))
 $(addprefix dropped-,$(DROP_TARGETS)): dropped-%: $(DROP_BACKEND)/route.odb
 	$(DROP_CHECK_MAKE) $*
@@ -193,4 +196,4 @@ $(addprefix dropped-,$(DROP_TARGETS)): dropped-%: $(DROP_BACKEND)/route.odb
 DROP_OWN_CHECKS := $(addprefix dropped-,$(DROP_TARGETS)) dropped-timing dropped-images dropped-bench-four-state
 
 # The checks that CI runs on the ECO's layout
-DROP_CI_CHECKS := dropped-check-spares dropped-check-scan-routed dropped-timing
+DROP_CI_CHECKS := dropped-check-spares dropped-check-spares-cases dropped-check-scan-routed dropped-timing

@@ -96,7 +96,7 @@ $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(PLACE_GLOBA
 	$(call run_stage,flow/place.tcl,place)
 
 $(FLOW_DIR)/report.hash: $(FLOW_DIR)/placed.odb FORCE
-	$(call update_hash,$(FLOW_COMMON) flow/report_placed.tcl $(FLOW_DIR)/placed.odb $(SDC_FUNC))
+	$(call update_hash,$(FLOW_COMMON) flow/report_placed.tcl checks/spare_rule.tcl $(FLOW_DIR)/placed.odb $(SDC_FUNC))
 
 $(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/report.hash
 	$(call run_stage,flow/report_placed.tcl,report_placed)

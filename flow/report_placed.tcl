@@ -26,6 +26,7 @@ if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unc
 
 # An unused spare flop has its clock pin on its cluster's tie-low net, and
 # no clock by design. Every other register must have a clock.
+source [file join $flow_dir .. checks spare_rule.tcl]
 check_setup -verbose -no_clock > $build_dir/reports/unclocked.txt
 set unclocked {}
 set spare_flops 0
@@ -38,7 +39,7 @@ foreach line [split [read $file] \n] {
         set inst [$block findInst $name]
         set net  [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
         if {[regexp {^spare_([^_]+)_} $name -> cluster] && $net ne "NULL"
-            && [$net getName] eq "spare_${cluster}_tie_low"} {
+            && [$net getName] eq "spare_${cluster}_tie_low" && [unused_spare $inst]} {
             incr spare_flops
         } else {
             lappend unclocked $name/$pin
