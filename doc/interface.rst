@@ -15,7 +15,8 @@ architecture behind these rules is in the Trierarch-GRD specification.
 The document describes release 1.1. Release 1.0 differs in one point only, a
 WRITE to DROP_COUNT, and Tables 7, 9 and 10 give its outcome in both releases.
 Release 2.0, the 1.2 GHz grade, behaves as release 1.1 in every cycle
-(section 7).
+(section 7), and so does release 2.1. Release 2.2 adds bit 5 of STATUS,
+dropped (section 5.5), and is otherwise release 2.1.
 
 1 Ports
 =======
@@ -289,7 +290,9 @@ at most about ten ring_clk cycles old.
    2     ready       stopped, with the slab cleared: table writes and starts allowed
    3     clk_reset   the clk domain is in reset
    4     late        a sample was late since the run started
-   15:5  reserved    read as 0
+   5     dropped     DROP_COUNT is not 0 (section 5.5). Release 2.2 only, reserved
+                     and read as 0 in releases 1.0 to 2.1
+   15:6  reserved    read as 0
    ===== =========== =============================================================
 
 The outcome of each command is given in Table 9. The ring domain decides the
@@ -320,7 +323,9 @@ engine is already stopped.
    WRITE DROP_COUNT, release 1.0   REFUSED   none (CLK_RESET during a clk reset)
    WRITE other address             REFUSED   none
    READ 0x00 to 0x05               OK        data word replaced by the register
-   READ 0x02 or 0x04, clk_reset    OK        data word replaced by the register
+   READ 0x02 or 0x04, clk_reset    OK        data word replaced by the register. STATUS
+                                             reads clk_reset as 1, bits 0 to 2 and 4 as 0,
+                                             and dropped (2.2) as at any other time
    READ other address              REFUSED   data word replaced by 0
    TABLE, ready                    OK        phase [5:0] of the table takes taps 0 to 3
    TABLE, not ready                REFUSED   none
@@ -360,6 +365,28 @@ In release 1.0 DROP_COUNT is read-only, a WRITE to it is answered REFUSED, or
 CLK_RESET during a clk reset, and its words pass unchanged. The count then
 clears only with ring_rst_n.
 
+5.5 The dropped flag
+--------------------
+
+In release 2.2 bit 5 of STATUS, dropped, reads 1 while DROP_COUNT is not 0, so
+a host that polls STATUS sees a dropped packet without reading DROP_COUNT too.
+The flag is a register of the ring domain that loads (next DROP_COUNT != 0) at
+every rising edge of ring_clk. It changes in the same cycle as the count and
+equals (DROP_COUNT != 0) after every edge. Every drop that DROP_COUNT counts
+sets it, and it clears with the count, at the status word of a WRITE to
+DROP_COUNT or with ring_rst_n. The count saturates and never wraps, so the
+flag stays set at 0xFFFF.
+
+A READ of STATUS takes the flag as its data word passes. A drop counted at the
+READ's own header, which cuts a packet short, is therefore already in bit 5,
+and a READ right behind a WRITE to DROP_COUNT reads 0 unless a later drop was
+counted. A WRITE to DROP_COUNT with a hop count other than 0 leaves the flag
+set, and a WRITE cut short before its status word is itself a counted drop and
+sets it. rst_n does not touch the flag, and a READ of STATUS during a clk reset
+returns it as at any other time.
+
+In releases 1.0 to 2.1 bit 5 is reserved and reads 0.
+
 6 Operation
 ===========
 
@@ -395,7 +422,8 @@ two-stage synchronizer. Then:
 ----------------------------
 
 ring_rst_n resets the ring domain alone, with the same synchronizer. The ring
-stage, the decoder, PLANES and DROP_COUNT reset, and ring_out_valid is held low.
+stage, the decoder, PLANES and DROP_COUNT reset, with STATUS.dropped in release
+2.2, and ring_out_valid is held low.
 Words on ring_in_* are dropped while the ring domain is in reset and at the
 first three rising edges of ring_clk after ring_rst_n rises. The decoder then
 restarts at the next first word. The clk domain finishes its tile, and runs on,
@@ -451,6 +479,8 @@ Table 10 gives the outcome wherever two requests meet on one resource.
                                                 packet
    WRITE DROP_COUNT during rst_n or BUSY (1.1)  OK and cleared
    WRITE DROP_COUNT (1.0)                       REFUSED, or CLK_RESET during rst_n, and nothing is cleared
+   READ STATUS against a drop (2.2)             bit 5 holds every drop counted up to the READ's own header
+   READ STATUS behind WRITE DROP_COUNT (2.2)    bit 5 reads 0 unless a drop was counted after the clear
    =========================================== =============================================================
 
 7 Release 2.0

@@ -433,7 +433,8 @@ description. The testbench is self-checking, drives only the ports and checks
 every grid beat against the model. Its runs are listed in Table 7, where a run
 appears once more for each reset or conflict case that it checks. Rows marked
 1.1 are checks of the testbench of release 1.1, and their cases a to h are
-those of section 13.
+those of section 13. Rows marked 2.2 are checks of the testbench of release
+2.2 (section 16).
 
 .. table:: Table 7. Testbench runs
 
@@ -495,10 +496,25 @@ those of section 13.
    ring 1.1        READ of DROP_COUNT, a WRITE cut short and WRITE DROP_COUNT back to back,
                    where the last data word is the READ's value plus the drop and the count
                    then reads 0 (case h)
+   every run 2.2   bit 5 of every READ of STATUS against the count that the bench expects,
+                   and bits 15:6 as 0, in commands and in scripted packets alike
+   ring 2.2        STATUS.dropped set from a count of 0 by a packet too long, one too short,
+                   one of unknown opcode and a WRITE cut by an unknown opcode, cleared by
+                   every WRITE DROP_COUNT, left set by a WRITE DROP_COUNT with hop 1, and
+                   READs of STATUS in the packets next to a drop, a clear and a packet that
+                   the READ's header cuts short
+   reset_clk 2.2   STATUS.dropped set and cleared with rst_n low, where STATUS reads
+                   clk_reset and dropped alone, then set again and still set after the
+                   release of that reset and of every later one in the run's reset cases
+   reset_ring 2.2  STATUS.dropped set before every ring_rst_n of the release cases and 0
+                   after it, also in a READ of STATUS as the first packet after the release
+   counters 2.2    STATUS.dropped up to and at saturation, where a READ of STATUS cuts a
+                   WRITE short, and 0 after the clear at saturation
    =============== ===========================================================================
 
 The sign-off command runs twelve runs at most, so the counters run took the
-slot of a third random seed, and release 1.1 adds its checks to existing runs.
+slot of a third random seed, and releases 1.1 and 2.2 add their checks to
+existing runs.
 
 The workload figure is 100 x samples x (64/L) / cycles, counted from the first
 accepted sample to the last grid beat.
@@ -1003,3 +1019,51 @@ database and signs off that change (Trierarch-GRD integration notes, section
 15). make ci places release 2.1 and runs its early sign-off and its
 floorplan, scan and spare checks on the placed layout. make signoff builds
 release 2.1 after release 2.0, signs it off and runs its own checks.
+
+16 Release 2.2
+==============
+
+Release 2.2 adds bit 5 of STATUS, dropped, which reads 1 while DROP_COUNT is
+not 0. Firmware polls STATUS of every engine on the chain, and with the flag it
+sees a dropped packet without a second packet for DROP_COUNT. The outcome of
+each case is given in the interface description, section 5.5. In releases 1.0
+to 2.1 the bit is reserved and reads 0, and in every other respect release 2.2
+is release 2.1.
+
+The flag is a ring-domain register, dropped, beside DROP_COUNT. The count's
+next state is one signal that both registers load: DROP_COUNT takes it, and
+dropped takes (next state != 0). ring_rst_n and the clear reach the flag
+through that signal, so it has no reset or clear of its own. It equals
+(DROP_COUNT != 0) after every ring_clk edge, and after a scan load it agrees
+with the count again one edge later. Its D input is therefore an OR over the
+D inputs of the 16 DROP_COUNT flops, with no term of its own from the decoder.
+The STATUS row of the read
+multiplexer takes bit 5 from the register itself, so neither rst_n nor the
+copy of the clk-domain state reaches it.
+
+The RTL and testbench changes are two patches, applied after those of release
+1.1 to a copy of the sources of its own, so that releases 1.1, 2.0 and 2.1 are
+built from unchanged sources. The rows of Table 7 marked 2.2 give the checks,
+which go into existing runs. The testbench expects bit 5 at every READ of
+STATUS from the count that it expects. A WRITE to DROP_COUNT cut short before
+its status word is itself a counted drop, so there the flag shows nothing of
+its own and the count's checks judge the clear.
+
+A random draw of mutants may miss the flag's logic, so the sign-off
+configuration of release 2.2 lists the deliberate faults of Table 14, each a
+patch applied on top of the copy, and its faults check passes only if the
+bench fails on each.
+
+.. table:: Table 14. Faults of release 2.2
+
+   ============ ========================================================= ==========================
+   Fault        Change                                                    Checked in
+   ============ ========================================================= ==========================
+   no clear     the clearing WRITE leaves the flag set                    ring, reset_clk, counters
+   one kind     only a header of unknown opcode sets the flag             ring, reset_ring
+   clk reset    bit 5 reads 0 during a clk reset                          reset_clk
+   late         the flag loads from the count, a ring_clk cycle late      ring
+   saturation   the flag follows the count's sum before it saturates      counters
+   ring reset   the flag is set by a drop and cleared only by the clear,  reset_ring
+                so ring_rst_n leaves it set
+   ============ ========================================================= ==========================
