@@ -18,7 +18,10 @@ gave SG-6 and SG-7, and the bad inputs of its mended checks, seen to fail at
 1 ns alone, gave SG-8. The review of the spare plan of release 2.1, spare
 cells in the base of the 1.2 GHz grade for later fixes by metal and via masks
 alone, worked the plan against full scan, the later fix, the budgets and the
-sign-off checks, and gave SP-1 to SP-5. Table 1 gives each
+sign-off checks, and gave SP-1 to SP-5. The plan of release 2.2, STATUS bit 5
+as a metal-only ECO on release 2.1's spares, was worked against the patched
+copies, the spare mix, the held masks, scan and equivalence, and gave DF-1 to
+DF-7. Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named, and numbered runs are those of
@@ -175,6 +178,36 @@ the run records.
                   the north and south edges, so a corner cell  each centre, and clusters added where a cell (run 44) with no cluster added, and
                   is 30 um from its cluster before any cluster lies beyond 28 um after the moves.           the bad input spares_cluster_removed
                   moves off a macro.                                                                        fails
+   DF-1  serious  make applied every patch in eco/ to the one  Release 1.1's copy takes its two patches by  make eco-sources rebuilt nothing
+                  copy that releases 1.1, 2.0 and 2.1 are      name, and 2.2 has its own copy (1.1's copy   (run 52); run 56 kept the rows of
+                  built from, so 2.2's patches would give      with its two patches) and design file,       1.0 to 2.1 and their final DEFs
+                  1.1's netlist a flag that its layout lacks   synthesized with 2.0's settings into
+                  and move 2.0's and 2.1's results.            build/g1200d.
+   DF-2  serious  Built from register and port pins, the       The flag loads (next DROP_COUNT != 0), an OR run 48 (plan record, Table 2 of the
+                  change needs about 43 two-input gates, more  over the 16 D nets, and the read term is     run record); equivalence in run 50
+                  than the four named clusters hold, and those found by function. 18 gates and a flop,
+                  lie 32 to 59 um from the registers.          counted first, fit clusters t00, t10 and
+                                                               t01, taken by distance.
+   DF-3  serious  Rerouting a touched net from scratch removes Each candidate net's layers are listed       frozen check with V4 to M7 held, 0
+                  its old wires, so a net with a segment on V4 first. Nets that lose a pin must lie on M1   changes (runs 49, 51); the plan
+                  to M7 changes a held layer even if its new   to M4 and are rerouted; nets that only gain  record lists each net's layers
+                  route stays below M5.                        pins (the leaf and scan enable on M5 among
+                                                               them) keep their wires and get a branch. No
+                                                               held layer is given up.
+   DF-4  serious  The plan put the flag's CLK on two different The flop links between u_ring.mode[0] and    hops +17.5 and +14.6 ps hold at FF
+                  leaves, and the two new scan hops are bare   u_ring.mode[1], consecutive on chain 7, on   (run 48); scan shift through all 8
+                  wires against a 10 ps hold uncertainty at FF one ungated ring_clk leaf, joined by a bare  chains, chain 7 of 257 (run 53)
+                  with no cell to add.                         wire, with CLK on that leaf.
+   DF-5  minor    "Left set by a clearing WRITE cut short"     The count's checks judge the cut-short       bench ring and counters runs (run
+                  cannot fail, since the header that cuts it   clear, and the flag is compared with the     52)
+                  is a counted drop that sets the flag.        expected count at every STATUS read.
+   DF-6  minor    The spare inventory requires every spare     The inventory takes the ECO's list of used   run 53: the bad inputs
+                  tied and unloaded, and the scan check        spares, each checked on its listed nets, and spares_used_tied and
+                  compares with the shared chain report, so    the scan check takes 2.2's chain report.     scan_spare_unreported fail; make ci
+                  both fail on 2.2.                                                                         runs them
+   DF-7  minor    The used spare keeps its spare name, so      points.txt must list nothing unproved, else  equivalence, 9,827 of 9,827
+                  pairing the flag with its RTL register rests the instance takes the register's name.      registers, points.txt empty, no
+                  on the checker's rename matching.                                                         rename needed (run 50)
    ===== ======== ============================================ ============================================ ====================================
 
 Weaknesses that stay
@@ -220,18 +253,27 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
   simulation does.
 * The spare tie cells drive 16 and 15 pins, where the layout tool's repair
   would give each load its own tie cell.
-* The project's clock, floorplan and scan checks pass unused spare flops by
-  rule, by their name, every input on their own cluster's tie nets and no
-  output loaded. The placed report and the hand-off constraint check pass a
-  spare flop's clock pin held low by its name and its clock net alone. The
-  hand-off check's change fails on a bad input without ring_clk, and the
-  placed report's change was seen to fail on no bad input.
+* The project's clock, floorplan and scan checks and the placed report pass
+  unused spare flops by rule, by their name, every input on their own
+  cluster's tie nets and no output loaded, which one file holds for all four.
+  The placed report's pass fails on a bad input whose spare flop drives a
+  load. The hand-off constraint check, a plain timing session, still passes a
+  spare flop's clock pin held low by its name and its clock net alone.
 * The spare clusters are fixed and compact, about 2 x 2 um each, so a large
   fix must draw on several clusters.
 * The trial's netlist change is not proved, since it changes the function and
   has no equivalence check.
-* The scan shift simulation of release 2.2 with a used spare flop on a chain
-  is not yet done.
+* Release 2.2's ECO routes each branch against its own net's held wires as
+  another net's, and counts the router's findings there apart (51 in run 48).
+  The sign-off DRC of the merged layout is the check of those spots, and
+  found none.
+* The ECO's greedy choice of spares gives four new nets of 51 to 54 um between
+  clusters t10 and t01, in the ring domain at 10 ns (run 48).
+* The random draw of mutants puts none in release 2.2's flag logic, so its six
+  deliberate faults alone test it (run 52).
+* The setup and hold of release 2.2's new paths and scan hops come from the
+  layout tool's timer, since the sign-off command reports the worst path of
+  each mode and corner only (run 48).
 * Each sign-off check took 2.5 to 3 times longer on identical inputs in the
   latest runs than in earlier ones, with the same configuration and thread
   count. Release 1.0's equivalence took 112 s in run 16 and 339 s in run 38,

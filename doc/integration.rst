@@ -271,7 +271,7 @@ operation.
    4         clk       1,367     slab banks 3 and 4
    5         clk       1,367     slab banks 5 and 6
    6         clk       1,368     slab bank 7
-   7         ring_clk  256       configuration ring
+   7         ring_clk  256, 257  configuration ring, with the flag flop in 2.2
    ========= ========= ========= ===============================================
 
 No chain mixes clocks, so no lock-up latch is needed, and no chain ends on the
@@ -279,7 +279,9 @@ first stage of a synchronizer. The shift mode runs both clocks at 5 ns
 (200 MHz) with 2 ns of each cycle outside the block at every port, and capture
 runs at the functional clocks. A full load takes 1,368 shift cycles. The
 project's scan check shifted through every chain of the routed netlist in
-run 15.
+run 15. Release 2.2 links its flag flop into chain 7 between u_ring.mode[0]
+and u_ring.mode[1], so chain 7 holds 257 flops there (section 16), and a full
+load still takes 1,368 cycles.
 
 8 Power
 =======
@@ -701,3 +703,79 @@ such a pin only where it is on its cluster's tie_low net, and it passed in the
 func and shift modes at SS, TT and FF (run 44). In the shift mode the plain
 session leaves 517 ports and 14,088 register pins untimed, as in release 2.0,
 and the sign-off command times them.
+
+16 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with STATUS bit 5, dropped, which reads 1 while
+DROP_COUNT is not 0 (interface description, section 5.5). It was made on
+release 2.1's routed database as a metal-only ECO with release 2.1's spare
+cells: no cell was added, removed, moved or resized, and V4, M5, V5, M6, V6
+and M7 are those of release 2.1 (run 49). A chip built on release 2.1's base
+masks takes release 2.2 with new masks for M1 to M4 and V1 to V3. The ports,
+pins, pin order and outline are release 2.1's, so ``grd_engine_pins.txt`` is
+release 2.1's and release 2.2 is a drop-in for releases 2.1, 2.0 and 1.x. The
+netlist, GDS, SPEF and timing models change with the new wires, and the chip
+must take them from release 2.2 together.
+
+Table 17 gives release 2.2's figures beside release 2.1's. The clk domain is
+unchanged, since the changed nets lie in the ring domain.
+
+.. table:: Table 17. Figures of release 2.1 and 2.2
+
+   ==================================== ======================= =======================
+   Figure                               2.1 (runs 42, 44)       2.2 (runs 51, 53)
+   ==================================== ======================= =======================
+   setup slack at SS, hold slack at FF  +20.2 ps, +5.4 ps       +20.2 ps, +5.5 ps
+   clk insertion and skew, SS           293.6 ps, 49.2 ps       293.6 ps, 49.2 ps
+   clk insertion and skew, FF           193.3 ps, 30.7 ps       193.3 ps, 30.7 ps
+   power on the workload, SS            47.05 mW                47.05 mW
+   IR drop, worst rail                  2.42% (15.2 mV)         2.42% (15.2 mV)
+   SLVT share                           18.31%                  18.31%
+   placed cells                         52,379                  52,379
+   chain 7                              256 flops               257 flops
+   ==================================== ======================= =======================
+
+16.1 Spares used
+----------------
+
+The ECO used 19 spares of clusters t00, t10 and t01, the three nearest the
+DROP_COUNT flops and the ring output register. The hand-off spare list of
+release 2.2 marks each as used, with its function, and Table 18 counts them.
+
+.. table:: Table 18. Spares used by release 2.2, run 48
+
+   ======= ========================================== =============================================
+   Cluster Used                                       Function
+   ======= ========================================== =============================================
+   t00     nor0, nor1, aoi21, aoi22, nand0, nand1,    flag OR levels 1 and 2, read of STATUS, bit 5
+           inv0, oai21, dff1                          of ring_out_data, the flag register
+   t10     nor0, nor1, aoi21, aoi22, nand0, nand1,    flag OR levels 1 to 3
+           oai21
+   t01     nor0, nor1, nand0                          flag OR levels 1, 3 and 4
+   ======= ========================================== =============================================
+
+An AOI21 or AOI22 serves as a NOR2 with its A inputs joined, and an OAI21 as a
+NAND2. The flag register spare_t00_dff1 is the RTL register u_ring.dropped, and
+the sign-off equivalence pairs the two. Near the ring logic, these spares
+remain for a later fix:
+
+* t00: inv1, xor, buf, dff0 and its tie cells
+* t10: inv0, inv1, xor, buf, dff0, dff1
+* t01: inv0, inv1, nand1, aoi21, aoi22, oai21, xor, buf, dff0, dff1
+* t11 and the clusters further from the ring logic, untouched
+
+16.2 How the change was made
+----------------------------
+
+The steps of section 15.2 were followed with two additions. The nets that the
+change taps were found by query from the registers' pins, the term "READ of
+STATUS at its data word" by evaluating the decoder's gates over every value of
+their register and port inputs. Every ring_clk leaf and scan enable net near
+the ring logic reaches M5, so the nets that only gained pins kept their wires
+and got a branch from their nearest old pin, and only the nets that lost a pin
+were routed again, on M1 to M4. The router ran in a scratch session in which
+every other net was held as special wiring, and the wiring of the changed nets
+was spliced into the patched DEF. A later metal-only fix can take the same
+stage, flow/eco_dropped.tcl and its companions, with a new plan.
+

@@ -616,10 +616,10 @@ There is one level, ``grd_engine``, closed flat, so flat timing across a
 hierarchy does not apply. Each release has its own configuration,
 signoff/grd_engine.toml for release 1.0, signoff/grd_engine_drop_clear.toml
 for release 1.1 (section 13), signoff/grd_engine_1200.toml for release 2.0
-(section 14) and signoff/grd_engine_1200_spares.toml for release 2.1 (section
-15). The first two include the same limits and modes, the last two the
-grade's, and all four include the same setup of macros, corners and
-crossings. The sign-off configuration includes the specification's
+(section 14), signoff/grd_engine_1200_spares.toml for release 2.1 (section
+15) and signoff/grd_engine_1200_dropped.toml for release 2.2 (section 16). The
+first two include the same limits and modes, the last three the grade's, and
+all five include the same setup of macros, corners and crossings. The sign-off configuration includes the specification's
 limits: the clocks by mode, the port budgets, drivers and loads, the planned
 cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
 macros' power with the power corner at SS, and the goal of a sustained workload
@@ -633,8 +633,9 @@ and skew over every clk sink at SS and FF, the SLVT share, pin sides, macro
 orientation, routing layers, the absence of any M8, M9, V7 or V8 shape in the
 GDS and the LEF, and the hand-off constraints read in a plain timing session
 at SS, TT and FF. For release 2.1 they also hold the spare cells on every
-stage, their reach and their area (section 15). make signoff runs them on the
-layout of each release.
+stage, their reach and their area (section 15), and for release 2.2 the
+spares that its ECO uses and the new chain order (section 16). make signoff
+runs them on the layout of each release.
 
 12 RTL freeze
 =============
@@ -1048,6 +1049,21 @@ which go into existing runs. The testbench expects bit 5 at every READ of
 STATUS from the count that it expects. A WRITE to DROP_COUNT cut short before
 its status word is itself a counted drop, so there the flag shows nothing of
 its own and the count's checks judge the clear.
+
+The change is made as a metal-only ECO on release 2.1's routed database, with
+release 2.1's spare cells, so that a chip on release 2.1's base masks takes it
+with new masks for M1 to M4 and V1 to V3 alone. The flag's OR maps onto 10
+NOR2 and 5 NAND2 functions, and the new term of ring_out_data[5] onto a NAND2,
+an INV and an OAI21, which the spares of clusters t00, t10 and t01 serve (an
+AOI21 or AOI22 with joined inputs as a NOR2, an OAI21 with joined inputs as a
+NAND2). The flag register is spare_t00_dff1, linked into chain 7 between
+u_ring.mode[0] and u_ring.mode[1], which makes chain 7 257 flops long. Nets
+that lose a pin are routed again on M1 to M4, and nets that only gain pins
+keep their wires and get a branch, since the ring_clk leaves and scan enable
+nets near the ring logic reach M5. The sign-off configuration freezes the base
+layers and the layers V4 to M7 against release 2.1's final layout and binds
+the cells added, removed, resized and moved to 0. The run record of release
+2.2 gives the stage and its figures.
 
 A random draw of mutants may miss the flag's logic, so the sign-off
 configuration of release 2.2 lists the deliberate faults of Table 14, each a

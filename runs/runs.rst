@@ -63,6 +63,13 @@ macros. The records beside this file give the details.
    45   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         spares_1200.rst
    46   make signoff, PASS     8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
    47   release sign-off, PASS 8       +20.2     0     +5.4   0        0     7,963.2     spares_1200.rst
+   48   ECO stage, route       8       n/a       n/a   n/a    0        0     n/a         dropped_1200.rst
+   49   frozen and slack, PASS 4       +20.2     0     +5.5   0        n/a   n/a         dropped_1200.rst
+   50   equivalence, PASS      4       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
+   51   layout checks, FAIL    8       +20.2     0     +5.5   0        0     7,963.2     dropped_1200.rst
+   52   bench and faults, PASS 4       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
+   53   own checks, PASS       4       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
+   54   gate-level runs, PASS  6       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -129,3 +136,14 @@ first 25 minutes of run 46, run 46 make signoff from a fresh clone beside the
 locked copy of all four releases, and run 47 the sign-off command's release
 run of release 2.1 on its build. Row 46 gives release 2.1's figures, and
 releases 1.0, 1.1 and 2.0 repeated theirs.
+
+Runs 48 to 54 are release 2.2, the dropped flag by a metal-only ECO on release
+2.1's routed database, in the working build folder. Run 48 is the ECO stage
+with the timing report of its new paths and its pictures, runs 49 to 51 and
+54 the sign-off command's checks in groups, run 52 the bench, coverage,
+mutants and faults of its configuration, and run 53 the project's own checks
+with their bad inputs. Run 51 left the bench out, and its goals check failed
+only because the bench gives one goal's figure. dropped_1200_before.png and
+dropped_1200_after.png are the pictures of run 48 around the change, reduced
+to 800 pixels.
+
