@@ -239,9 +239,10 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
 * The ECO stage of release 1.1 repeats the routing stage's six layer
   adjustments instead of sharing them, so that release 1.0's routing script,
   whose layout release 1.1 freezes, stays as it was released.
-* make ci took 22 min 33 s alone in run 40, and 25 min 12 s in run 45 with
-  release 2.1's placement, early sign-off and spare checks added, beside the
-  first 25 minutes of run 46. Both are over its aim of 20 minutes.
+* make ci took 22 min 33 s alone in run 40, 25 min 12 s in run 45 with
+  release 2.1's placement, early sign-off and spare checks added, and
+  37 min 8 s in run 55 with release 2.1's layout and release 2.2's ECO and
+  checks added. All are over its aim of 20 minutes.
 * Release 2.1's setup margin is +20.2 ps at SS and its hold margin +5.4 ps at
   FF, against +23.1 ps and +7.9 ps in release 2.0, because the layout tool's
   repair after the database is read back gives fewer buffers and SLVT cells

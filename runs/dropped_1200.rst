@@ -67,8 +67,8 @@ NOR2 and two NAND2, so an AOI21 or AOI22 with its A inputs joined serves as a
 NOR2 and an OAI21 with its A inputs joined as a NAND2. Clusters were taken by
 their distance from the centre of the drop_count flops and ring_out_data[5]
 (19.43, 16.28 um) until their cells covered the count: t00 at 9.13 um, t10 at
-23.82 um and t01 at 29.36 um. The chain-7 neighbours chosen below lie 2 um
-from that centre and leave the order unchanged. Each gate then took the
+23.82 um and t01 at 29.36 um. The chain-7 neighbours chosen below lie 2.5
+and 2.8 um from that centre and leave the order unchanged. Each gate then took the
 nearest free spare of its kind to the pins that it reads and drives, the
 output cone first. Table 2 gives the spares used.
 
@@ -259,7 +259,38 @@ t00 is at the lower left, t10 at the lower right and t01 at the upper left.
 6 Release
 =========
 
-The release runs are recorded when they end.
+Table 6 gives the release runs, at the release commit of release 2.2, each
+with 8 threads.
+
+.. table:: Table 6. Release runs
+
+   ==== ============================================ ========== ============================================
+   Run  Content                                      Wall time  Outcome
+   ==== ============================================ ========== ============================================
+   55   make ci in a clean clone, empty HOME,        37.1 min   passed; the ECO, its timing report and its
+        beside run 56                                           checks gave the figures of runs 48 and 53
+   56   make signoff in a fresh clone beside the     180 min    every step passed; SIGNOFF PASS for all
+        locked copy, empty HOME and build folder                five; rows of 1.0 to 2.1 unchanged
+   57   signoff run ... grd_engine_1200_dropped      23.8 min   SIGNOFF PASS, 31 passed, lock and record
+        .toml --release on run 56's build                       (16 of 16) passing
+   ==== ============================================ ========== ============================================
+
+Run 56 ended::
+
+    SIGNOFF PASS grd_engine_1200_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS grd_engine_1200_dropped: 30 passed; not applicable: antenna, rebuilt, levels, record
+    make signoff: every step passed
+
+The final DEFs of releases 1.0, 1.1, 2.0, 2.1 and 2.2 in run 56 were byte
+for byte those of the working build, and its runs/signoff.csv differed from
+the committed one only by release 2.2's 14 new rows. Run 57 ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grd_engine_1200_dropped: 31 passed; not applicable: antenna, rebuilt, levels
+
+make ci took 37 min 8 s, over its aim of 20 minutes, since it now lays out
+release 2.1 to its final database for release 2.2's ECO.
 
 7 Not done and weaknesses
 =========================
@@ -271,5 +302,6 @@ The release runs are recorded when they end.
   run 51 to 54 um from t10 to t01 and back, in the ring domain at 10 ns.
 * No mutant of the random draw falls in the flag's logic. Six deliberate
   faults test it.
+* make ci took 37 min 8 s (run 55), over its aim of 20 minutes.
 * The new paths' figures in Table 5 come from the layout tool's timer; the
   sign-off command gives the worst path of each mode and corner only.

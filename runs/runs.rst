@@ -70,6 +70,9 @@ macros. The records beside this file give the details.
    52   bench and faults, PASS 4       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
    53   own checks, PASS       4       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
    54   gate-level runs, PASS  6       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
+   55   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
+   56   make signoff, PASS     8       +20.2     0     +5.5   0        0     7,963.2     dropped_1200.rst
+   57   release sign-off, PASS 8       +20.2     0     +5.5   0        0     7,963.2     dropped_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -146,4 +149,11 @@ with their bad inputs. Run 51 left the bench out, and its goals check failed
 only because the bench gives one goal's figure. dropped_1200_before.png and
 dropped_1200_after.png are the pictures of run 48 around the change, reduced
 to 800 pixels.
+
+Runs 55 to 57 are the release of release 2.2 at the commit that builds and
+signs it off in make signoff. Run 55 is make ci in a clean clone, beside the
+first 37 minutes of run 56, run 56 make signoff from a fresh clone beside the
+locked copy of all five releases, and run 57 the sign-off command's release
+run of release 2.2 on its build. Row 56 gives release 2.2's figures, and
+releases 1.0 to 2.1 repeated theirs.
 

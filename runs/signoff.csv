@@ -27,6 +27,20 @@ grd_engine_1200,setup_slack_ns,0.02307
 grd_engine_1200,synth_cells,38264
 grd_engine_1200,timed_endpoints,43516
 grd_engine_1200,wire_length_um,351203
+grd_engine_1200_dropped,bench_sample_rate_pct,96.2
+grd_engine_1200_dropped,cell_area_um2,7963.2
+grd_engine_1200_dropped,core_area_um2,22632.8
+grd_engine_1200_dropped,die_area_um2,23328
+grd_engine_1200_dropped,excepted_endpoints,684
+grd_engine_1200_dropped,exceptions,18
+grd_engine_1200_dropped,hold_slack_ns,0.005456
+grd_engine_1200_dropped,max_delays_ns,1.833
+grd_engine_1200_dropped,period_ns,0.833
+grd_engine_1200_dropped,power_mw,47.0456
+grd_engine_1200_dropped,setup_slack_ns,0.020173
+grd_engine_1200_dropped,synth_cells,38068
+grd_engine_1200_dropped,timed_endpoints,43520
+grd_engine_1200_dropped,wire_length_um,351781
 grd_engine_1200_spares,bench_sample_rate_pct,96.2
 grd_engine_1200_spares,cell_area_um2,7963.2
 grd_engine_1200_spares,core_area_um2,22632.8
