@@ -48,7 +48,7 @@ $(BACKEND_DIR)/cts.odb $(BACKEND_DIR)/cts.def &: $(BACKEND_DIR)/cts.hash
 # ============================================================================
 
 $(BACKEND_DIR)/route.hash: $(BACKEND_DIR)/cts.odb FORCE
-	$(call update_hash,$(BACKEND_COMMON) flow/route.tcl $(BACKEND_DIR)/cts.odb)
+	$(call update_hash,$(BACKEND_COMMON) flow/route.tcl flow/global_route_setup.tcl $(BACKEND_DIR)/cts.odb)
 
 $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.def &: $(BACKEND_DIR)/route.hash
 	$(call run_backend,flow/route.tcl,route)

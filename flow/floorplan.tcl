@@ -191,9 +191,18 @@ foreach {edge layers patterns} $pin_plan {
     }
 }
 
-# Area that one macro input needs beside the macro
+# Area that one macro input needs beside the macro. A layout may give the
+# hold buffers by macro master, as counted on an earlier layout.
 set register_area [master_area [$db findMaster $register_master]]
-set per_input [expr {$register_area + $hold_per_input * [master_area [$db findMaster $hold_master]]}]
+proc per_input_of {macro_master} {
+    global register_area hold_per_input hold_per_input_of hold_master db
+    set count $hold_per_input
+    if {[info exists hold_per_input_of] && [dict exists $hold_per_input_of $macro_master]} {
+        set count [dict get $hold_per_input_of $macro_master]
+    }
+    expr {$register_area + $count * [master_area [$db findMaster $hold_master]]}
+}
+set per_input [per_input_of $slab_master]
 
 set west_cells 0.0
 foreach unit $west_units {
@@ -290,9 +299,9 @@ for {set pass 1} {1} {incr pass} {
     # the kernel evaluator, and the table macros at its east end facing it
     set west_macros   [expr {2 * $fifo_w * $fifo_h + 2 * $table_w * $table_h}]
     set west_w        [expr {($west_cells / $fill + $west_macros) / $core_h}]
-    set fifo_channel  [expr {(2 * $fifo_inputs * $per_input + $west_ports * $register_area) \
+    set fifo_channel  [expr {(2 * $fifo_inputs * [per_input_of $fifo_master] + $west_ports * $register_area) \
         / (2 * $fifo_h * $channel_fill) + $macro_halo}]
-    set table_channel [expr {2 * $table_inputs * $per_input / (2 * $table_h * $channel_fill) + $macro_halo}]
+    set table_channel [expr {2 * $table_inputs * [per_input_of $table_master] / (2 * $table_h * $channel_fill) + $macro_halo}]
     set fifo_x        [snap [expr {$core_x0 + $fifo_channel}] $site_width $core_x0]
     set table_x       [snap [expr {max($core_x0 + $west_w - $table_w, $fifo_x + $fifo_w + $table_channel)}] \
         $site_width $core_x0]
@@ -307,20 +316,33 @@ for {set pass 1} {1} {incr pass} {
     # widens it further, and the read-modify-write units and the rotation
     # fill the middle band between the macro rows and the channels.
     set slab_pairs    [expr {$slab_columns / 2}]
-    set slab_block_w  [expr {([dict get $unit_area slab] / $rest_fill \
+    set east_fill     [expr {$slab_fill_basis eq "die" ? $fill : $rest_fill}]
+    set slab_block_w  [expr {([dict get $unit_area slab] / $east_fill \
         + [llength $slab_macros] * $slab_w * $slab_h) / $core_h}]
     set least_channel [expr {2 * $slab_inputs * $per_input / ($slab_h * $channel_fill) + 2 * $macro_halo}]
     set slab_channel  [expr {max($least_channel, ($slab_block_w - $slab_columns * $slab_w) / $slab_pairs)}]
     set slab_channel  [expr {ceil($slab_channel / $site_width) * $site_width}]
     set slab_block_w  [expr {$slab_columns * $slab_w + $slab_pairs * $slab_channel}]
     set middle_h      [expr {$core_h - 2 * $slab_h - 2 * $macro_halo}]
-    set retire_w      [expr {[dict get $unit_area retire] / ($rest_fill * $core_h)}]
+    set retire_w      [expr {[dict get $unit_area retire] / ($east_fill * $core_h)}]
     set slab_x0       [snap [expr {$core_x1 - $retire_w - $slab_block_w}] $site_width $core_x0]
     set east_w        [expr {$core_x1 - $slab_x0}]
 
     set centre_w [expr {$core_w - $west_w - $east_w}]
     if {$centre_w <= 0} {
         error "floorplan: west ($west_w um) and east ($east_w um) bands leave no centre band"
+    }
+
+    # An east band held at the die's density must leave the west and centre
+    # bands the width that their units need at that density, or the
+    # floorplan goes back to review. The slab channels and the block's edge
+    # round up to whole sites.
+    set west_centre_need [expr {(($cell_area - [dict get $unit_area slab] - [dict get $unit_area retire]) / $fill \
+        + $west_macros) / $core_h}]
+    set rounding [expr {($slab_pairs + 1) * $site_width}]
+    if {$slab_fill_basis eq "die" && $west_w + $centre_w < $west_centre_need - $rounding} {
+        error [format "floorplan: west and centre bands %.2f um, under the %.2f um that their units need at density %.3f" \
+            [expr {$west_w + $centre_w}] $west_centre_need $fill]
     }
 
     # Banks 0 to 7 stand along the north edge and 8 to 15 along the south
@@ -388,7 +410,14 @@ puts [format "floorplan: centre band %.2f um, lane cells %.3f of it; fill %.3f, 
     $centre_w [expr {[dict get $unit_area lanes] / ($centre_w * $core_h)}] $fill $rest_fill]
 puts [format "floorplan: east band %.2f um (slab channels %.2f, least %.2f, retire column %.2f, middle band %.2f x %.2f)" \
     $east_w $slab_channel $least_channel $retire_w $slab_block_w $middle_h]
-if {abs($start_utilization - $core_utilization) > $utilization_tolerance} {
+puts [format "floorplan: slab block density %.3f, west and centre bands %.2f um against %.2f um at density %.3f" \
+    [expr {[dict get $unit_area slab] / ($slab_block_w * $core_h - [llength $slab_macros] * $slab_w * $slab_h)}] \
+    [expr {$west_w + $centre_w}] $west_centre_need $fill]
+if {[info exists utilization_ceiling]} {
+    if {$start_utilization > $utilization_ceiling} {
+        error "floorplan: starting utilization $start_utilization over $utilization_ceiling"
+    }
+} elseif {abs($start_utilization - $core_utilization) > $utilization_tolerance} {
     error "floorplan: starting utilization $start_utilization misses $core_utilization"
 }
 
@@ -485,7 +514,7 @@ place_pins -hor_layers $hor_layers -ver_layers $ver_layers -corner_avoidance $pi
 
 # A drop-in grade takes every signal pin's layer and shape from the release
 # that it replaces, so that the chip's abstract does not change
-if {$pin_source_def ne ""} {
+if {$pin_source_def ne "" && $pin_source_mode eq "copy"} {
     set dbu     [$block getDefUnits]
     set source  [open $pin_source_def]
     set text    [read $source]
@@ -516,6 +545,110 @@ if {$pin_source_def ne ""} {
         error "floorplan: $copied pins copied from $pin_source_def for $signal_ports signal ports"
     }
     puts "floorplan: $copied pins copied from $pin_source_def"
+}
+
+# A smaller outline keeps each pin's edge, layer and shape and its order
+# along the edge: the position scales with the edge, snapped up to the
+# layer's track and held past the pin before it and off the M7 straps
+if {$pin_source_def ne "" && $pin_source_mode eq "scale"} {
+    set source [open $pin_source_def]
+    set text   [read $source]
+    close $source
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> src_x0 src_y0 src_x1 src_y1]} {
+        error "floorplan: $pin_source_def has no die area"
+    }
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set edges [dict create west {} east {} south {} north {}]
+    foreach {match name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $text] {
+        set inset [dict create west [expr {$x - $src_x0}] east [expr {$src_x1 - $x}] \
+            south [expr {$y - $src_y0}] north [expr {$src_y1 - $y}]]
+        set edge  [lindex [lsort -integer -stride 2 -index 1 $inset] 0]
+        if {[dict get $inset $edge] > [expr {max(abs($x1), abs($y1), abs($x2), abs($y2))}]} {
+            error "floorplan: pin $name of $pin_source_def is on no die edge"
+        }
+        dict lappend edges $edge [list $name $layer_name $x1 $y1 $x2 $y2 $x $y [dict get $inset $edge]]
+    }
+
+    set dbu      [$block getDefUnits]
+    set avoid    {}
+    foreach {start end} $m7_spans {
+        lappend avoid [expr {round($start * $dbu)}] [expr {round($end * $dbu)}]
+    }
+    set copied 0
+    dict for {edge pins} $edges {
+        set along [expr {$edge in {west east} ? 7 : 6}]
+        set pins  [lsort -integer -index $along $pins]
+        if {$edge in {west east}} {
+            set src_lo $src_y0; set src_hi $src_y1; set lo [$die yMin]; set hi [$die yMax]
+        } else {
+            set src_lo $src_x0; set src_hi $src_x1; set lo [$die xMin]; set hi [$die xMax]
+        }
+        set previous ""
+        foreach pin $pins {
+            lassign $pin name layer_name x1 y1 x2 y2 x y inset
+            lassign [dict get $track_plan $layer_name] x_offset x_pitch y_offset y_pitch
+            if {$edge in {west east}} {
+                set offset [expr {round($y_offset * $dbu)}]; set pitch [expr {round($y_pitch * $dbu)}]
+                set half_lo [expr {-$y1}]; set half_hi $y2
+            } else {
+                set offset [expr {round($x_offset * $dbu)}]; set pitch [expr {round($x_pitch * $dbu)}]
+                set half_lo [expr {-$x1}]; set half_hi $x2
+            }
+            set position [expr {$lo + double([lindex $pin $along] - $src_lo) * ($hi - $lo) / ($src_hi - $src_lo)}]
+            set position [expr {$offset + int(ceil(($position - $offset) / double($pitch))) * $pitch}]
+            while {1} {
+                if {$previous ne "" && $position <= $previous} {
+                    incr position $pitch
+                    continue
+                }
+                set clear 1
+                if {$edge in {south north}} {
+                    foreach {start end} $avoid {
+                        if {$position + $half_hi > $start && $position - $half_lo < $end} {
+                            set clear 0
+                            break
+                        }
+                    }
+                }
+                if {$clear} {
+                    break
+                }
+                incr position $pitch
+            }
+            if {$position - $half_lo < $lo || $position + $half_hi > $hi} {
+                error "floorplan: pin $name does not fit on the $edge edge"
+            }
+            set previous $position
+            switch $edge {
+                west  { set px [expr {[$die xMin] + $inset}]; set py $position }
+                east  { set px [expr {[$die xMax] - $inset}]; set py $position }
+                south { set px $position; set py [expr {[$die yMin] + $inset}] }
+                north { set px $position; set py [expr {[$die yMax] - $inset}] }
+            }
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "floorplan: $pin_source_def has pin $name, which the netlist lacks"
+            }
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[$block getTech] findLayer $layer_name] \
+                [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+            $bpin setPlacementStatus FIRM
+            incr copied
+        }
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    if {$copied != $signal_ports} {
+        error "floorplan: $copied pins placed from $pin_source_def for $signal_ports signal ports"
+    }
+    puts "floorplan: $copied pins placed in the order of $pin_source_def"
 }
 
 # ============================================================================

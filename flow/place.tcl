@@ -42,6 +42,9 @@ if {$place_start eq ""} {
     source $flow_dir/scan_stitch.tcl
     global_connect
     write_db $build_dir/gplaced.odb
+    if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY) ne ""} {
+        exit
+    }
 }
 
 # ============================================================================

@@ -94,6 +94,10 @@ set hold_master           BUFx2_ASAP7_75t_L
 set register_master       SDFHx1_ASAP7_75t_L
 set channel_fill          0.70
 
+# The slab block and the retire column take the density of the die outside
+# the west band (rest) or of the whole die (die)
+set slab_fill_basis       rest
+
 # Units by instance name; the bands are sized from their cell area. The ring
 # band holds the clk-domain control and both reset synchronizers, and the
 # lanes band the footprint walker that feeds the lanes.
@@ -124,8 +128,10 @@ set clock_pin_layer       M7
 set clock_pin_inset       2.0
 set pin_corner_keepout    1.0
 
-# Pins follow the plan above unless they are copied from another layout
+# Pins follow the plan above unless they are copied from another layout,
+# with their shapes (copy) or in their order along each edge (scale)
 set pin_source_def        ""
+set pin_source_mode       copy
 
 # ============================================================================
 # Power grid

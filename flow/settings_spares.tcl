@@ -8,10 +8,10 @@
 # ============================================================================
 
 # One cluster at the centre of each tile, so that no point of a tile lies
-# more than one tile width (Manhattan) from it before a cluster moves
+# more than one tile width (Manhattan) from it before a cluster moves. The
+# stage divides the die into the fewest equal tiles of at most spare_tile
+# on each side: 8 x 4 tiles of 27 um on the 216 x 108 um die.
 set spare_tile            27.0
-set spare_columns         8
-set spare_rows            4
 
 # Every standard cell must lie within spare_reach of a cluster. The stage
 # adds clusters until each cell of the global placement lies within
@@ -24,7 +24,6 @@ set spare_search          8.0
 
 # SLVT clusters: the tile column at the east edge, which holds the retire
 # unit's stream control, and the cluster beside the grid_tready tree
-set spare_slvt_columns    {7}
 set spare_tready_port     grid_tready
 
 # ============================================================================

@@ -66,8 +66,23 @@ foreach {function pattern} $patterns {
             set best  [lindex [split $key ,] 1]
         }
     }
+    # A function that the netlist lacks takes its smallest size that the
+    # flow may place
+    if {$best eq "" && $function ne "SCAN"} {
+        set least ""
+        foreach lib [$db getLibs] {
+            foreach master [$lib getMasters] {
+                set name [$master getName]
+                if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && [regexp $pattern $base] && ![barred $name]
+                        && ($least eq "" || [$master getWidth] < [lindex $least 1])} {
+                    set least [list $base [$master getWidth]]
+                }
+            }
+        }
+        set best [lindex $least 0]
+    }
     if {$best eq ""} {
-        error "spares: the design uses no $function cell that the flow may place"
+        error "spares: no $function cell that the flow may place"
     }
     dict set sizes $function $best
     puts "spares: $function takes $best, used $count times"
@@ -229,13 +244,20 @@ proc build_cluster {cluster target_x target_y vt} {
     lappend ::clusters [list $cluster $vt $target_x $target_y $centre_x $centre_y [llength $cells] $area]
 }
 
+# The tile grid follows from the die: the fewest columns and rows whose
+# tiles are at most spare_tile on each side, the tiles of equal size. The
+# east column holds the SLVT clusters.
 set die [$block getDieArea]
-set tile [expr {round($spare_tile * $dbu)}]
+set spare_columns [expr {int(ceil([$die dx] / ($spare_tile * $dbu) - 1e-9))}]
+set spare_rows    [expr {int(ceil([$die dy] / ($spare_tile * $dbu) - 1e-9))}]
+set tile_x [expr {round(double([$die dx]) / $spare_columns)}]
+set tile_y [expr {round(double([$die dy]) / $spare_rows)}]
+puts [format "spares: %d x %d tiles of %.3f x %.3f um" $spare_columns $spare_rows [um $tile_x] [um $tile_y]]
 for {set column 0} {$column < $spare_columns} {incr column} {
     for {set row 0} {$row < $spare_rows} {incr row} {
-        set vt [expr {$column in $spare_slvt_columns ? "SL" : "L"}]
-        build_cluster t$column$row [expr {[$die xMin] + ($column + 0.5) * $tile}] \
-            [expr {[$die yMin] + ($row + 0.5) * $tile}] $vt
+        set vt [expr {$column == $spare_columns - 1 ? "SL" : "L"}]
+        build_cluster t$column$row [expr {[$die xMin] + ($column + 0.5) * $tile_x}] \
+            [expr {[$die yMin] + ($row + 0.5) * $tile_y}] $vt
     }
 }
 
