@@ -99,6 +99,7 @@ include tools/tools.mk
 -include flow/spares.mk
 -include flow/trial.mk
 -include flow/dropped.mk
+-include flow/compact.mk
 -include checks/scan.mk
 -include checks/spares.mk
 -include tb/tb.mk
@@ -150,52 +151,62 @@ ECO_CONFIG     := signoff/$(DESIGN)_drop_clear.toml
 GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
 CI_THREADS     ?= 8
 
-# The bench and its coverage and mutants on the RTL of every release, the
-# flow through global placement (which fails on an unconstrained endpoint, an
-# unmatched constraint, an illegal macro or a loose supply pin), the placed
-# netlist proved equal to the RTL, the constraints and taps of the placed
-# design, and the project's own floorplan, scan, stack and patch checks with
-# their bad inputs, and the bad inputs of the testbench's own checks; release
-# 1.0 and the 1.2 GHz grade are placed, release 2.1 gets its spare cells
-# on the grade's global placement and is placed, checked and routed, and
-# release 2.2's ECO runs on it with its early sign-off and own checks
-.PHONY: ci
+# The bench and its coverage and mutants on the RTL of every release, and
+# the bad inputs of the testbench's own checks and of the patched copies, in
+# one stream. In the other, every release's flow through global placement
+# (which fails on an unconstrained endpoint, an unmatched constraint, an
+# illegal macro or a loose supply pin), the placed netlist proved equal to
+# the RTL, the constraints and taps of the placed design, and the project's
+# own floorplan, scan, stack and spare checks with their bad inputs. Release
+# 2.2's RTL and bench are release 3.0's, so they run once. The metal-only
+# ECOs of releases 1.1 and 2.2 need a routed base, so they run in make
+# signoff alone.
+.PHONY: ci ci-bench ci-layout
 ci: tech
+	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources
+	$(MAKE) -j 2 --no-print-directory ci-bench ci-layout
+
+ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
-	$(MAKE) check-bench-cases eco-sources check-eco-patch-cases
+	$(MAKE) -j 1 check-bench-cases eco-sources check-eco-patch-cases
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
-	$(MAKE) grade-sources grade-check-bench-cases
+	$(MAKE) -j 1 grade-sources grade-check-bench-cases
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200
-	$(MAKE) place
-	$(MAKE) equivalence NETLIST=$(BUILD)/flow/placed.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
-	$(MAKE) check-floorplan check-scan check-stack-selftest
-	$(MAKE) grade-place
-	$(MAKE) grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
-	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_1200
-	$(MAKE) grade-check-floorplan grade-check-scan
-	$(MAKE) spare-place
-	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_spares
-	$(MAKE) $(SPARE_CI_CHECKS) SPARE_CHECK_STAGES=placed
-	$(MAKE) dropped-sources check-dropped-patch-cases
+	$(MAKE) -j 1 dropped-sources check-dropped-patch-cases
 	$(SIGNOFF) run $(DROP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_dropped
-	$(MAKE) spare-layout dropped-synth dropped-layout
-	$(SIGNOFF) run $(DROP_CONFIG) --early $(DROP_DIR)/backend/final.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_dropped
-	$(MAKE) $(DROP_CI_CHECKS)
+
+ci-layout:
+	$(MAKE) -j 1 place
+	$(MAKE) -j 1 equivalence NETLIST=$(BUILD)/flow/placed.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
+	$(MAKE) -j 1 check-floorplan check-scan check-stack-selftest
+	$(MAKE) -j 1 grade-place
+	$(MAKE) -j 1 grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_1200
+	$(MAKE) -j 1 grade-check-floorplan grade-check-scan
+	$(MAKE) -j 1 spare-place
+	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_spares
+	$(MAKE) -j 1 $(SPARE_CI_CHECKS) SPARE_CHECK_STAGES=placed
+	$(MAKE) -j 1 compact-place
+	$(MAKE) -j 1 compact-equivalence NETLIST=$(COMPACT_FLOW)/placed.v
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_compact
+	$(MAKE) -j 1 $(COMPACT_CI_CHECKS) SPARE_CHECK_STAGES=placed
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 SIGNOFF_THREADS ?= 8
-SOURCES_BUILT   := $(BACKEND_DIR)/grd_engine_sources.toml
 
 # The feed points are committed for the sign-off configuration and must equal
 # the ones that the routed layout gives
+SOURCES_COMMITTED ?= signoff/grd_engine_sources.toml
+SOURCES_BUILT      = $(BACKEND_DIR)/$(notdir $(SOURCES_COMMITTED))
+
 .PHONY: check-sources
 check-sources: $(BACKEND_DIR)/final.def
 	tclsh flow/power_sources.tcl $< $(SOURCES_BUILT)
-	diff -u signoff/grd_engine_sources.toml $(SOURCES_BUILT)
+	diff -u $(SOURCES_COMMITTED) $(SOURCES_BUILT)
 
 .PHONY: check-stack-views check-scan-routed
 check-stack-views: finish
@@ -205,9 +216,11 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
 # Hand-off views of each release from its own layout; make handoff gives the
-# newest, release 2.2
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2
-handoff: handoff-2.2
+# newest, release 3.0
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-3.0
+handoff: handoff-3.0
+
+handoff-3.0: compact-handoff-layout
 
 handoff-2.2: dropped-handoff-layout
 
@@ -233,13 +246,15 @@ GRADE_OWN_CHECKS   := grade-check-sources grade-check-floorplan grade-check-cloc
 SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-clock spare-check-vt \
                       spare-check-stack-views handoff-2.1 spare-check-scan-routed $(SPARE_CHECKS)
 
-.PHONY: signoff
+# The patched copies and release 1.0's floorplan, whose pins the later
+# releases take, come first. The layouts then run in two streams of eight
+# threads, each release after the one that it starts from, and the sign-off
+# runs follow one at a time.
+.PHONY: signoff signoff-layouts-1 signoff-layouts-2
 signoff:
-	$(MAKE) tech finish views
-	$(MAKE) eco-synth eco-layout
-	$(MAKE) grade-layout
-	$(MAKE) spare-layout
-	$(MAKE) dropped-synth dropped-layout
+	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources
+	$(MAKE) -j 1 $(GRADE_PIN_DEF)
+	$(MAKE) -j 2 --no-print-directory signoff-layouts-1 signoff-layouts-2
 	@failed=""; open=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -266,9 +281,23 @@ signoff:
 	for check in $(DROP_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed compact-sign-off"; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "make signoff: every other step passed; open in tb/pending:$$open"; exit 0; fi; \
 	echo "make signoff: every step passed"
+
+signoff-layouts-1:
+	$(MAKE) -j 1 finish views
+	$(MAKE) -j 1 eco-synth eco-layout
+	$(MAKE) -j 1 compact-layout
+
+signoff-layouts-2:
+	$(MAKE) -j 1 grade-layout
+	$(MAKE) -j 1 spare-layout
+	$(MAKE) -j 1 dropped-synth dropped-layout
 
 # ============================================================================
 # Housekeeping

@@ -34,6 +34,18 @@ set clock_corner_reach    10.0
 set south_share           0.25
 set sample_span           {0.25 0.75}
 
+# Release 3.0 takes a fixed die in the smaller slot, and its starting
+# utilization follows from that die under a ceiling
+set target_die            {}
+set target_ceiling        {}
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ne ""} {
+    if {$::env(CHECK_OUTLINE) ne "compact"} {
+        error "check_floorplan: no targets for outline $::env(CHECK_OUTLINE)"
+    }
+    set target_die        {198.72 99.36}
+    set target_ceiling    0.63
+}
+
 # ============================================================================
 # Results
 # ============================================================================
@@ -62,11 +74,17 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # ============================================================================
 
 set detail {}
-if {$core_utilization != $target_utilization} {
-    lappend detail "core_utilization $core_utilization"
-}
-if {$utilization_tolerance > $target_tolerance} {
-    lappend detail "utilization tolerance $utilization_tolerance"
+if {$target_ceiling ne ""} {
+    if {![info exists utilization_ceiling] || $utilization_ceiling > $target_ceiling} {
+        lappend detail "utilization ceiling [expr {[info exists utilization_ceiling] ? $utilization_ceiling : {none}}]"
+    }
+} else {
+    if {$core_utilization != $target_utilization} {
+        lappend detail "core_utilization $core_utilization"
+    }
+    if {$utilization_tolerance > $target_tolerance} {
+        lappend detail "utilization tolerance $utilization_tolerance"
+    }
 }
 if {$die_aspect != $target_aspect} {
     lappend detail "die_aspect $die_aspect"
@@ -136,8 +154,14 @@ set die_h [expr {$die_y1 - $die_y0}]
 # ============================================================================
 
 set aspect [expr {$die_w / $die_h}]
-result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] outline \
-    [format "die %.3f x %.3f um, width over height %.4f" $die_w $die_h $aspect]
+set die_held 1
+if {$target_die ne ""} {
+    lassign $target_die target_w target_h
+    set die_held [expr {abs($die_w - $target_w) < 0.001 && abs($die_h - $target_h) < 0.001}]
+}
+result [expr {$die_held && abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] outline \
+    [format "die %.3f x %.3f um%s, width over height %.4f" $die_w $die_h \
+        [expr {$target_die ne "" ? " (fixed at [join $target_die { x }] um)" : ""}] $aspect]
 
 # ============================================================================
 # Starting utilization
@@ -177,11 +201,18 @@ close $start
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set start_utilization [expr {$start_area / $core_area}]
 set same_die [expr {$start_die eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}]
-result [expr {$same_die && !$start_plain_flops
-        && abs($start_utilization - $target_utilization) <= $target_tolerance}] utilization \
-    [format "starting %.2f%% (target %.0f%% +- %.1f), %d flops not yet scan, same die: %s" \
-        [expr {100 * $start_utilization}] [expr {100 * $target_utilization}] [expr {100 * $target_tolerance}] \
-        $start_plain_flops [expr {$same_die ? "yes" : "no"}]]
+if {$target_ceiling ne ""} {
+    result [expr {$same_die && !$start_plain_flops && $start_utilization <= $target_ceiling}] utilization \
+        [format "starting %.2f%% (at most %.0f%%), %d flops not yet scan, same die: %s" \
+            [expr {100 * $start_utilization}] [expr {100 * $target_ceiling}] \
+            $start_plain_flops [expr {$same_die ? "yes" : "no"}]]
+} else {
+    result [expr {$same_die && !$start_plain_flops
+            && abs($start_utilization - $target_utilization) <= $target_tolerance}] utilization \
+        [format "starting %.2f%% (target %.0f%% +- %.1f), %d flops not yet scan, same die: %s" \
+            [expr {100 * $start_utilization}] [expr {100 * $target_utilization}] [expr {100 * $target_tolerance}] \
+            $start_plain_flops [expr {$same_die ? "yes" : "no"}]]
+}
 
 # ============================================================================
 # Macros, halos and keep-outs

@@ -154,7 +154,11 @@ if {!$same_die} {
 if {abs($start - $logged) > $start_tolerance} {
     lappend misses [format "start: starting utilization %.4f, the floorplan logged %.4f" $start $logged]
 }
-if {abs($start - $core_utilization) > $utilization_tolerance} {
+if {[info exists utilization_ceiling]} {
+    if {$start > $utilization_ceiling} {
+        lappend misses [format "start: starting utilization %.4f over %.2f" $start $utilization_ceiling]
+    }
+} elseif {abs($start - $core_utilization) > $utilization_tolerance} {
     lappend misses [format "start: starting utilization %.4f misses %.2f" $start $core_utilization]
 }
 foreach miss $misses {

@@ -17,7 +17,7 @@ FLOW_TECH_FILES := $(FLOW_TECH_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH_DIR
 FLOW_KIT_FILES  := $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
                    $(MACRO_LEF_FILES) $(MACRO_LIB_FILES)
-FLOW_COMMON     := flow/flow.mk flow/settings.tcl flow/settings_1200.tcl flow/libraries.tcl $(FLOW_TECH_FILES) $(FLOW_KIT_FILES)
+FLOW_COMMON     := flow/flow.mk flow/settings.tcl flow/settings_1200.tcl flow/settings_compact.tcl flow/libraries.tcl $(FLOW_TECH_FILES) $(FLOW_KIT_FILES)
 
 export FLOW_BUILD    = $(FLOW_DIR)
 export FLOW_NETLIST
@@ -83,17 +83,24 @@ $(FLOW_DIR)/spares.odb $(FLOW_DIR)/spares.def $(FLOW_DIR)/reports/spares.tsv $(F
 	$(call run_stage,flow/spares.tcl,spares)
 
 # Global placement, stitched chains, repair and legal placement. A release
-# with spare cells starts from its spare stage, after global placement.
-PLACE_START  ?=
+# with spare cells starts from its spare stage, after global placement, and
+# its base may stop there.
+PLACE_START       ?=
+PLACE_GLOBAL_ONLY ?=
 PLACE_INPUT  := $(if $(PLACE_START),$(PLACE_START),$(FLOW_DIR)/scan.odb)
-PLACE_GLOBAL := $(if $(PLACE_START),,$(FLOW_DIR)/gplaced.odb)
-export PLACE_START
+PLACE_GLOBAL := $(if $(PLACE_START)$(PLACE_GLOBAL_ONLY),,$(FLOW_DIR)/gplaced.odb)
+export PLACE_START PLACE_GLOBAL_ONLY
 
 $(FLOW_DIR)/place.hash: $(PLACE_INPUT) FORCE
 	$(call update_hash,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(PLACE_INPUT) $(SDC_FUNC))
 
+ifeq ($(PLACE_GLOBAL_ONLY),)
 $(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(PLACE_GLOBAL) &: $(FLOW_DIR)/place.hash
 	$(call run_stage,flow/place.tcl,place)
+else
+$(FLOW_DIR)/gplaced.odb: $(FLOW_DIR)/place.hash
+	$(call run_stage,flow/place.tcl,gplace)
+endif
 
 $(FLOW_DIR)/report.hash: $(FLOW_DIR)/placed.odb FORCE
 	$(call update_hash,$(FLOW_COMMON) flow/report_placed.tcl checks/spare_rule.tcl $(FLOW_DIR)/placed.odb $(SDC_FUNC))
@@ -112,7 +119,8 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/placed_image.tcl flow/settin
 
 # The layout before placement, which a release with spares takes from its base
 FLOORPLAN_START_DEF ?= $(FLOW_DIR)/scan.def
-CHECK_FLOORPLAN_ENV  = CHECK_START_DEF=$(FLOORPLAN_START_DEF)
+CHECK_OUTLINE       ?=
+CHECK_FLOORPLAN_ENV  = CHECK_START_DEF=$(FLOORPLAN_START_DEF) CHECK_OUTLINE=$(CHECK_OUTLINE)
 
 .PHONY: check-floorplan check-floorplan-cases
 
@@ -121,7 +129,8 @@ check-floorplan: check-floorplan-cases $(FLOW_DIR)/placed.def $(FLOORPLAN_START_
 	    $(PNR) -exit -no_splash checks/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 # Each bad layout must fail the check on the item that its generator broke
-FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+# Cases named for an outline run only on a layout of that outline
+FLOORPLAN_CASES ?= $(filter-out floorplan_compact_%,$(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl))))
 
 check-floorplan-cases: $(FLOW_DIR)/placed.def $(FLOORPLAN_START_DEF)
 	@mkdir -p $(FLOW_DIR)/cases
@@ -140,3 +149,28 @@ check-floorplan-cases: $(FLOW_DIR)/placed.def $(FLOORPLAN_START_DEF)
 	        || { echo "$$case: the check failed, but not on $$expected"; exit 1; }; \
 	    echo "$$case: fails on $$expected, as it must"; \
 	done
+
+# ============================================================================
+# Trial before routing
+# ============================================================================
+
+# Global route on the placed database, its timing and the usage of every
+# GCell, drawn with the slab band outlined
+.PHONY: trial-route
+trial-route: $(FLOW_DIR)/reports/trial_summary.txt $(FLOW_DIR)/trial_congestion.png
+
+$(FLOW_DIR)/trial.hash: $(FLOW_DIR)/placed.odb FORCE
+	$(call update_hash,$(FLOW_COMMON) flow/trial_route.tcl flow/global_route_setup.tcl $(FLOW_DIR)/placed.odb $(SDC_FUNC))
+
+$(FLOW_DIR)/reports/trial_summary.txt: $(FLOW_DIR)/trial.hash
+	$(call run_stage,flow/trial_route.tcl,trial_route)
+	grep -E 'GRT-9038\] Overflow: |GRT-9010|GRT-9011|^Total ' $(FLOW_DIR)/logs/trial_route.log | tail -4 | tee -a $@
+
+$(FLOW_DIR)/trial_congestion.png: $(FLOW_DIR)/reports/trial_summary.txt $(FLOW_DIR)/placed.def \
+                                  flow/trial_congestion.tcl flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen CONGESTION_CSV=$(FLOW_DIR)/reports/trial_congestion.csv \
+	    $(OPENROAD) -gui -exit -no_splash flow/trial_congestion.tcl 2>&1 | tee $(FLOW_DIR)/logs/trial_congestion.log
+	$(PYTHON_EXE) flow/congestion_map.py --csv $(FLOW_DIR)/reports/trial_congestion.csv \
+	    --band $$(sed -n 's/^slab band (um) *//p' $<) --out $(@:.png=.ppm) \
+	    | tee $(FLOW_DIR)/reports/trial_congestion.txt
+	convert $(@:.png=.ppm) $@

@@ -78,7 +78,7 @@ if {![llength $model]} {
 set core [$block getCoreArea]
 for {set index 0} {$index < 14} {incr index} {
     set cluster a$index
-    set target_x [expr {[$core xMin] + round((8.0 + 14.5 * $index) * $dbu)}]
+    set target_x [expr {[$core xMin] + round(($index + 0.5) * [$core dx] / 14.0)}]
     set ::target_y [expr {([$core yMin] + [$core yMax]) / 2}]
     foreach level {low high} {
         set tie($level) [odb::dbNet_create $block spare_${cluster}_tie_$level]
