@@ -59,12 +59,35 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
+# Cell density between the slab rows against the die's, macros and their
+# area left out, taps and spares counted
+set band_area  0.0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set area [expr {double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$box xCenter] >= $band_x0 && [$box xCenter] <= $band_x1 && [$box yCenter] >= $band_y0 && [$box yCenter] <= $band_y1} {
+        set band_area [expr {$band_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set die_density  [expr {$cell_area / (double([$core dx]) * [$core dy] / ($dbu * $dbu) - $macro_area)}]
+set band_density [expr {$band_area / (double($band_x1 - $band_x0) * ($band_y1 - $band_y0) / ($dbu * $dbu))}]
+
 set summary [open $report_dir/trial_summary.txt w]
 foreach {label value} [list \
         "setup WNS func SS at global route (ps)" [format %.1f $wns] \
         "setup TNS func SS at global route (ps)" [format %.1f $tns] \
         "GCells over adjusted capacity"          $overflow \
         "of them in the slab band"               $band_overflow \
+        "cell density in the slab band"          [format %.3f $band_density] \
+        "cell density of the die"                [format %.3f $die_density] \
         "slab band (um)"                         [format "%.2f %.2f %.2f %.2f" \
             [expr {double($band_x0) / $dbu}] [expr {double($band_y0) / $dbu}] \
             [expr {double($band_x1) / $dbu}] [expr {double($band_y1) / $dbu}]]] {
