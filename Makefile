@@ -153,7 +153,7 @@ CI_THREADS     ?= 8
 
 # The bench and its coverage and mutants on the RTL of every release, and
 # the bad inputs of the testbench's own checks and of the patched copies, in
-# one stream. In the other, every release's flow through global placement
+# two streams. In the third, every release's flow through global placement
 # (which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or a loose supply pin), the placed netlist proved equal to
 # the RTL, the constraints and taps of the placed design, and the project's
@@ -161,15 +161,17 @@ CI_THREADS     ?= 8
 # 2.2's RTL and bench are release 3.0's, so they run once. The metal-only
 # ECOs of releases 1.1 and 2.2 need a routed base, so they run in make
 # signoff alone.
-.PHONY: ci ci-bench ci-layout
+.PHONY: ci ci-bench-1 ci-bench-2 ci-layout
 ci: tech
 	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources
-	$(MAKE) -j 2 --no-print-directory ci-bench ci-layout
+	$(MAKE) -j 3 --no-print-directory ci-bench-1 ci-bench-2 ci-layout
 
-ci-bench:
+ci-bench-1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) -j 1 check-bench-cases eco-sources check-eco-patch-cases
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
+
+ci-bench-2:
 	$(MAKE) -j 1 grade-sources grade-check-bench-cases
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200
 	$(MAKE) -j 1 dropped-sources check-dropped-patch-cases

@@ -91,3 +91,15 @@ COMPACT_CI_CHECKS    := compact-check-floorplan compact-check-scan $(COMPACT_SPA
 COMPACT_OWN_CHECKS   := compact-check-sources compact-check-floorplan compact-check-clock compact-check-vt \
                         compact-check-stack-views handoff-3.0 compact-check-scan-routed \
                         $(COMPACT_SPARE_CHECKS) compact-bench-four-state
+
+# ============================================================================
+# Reports from release 2.1
+# ============================================================================
+
+# The hold buffers in front of each macro input of release 2.1's routed
+# layout, which set the macro channels of flow/settings_compact.tcl
+.PHONY: hold-count
+hold-count: $(SPARE_DIR)/backend/reports/hold_count.tsv
+
+$(SPARE_DIR)/backend/reports/hold_count.tsv: $(SPARE_DIR)/backend/final.def flow/hold_count.py
+	$(PYTHON_EXE) flow/hold_count.py --def $< --lef $(MACRO_LEF_FILES) --out $@
