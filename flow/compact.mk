@@ -62,7 +62,7 @@ compact-base: $(COMPACT_DESIGN) $(GRADE_PIN_DEF)
 compact-layout: compact-base
 	$(COMPACT_MAKE) finish views
 
-COMPACT_TARGETS := spares place trial-route equivalence cts route finish views \
+COMPACT_TARGETS := spares place trial-route trial-ir equivalence cts route finish views \
                    check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
                    check-scan-routed handoff-layout \
                    check-spares check-spares-distance check-spares-area check-spares-cases

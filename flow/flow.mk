@@ -174,3 +174,22 @@ $(FLOW_DIR)/trial_congestion.png: $(FLOW_DIR)/reports/trial_summary.txt $(FLOW_D
 	    --band $$(sed -n 's/^slab band (um) *//p' $<) --out $(@:.png=.ppm) \
 	    | tee $(FLOW_DIR)/reports/trial_congestion.txt
 	convert $(@:.png=.ppm) $@
+
+# Static IR drop of the placed database, fed at the M7 strap ends, with each
+# layer group's share. The cells' power is scaled so that, with the macros at
+# the specification's figures, the block draws the workload's power of the
+# grade's sign-off.
+TRIAL_IR_POWER_MW ?= 47.05
+TRIAL_IR_MACRO_MW ?= fakeregfile_128x64 1.8 fakeram7_64x28 0.6 fakeregfile_32x46 0.6
+TRIAL_IR_LIBS      = $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
+                     $(DERIVED_MACRO_LIBS)
+
+.PHONY: trial-ir
+trial-ir: $(FLOW_DIR)/reports/trial_ir.txt
+
+$(FLOW_DIR)/reports/trial_ir.txt: $(FLOW_DIR)/placed.def flow/trial_ir.tcl $(SDC_FUNC) $(DERIVED_MACRO_LIBS)
+	@mkdir -p $(FLOW_DIR)/logs
+	IR_DEF=$< IR_OUT=$@ IR_LEFS="$(TECH_LEF) $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)" \
+	    IR_LIBS="$(TRIAL_IR_LIBS)" IR_SDC=$(SDC_FUNC) IR_RC=$(SET_RC_TCL) IR_MACRO_MW="$(TRIAL_IR_MACRO_MW)" \
+	    IR_POWER_MW=$(TRIAL_IR_POWER_MW) IR_VOLTS=0.63 IR_THREADS=4 \
+	    $(OPENROAD) -exit -no_splash flow/trial_ir.tcl 2>&1 | tee $(FLOW_DIR)/logs/trial_ir.log

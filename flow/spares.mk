@@ -24,7 +24,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory \
 # Stages and checks
 # ============================================================================
 
-SPARE_TARGETS := spares place trial-route equivalence cts route finish views \
+SPARE_TARGETS := spares place trial-route trial-ir equivalence cts route finish views \
                  check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
                  check-scan-routed handoff-layout \
                  check-spares check-spares-distance check-spares-area check-spares-cases
