@@ -21,7 +21,10 @@ alone, worked the plan against full scan, the later fix, the budgets and the
 sign-off checks, and gave SP-1 to SP-5. The plan of release 2.2, STATUS bit 5
 as a metal-only ECO on release 2.1's spares, was worked against the patched
 copies, the spare mix, the held masks, scan and equivalence, and gave DF-1 to
-DF-7. Table 1 gives each
+DF-7. The plan of release 3.0, the grade in 85% of the area, was worked
+against the outline's row grid, the band between the slab rows, the power
+grid, the sources and the order of make signoff, and gave CO-1 to CO-8.
+Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
 the specification) unless a flow stage is named, and numbered runs are those of
@@ -208,6 +211,38 @@ the run records.
    DF-7  minor    The used spare keeps its spare name, so      points.txt must list nothing unproved, else  equivalence, 9,827 of 9,827
                   pairing the flag with its RTL register rests the instance takes the register's name.      registers, points.txt empty, no
                   on the checker's rename matching.                                                         rename needed (run 50)
+   CO-1  serious  At the requirements' 52% the netlist and     For release 3.0 alone the die area goal      floorplan check: 61.55%, at most 63%
+                  macros need a core of about 22,680 um2, the  replaces the 52% figure; the README, Table 1 (run 62); README Table 1, starting
+                  old slot; in 85% of the area the start is    and the specification say that 3.0 misses    utilization
+                  about 61.7%, and the plan had changed the    52% and why, and 1.0 to 2.2 keep it.
+                  figure without saying so.
+   CO-2  serious  Sources named as rtl/ with 1.1's and 2.2's   Release 3.0 takes exactly the files of 2.2's 3.0's synthesis log lists 2.2's
+                  patches would leave out a unit kept in a     design file, has its own design file and     sources (run 58); releases 1.0 and
+                  file of the grade's own, and a patch to such synthesis folder (build/g1200c), and needed  2.1 rebuilt byte for byte (run 58)
+                  a file would move 2.0 to 2.2.                no patch.                                    and make signoff (run 64)
+   CO-3  serious  The band between the slab rows takes all of  The slab block and retire column are sized   trial global route: no edge short of
+                  the lost height (37.6 to 29 um), and each    at the die's density (slab block 115.26 um,  tracks, band density 0.551 against
+                  bank's share would fall from about 502 to    channels 12.10 um), the west channels narrow the die's 0.516 (2.1: 0.506 and
+                  387 um2.                                     to release 2.1's placed hold buffers (1 an   0.411), congestion map (run 59)
+                                                               input), and the stage stops if the west and
+                                                               centre bands fall short.
+   CO-4  serious  A die derived from a utilization target      The die is fixed at 360 rows of 3,640 sites; sign-off goal die_area_um2 19,745
+                  gives 360 rows only in a 0.55% window; a 180 the floorplan check holds that die and a     (run 61); the floorplan check and
+                  um2 register stage steps it to 361 rows,     starting utilization of at most 63%.         its bad input floorplan_compact_die
+                  19,852 um2, over the goal.                                                                (run 62)
+   CO-5  serious  make signoff's chains are not independent,   The patched copies and 1.0's floorplan come  make signoff in a fresh clone with
+                  so a sign-off started beside the layouts     first, the layouts run in two streams, each  an empty build folder (run 64)
+                  could begin before its start DEF exists.     after the release it starts from, and the
+                                                               sign-off runs follow one at a time.
+   CO-6  minor    The plan gave the macro power as 31.4 mW,    Corrected in the plan to 31.2 mW.            none needed
+                  where the limits' figures give 31.2 mW.
+   CO-7  minor    The band's congestion was estimated for L =  The band's congestion is judged on release   trial congestion record, band mean
+                  4, where LANES = 8 carries 512 data bits     3.0's own placed netlist at LANES = 8.       82.5% of capacity, 24 edges over the
+                  with bank and address, about 600 wires.                                                   adjusted capacity (run 59)
+   CO-8  minor    The IR estimate scaled only the M7 share,    The strap pitch is derived from release      trial IR on the placed database and
+                  while the same power in 85% of the area      2.1's drop split by layer, and the placed    the split of 2.1 (run 60); sign-off
+                  raises the current density by 18% on the     database is analysed for static IR drop      ir 2.25% and 2.35% (run 61)
+                  rails, M5 and M6.                            before routing.
    ===== ======== ============================================ ============================================ ====================================
 
 Weaknesses that stay
@@ -236,13 +271,18 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
   no edge through a clock gate held open, and leaves 516 ports and 14,089
   register pins untimed in releases 1.0 and 1.1, and 517 and 14,088 in
   releases 2.0 and 2.1 (runs 36 and 44). The sign-off command times them.
-* The ECO stage of release 1.1 repeats the routing stage's six layer
-  adjustments instead of sharing them, so that release 1.0's routing script,
-  whose layout release 1.1 freezes, stays as it was released.
+* The ECO stage of release 1.1 and the spare trial repeat the routing stage's
+  six layer adjustments. The routing stage and the global route trial of
+  release 3.0 now take them from one file, and release 1.0's layout stayed
+  byte for byte the same when the routing stage did so (run 58).
 * make ci took 22 min 33 s alone in run 40, 25 min 12 s in run 45 with
   release 2.1's placement, early sign-off and spare checks added, and
   37 min 8 s in run 55 with release 2.1's layout and release 2.2's ECO and
-  checks added. All are over its aim of 20 minutes.
+  checks added, all over its aim of 20 minutes. With the ECO layouts moved
+  to make signoff and release 3.0 added, it took 20 min 58 s in two streams
+  at an earlier commit of release 3.0's work, and 23 min 19 s in three
+  streams beside the layouts of make signoff (run 63), within the bound of
+  about 25 minutes that release 3.0 set and still over 20.
 * Release 2.1's setup margin is +20.2 ps at SS and its hold margin +5.4 ps at
   FF, against +23.1 ps and +7.9 ps in release 2.0, because the layout tool's
   repair after the database is read back gives fewer buffers and SLVT cells
@@ -280,3 +320,23 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
   count. Release 1.0's equivalence took 112 s in run 16 and 339 s in run 38,
   its DRC 613 s and 1,564 s, and its gate-level simulation 729 s and 1,458 s.
   The cause lies outside the project, and nothing was changed for it.
+* Release 3.0's setup margin at SS is +2.3 ps, on grid_tready into the skid
+  register's clock gate, against +20.2 ps in release 2.x, because the repair
+  after the tree gave that enable two gates where release 2.1 has one (run
+  61). The next paths are within +13 ps.
+* Release 3.0's clk insertion is 306.8 ps at SS, 13 ps over release 2.1's,
+  where the plan expected a small fall (run 58).
+* Release 3.0's SLVT share was 25.4% after placement, over the limit that the
+  final layout must meet, before the repair with the tree built took it to
+  15.61% (runs 58 and 62).
+* Release 3.0's macro channels rest on release 2.1's hold buffers, and its
+  own layout put 2 at one FIFO input where the FIFO channel allows 1 (run 58).
+* The IR trial read 3.95% on release 2.1's routed database, where sign-off
+  reads 2.42%, at one rail segment with a single via stack between slab banks
+  10 and 11. The cause of the difference was not found, so the trial is used
+  on placed databases only (run 60).
+* The congestion map comes from OpenROAD's own global route of the placed
+  DEF, and the overflow figures from the layout tool's (run 59).
+* make ci runs release 3.0's RTL and bench as release 2.2's, whose sources
+  they are, and runs release 3.0's own configuration's bench only in make
+  signoff.

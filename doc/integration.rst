@@ -348,14 +348,16 @@ on registers at the pins and does not pass through a macro.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views of the newest release, 2.1, into
-``build/g1200s/backend/handoff`` from its layout. ``make handoff-2.0``,
-``make handoff-1.1`` and ``make handoff-1.0`` build those of releases 2.0, 1.1
-and 1.0 from their own layouts into ``build/g1200/backend/handoff``,
-``build/eco/backend/handoff`` and ``build/backend/handoff``. Each checks its
-views, and ``make signoff`` runs each among the project's own checks. Table 9
-lists the files, which are the same for every release except the spare list,
-which only release 2.1 has.
+``make handoff`` builds the views of the newest release, 3.0, into
+``build/g1200c/backend/handoff`` from its layout. ``make handoff-2.2``,
+``make handoff-2.1``, ``make handoff-2.0``, ``make handoff-1.1`` and ``make
+handoff-1.0`` build those of the earlier releases from their own layouts into
+``build/g1200d/backend/handoff``, ``build/g1200s/backend/handoff``,
+``build/g1200/backend/handoff``, ``build/eco/backend/handoff`` and
+``build/backend/handoff``. Each checks its views, and ``make signoff`` runs
+each among the project's own checks. Table 9 lists the files, which are the
+same for every release except the spare list, which releases 2.1, 2.2 and 3.0
+have.
 
 .. table:: Table 9. Hand-off files
 
@@ -779,3 +781,50 @@ every other net was held as special wiring, and the wiring of the changed nets
 was spliced into the patched DEF. A later metal-only fix can take the same
 stage, flow/eco_dropped.tcl and its companions, with a new plan.
 
+
+17 Release 3.0
+==============
+
+Release 3.0 is release 2.2's function at 0.833 ns in a die of
+198.72 x 99.36 um (19,744 um2) for the smaller slot of a cost-reduced chip. It
+is not a drop-in for releases 1.x and 2.x: the outline, every pin's place and
+shape, the netlist, the layout and all hand-off views change, and the chip's
+floorplan must take the smaller slot. Each port stays on its edge and layer,
+and in release 1.0's order along that edge, so the chip's routes keep their
+topology. The function, the ports, the configuration ring with STATUS bit 5,
+the clocks, the port budgets and the scan chains (eight chains, chain 7 of
+257 flops) are those of release 2.2.
+
+Table 19 gives the pin positions of release 3.0, taken from its LEF abstract
+by make handoff (``grd_engine_pins.txt`` gives every pin). Positions are in
+um, along the west and east edges from the south end and along the north and
+south edges from the west end.
+
+.. table:: Table 19. Pins of release 3.0
+
+   ================ ====== ======================= =====================
+   Ports            Edge   Layers                  Span
+   ================ ====== ======================= =====================
+   sample_*         west   M4, M6                  33.76 to 64.62
+   grid_*           east   M4, M6                  30.40 to 64.62
+   clk              south  M7                      3.66
+   rst_n, ring_*    south  M5, M7                  13.40 to 24.73
+   scan_*           north  M5, M7                  1.12 to 170.51
+   VDD, VSS         north  M7 straps               and south edges
+   ================ ====== ======================= =====================
+
+The M7 supply straps keep release 2.x's pitch of 1.62 um and run to the north
+and south edges, where the chip's M7 grid meets them
+(signoff/grd_engine_compact_sources.toml gives the 478 strap ends). The
+power on the workload is 46.85 mW at SS and the IR drop 2.25% on VDD and
+2.35% on VSS with the grid fed there (run 61).
+
+17.1 Spare cells
+----------------
+
+Release 3.0 carries release 2.1's mix of 15 cells a cluster in 33 clusters,
+on 8 x 4 tiles of 24.84 um and beside the grid_tready tree, 63.03 um2 in all.
+``grd_engine_spares.txt`` of release 3.0's hand-off lists each spare with its
+cell, place and tie nets, and a fix by wires and vias follows the steps of
+section 15.2. The cluster names are those of release 2.1, but the places
+differ, so a fix planned on release 2.1 must be planned again on release 3.0.

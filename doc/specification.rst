@@ -617,9 +617,11 @@ hierarchy does not apply. Each release has its own configuration,
 signoff/grd_engine.toml for release 1.0, signoff/grd_engine_drop_clear.toml
 for release 1.1 (section 13), signoff/grd_engine_1200.toml for release 2.0
 (section 14), signoff/grd_engine_1200_spares.toml for release 2.1 (section
-15) and signoff/grd_engine_1200_dropped.toml for release 2.2 (section 16). The
-first two include the same limits and modes, the last three the grade's, and
-all five include the same setup of macros, corners and crossings. The sign-off configuration includes the specification's
+15), signoff/grd_engine_1200_dropped.toml for release 2.2 (section 16) and
+signoff/grd_engine_1200_compact.toml for release 3.0 (section 17). The first
+two include the same limits and modes, the next three the grade's, release
+3.0 the grade's with the die area goal of its smaller slot, and all six
+include the same setup of macros, corners and crossings. The sign-off configuration includes the specification's
 limits: the clocks by mode, the port budgets, drivers and loads, the planned
 cell count, the 3% IR-drop limit, M7 as the top routing and supply layer, the
 macros' power with the power corner at SS, and the goal of a sustained workload
@@ -634,8 +636,10 @@ orientation, routing layers, the absence of any M8, M9, V7 or V8 shape in the
 GDS and the LEF, and the hand-off constraints read in a plain timing session
 at SS, TT and FF. For release 2.1 they also hold the spare cells on every
 stage, their reach and their area (section 15), and for release 2.2 the
-spares that its ECO uses and the new chain order (section 16). make signoff
-runs them on the layout of each release.
+spares that its ECO uses and the new chain order (section 16). For release
+3.0 the floorplan check holds the fixed die and the 63% ceiling, and the spare
+checks run on its own stages (section 17). make signoff runs them on the
+layout of each release.
 
 12 RTL freeze
 =============
@@ -1083,3 +1087,146 @@ bench fails on each.
    ring reset   the flag is set by a drop and cleared only by the clear,  reset_ring
                 so ring_rst_n leaves it set
    ============ ========================================================= ==========================
+
+17 Release 3.0
+==============
+
+Release 3.0 is release 2.2's function at 0.833 ns in the smaller slot of a
+cost-reduced chip, which gives each of its eight engines 85% of the area of
+releases 1.x and 2.x. It is laid out afresh from synthesis in a 2:1 die of
+198.72 x 99.36 um (19,744 um2, within the slot's 19,829 um2), with spare cells
+in its base. It is not a drop-in. The ports keep their edges and their order
+along each edge, so the chip's routes to the clock spine, the distributor,
+the NoC port and the neighbouring engines keep their topology, but every pin
+moves. Releases 1.0 to 2.2 stay signed off and buildable as they are.
+
+17.1 Sources and synthesis
+--------------------------
+
+The RTL is exactly the set of sources that release 2.2's design file lists
+(1.0's files, with the ring from the copy that carries release 1.1's two
+patches and release 2.2's two), so STATUS bit 5 is an ordinary register. No
+RTL change was needed. Release 3.0 has a design file of its own and is
+synthesized with release 2.0's settings and aim into a folder of its own. At
+the first synthesis the netlist has 38,068 cells, and after placement 42,831
+(taps left out).
+
+17.2 Outline and utilization
+----------------------------
+
+The requirements ask for a starting utilization of 52%. Release 3.0 does not
+meet it. The netlist and macros take 11,760 um2 at placement entry, so 52%
+needs a core of about 22,600 um2, the old slot. The die area goal of the slot
+replaces the 52% figure for release 3.0 alone, and every other target holds as
+written.
+
+The row height is 0.27 um and the core margin 1.08 um, so a 2:1 die steps by
+0.27 um in height. 360 rows give 198.72 x 99.36 um, and 361 rows give
+199.26 x 99.63 um (19,852 um2), over the goal. The die is therefore fixed at
+360 rows of 3,640 sites, with a core of 196.56 x 97.2 um (19,106 um2), and
+not derived from a utilization figure. The starting utilization follows from
+it, 61.55% with the scan flops and taps, and the floorplan check holds it at
+most 63%, which leaves about 240 um2 for a register stage that a later layout
+may need.
+
+17.3 Bands
+----------
+
+The bands of section 6 stay in the order of the data flow, and their widths
+are derived again from the unit areas of release 3.0's netlist. The 16 slab
+macros keep two rows of eight along the north and south edges, since R0 and MY
+are their only orientations and three rows of 33.6 um do not fit in 97.2 um.
+All of the lost height falls on the band between the rows, which shrinks from
+37.56 um to 28.92 um.
+
+That band is given area back in width first. The slab block and the retire
+column are sized at the density of the whole die (0.475 at placement entry)
+rather than at that of the die outside the west band, so the bank pitch
+widens, and the west and centre bands give up the width. The macro channels
+are set by the hold buffers that release 2.1's routed layout placed at each
+macro input: at most 2 in front of a slab macro input and 1 in front of a
+table or FIFO macro input (Table 15), where releases 1.x and 2.x allowed five.
+The floorplan stage stops if the west and centre bands then fall below the
+width that their units need at the die's density, less the rounding of the
+channels to whole sites. Table 16 gives the bands.
+
+.. table:: Table 15. Hold buffers in front of macro inputs, release 2.1's routed layout
+
+   ==================== ======== ============= ============ =========
+   Macro                Inputs   Hold buffers  Mean         Largest
+   ==================== ======== ============= ============ =========
+   slab (16)            1,312    1,203         0.92         2
+   kernel table (2)     74       72            0.97         1
+   input FIFO (2)       109      86            0.79         1
+   ==================== ======== ============= ============ =========
+
+.. table:: Table 16. Bands of releases 2.1 and 3.0, floorplan stage
+
+   ================================ ================== ==================
+   Figure                           2.1                3.0
+   ================================ ================== ==================
+   core                             213.84 x 105.84 um 196.56 x 97.2 um
+   west band                        33.64 um           29.75 um
+   FIFO and table channels          6.17, 6.79 um      4.73, 4.29 um
+   centre band                      53.73 um           38.88 um
+   slab block                       113.54 um          115.26 um
+   slab channels (least)            11.66 um (6.04)    12.10 um (4.55)
+   retire column                    12.94 um           12.64 um
+   band between the slab rows       37.56 um high      28.92 um high
+   cell density, die and slab block 0.382, 0.425       0.475, 0.475
+   ================================ ================== ==================
+
+17.4 Pins
+---------
+
+The ports are those of release 2.2, on the same edges, layers and in the same
+order along each edge. The floorplan stage reads release 1.0's floorplan,
+whose pins every later release keeps, and places each pin at its position
+scaled to the shorter edge, snapped to its layer's track, past the pin before
+it and, on the north and south edges, clear of the M7 straps. clk stays at
+the southwest corner with the ring pins beside it, the sample pins at the
+middle of the west edge and the 525 grid pins on the east edge. The sign-off
+configuration holds the ports and their order on each edge against release
+1.0's final DEF.
+
+17.5 Power grid and clock
+-------------------------
+
+The scheme of section 7 stays, and its strap pitch was derived again from
+release 2.1's drop split by layer group. The IR trial of release 2.1's placed
+database (2.50% at 47.05 mW) lost 26% of its worst drop with the rails' (M1,
+V1, M2) resistance taken out, 73% with the via stacks and M5 straps', 21%
+with M6's and 73% with M7's. The M5 and M7 straps carry the current side by
+side, so the shares overlap. In 85% of the area the same power is 18% more
+current per um2 on the rails, the via stacks and M6, while each M5 and M7
+strap carries 9% more current over 8% less length. Scaled so, the shares
+give about 2.8%, under the 3% limit, so the pitch of 5.4 um on M5 and M6 and
+of 1.62 um on M7 is kept. Each M7 pitch keeps two gaps of 0.52 um (six free
+tracks) for the clock trunk and signals, and each M6 pitch about 70 of its 84
+tracks. The trial of release 3.0's placed database gave 2.42% on VDD and
+2.30% on VSS, with its worst point in the kernel evaluator near the middle of
+the west band, farthest from the feeds.
+
+The clock keeps the root buffer at the pin, the trunk with its non-default
+rule on M6 and M7 from the southwest corner to the die centre, the H-tree to
+eight taps and the macro clock pins on their nearest tap.
+
+17.6 Spares
+-----------
+
+The 2.1 mix of 15 cells a cluster is placed on a tile grid derived from the
+die: the fewest equal tiles of at most 27 um on a side, 8 x 4 tiles of
+24.84 um, with the SLVT clusters in the east column and beside the grid_tready
+tree. The 33 clusters take 63.03 um2, are added after global placement with
+their inputs tied and gates dont_touch, and leave the starting utilization
+unchanged. Every cell of the routed layout lies within 24.74 um of a cluster.
+
+17.7 Sign-off
+-------------
+
+signoff/grd_engine_1200_compact.toml includes the locked limits of the
+compact grade, which are the grade's with the die area goal of 19,829 um2, and
+no other limits file. Its frozen table starts from release 1.0's final DEF
+and keeps the ports and their order only, since the outline, the pin shapes'
+places and every cell change. The project's own checks run on release 3.0's
+build, the floorplan check with the fixed die and the 63% ceiling.
