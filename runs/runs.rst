@@ -73,6 +73,14 @@ macros. The records beside this file give the details.
    55   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         dropped_1200.rst
    56   make signoff, PASS     8       +20.2     0     +5.5   0        0     7,963.2     dropped_1200.rst
    57   release sign-off, PASS 8       +20.2     0     +5.5   0        0     7,963.2     dropped_1200.rst
+   58   detailed route         8       -0.0      0     +7.1   0        0     7,972.3     compact_1200.rst
+   59   global route trial     8       -6.4      -44   n/a    0        n/a   n/a         compact_1200.rst
+   60   IR trial, placed       4       n/a       n/a   n/a    n/a      n/a   n/a         compact_1200.rst
+   61   whole sign-off, FAIL   8       +2.3      0     +7.6   0        0     7,972.3     compact_1200.rst
+   62   own checks, PASS       8       n/a       n/a   n/a    n/a      n/a   n/a         compact_1200.rst
+   63   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         compact_1200.rst
+   64   make signoff, PASS     8       +2.3      0     +7.6   0        0     7,972.3     compact_1200.rst
+   65   release sign-off, PASS 8       +2.3      0     +7.6   0        0     7,972.3     compact_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -156,4 +164,25 @@ first 37 minutes of run 56, run 56 make signoff from a fresh clone beside the
 locked copy of all five releases, and run 57 the sign-off command's release
 run of release 2.2 on its build. Row 56 gives release 2.2's figures, and
 releases 1.0 to 2.1 repeated theirs.
+
+Runs 58 to 62 are release 3.0, the grade in the smaller outline, in the
+working build folder. Run 58 is its layout from synthesis to the views, in
+which releases 1.0 and 2.1 were rebuilt with the changed shared scripts and
+gave byte for byte their earlier final DEFs. Run 59 is the global route trial
+on the placed databases of releases 3.0 and 2.1 (row 59 gives 3.0's timing
+at global route, from the layout tool's estimate), run 60 the IR trial on the
+placed database of release 3.0 and the split by layer on release 2.1, run 61
+the sign-off command on run 58's layout, whose only failure was the record
+check with no row yet, and run 62 the project's own checks with their bad
+inputs. compact_1200.png is the picture of run 58's layout,
+compact_1200_placed.png the placed picture and compact_1200_congestion.png
+the congestion map of the trial, each reduced to 800 pixels wide.
+
+Runs 63 to 65 are the release of release 3.0. Run 63 is make ci in a clean
+clone at the release commit, in three streams beside the layouts of run 64
+(an earlier commit's make ci in two streams took 20 min 58 s), run 64 make
+signoff from a fresh clone beside the locked copy of all six releases at the
+release commit, and run 65 the sign-off command's release run of release 3.0
+on its build. Row 64 gives release 3.0's figures, and releases 1.0 to 2.2
+repeated theirs.
 

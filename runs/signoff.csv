@@ -27,6 +27,20 @@ grd_engine_1200,setup_slack_ns,0.02307
 grd_engine_1200,synth_cells,38264
 grd_engine_1200,timed_endpoints,43516
 grd_engine_1200,wire_length_um,351203
+grd_engine_1200_compact,bench_sample_rate_pct,96.2
+grd_engine_1200_compact,cell_area_um2,7972.27
+grd_engine_1200_compact,core_area_um2,19105.6
+grd_engine_1200_compact,die_area_um2,19744.8
+grd_engine_1200_compact,excepted_endpoints,684
+grd_engine_1200_compact,exceptions,18
+grd_engine_1200_compact,hold_slack_ns,0.007577
+grd_engine_1200_compact,max_delays_ns,1.833
+grd_engine_1200_compact,period_ns,0.833
+grd_engine_1200_compact,power_mw,46.8531
+grd_engine_1200_compact,setup_slack_ns,0.002311
+grd_engine_1200_compact,synth_cells,38068
+grd_engine_1200_compact,timed_endpoints,43520
+grd_engine_1200_compact,wire_length_um,350702
 grd_engine_1200_dropped,bench_sample_rate_pct,96.2
 grd_engine_1200_dropped,cell_area_um2,7963.2
 grd_engine_1200_dropped,core_area_um2,22632.8
