@@ -88,3 +88,11 @@ SIM_FOUR_STATE = $(POPPY) sim --threads $(TOOL_THREADS) --timescale $(1) -DGRD_L
 
 # Four-state runs of a gate-level netlist: top and sources
 SIM_NETLIST = $(POPPY) sim --threads $(TOOL_THREADS) -nospecify --top $(1) $(2)
+
+# Two-state build of a gate-level bench that traces to SAIF where its sources
+# call $dumpfile: top, timescale, build folder and sources. The binary is
+# the folder's V<top>.
+SIM_ACTIVITY_BUILD = $(POPPY) verilate --binary --timing --trace-saif --trace-underscore \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+    --x-initial unique --x-assign unique -j $(TOOL_THREADS) \
+    --timescale $(2) --top-module $(1) -Mdir $(3) $(4)
