@@ -103,6 +103,8 @@ include tools/tools.mk
 -include checks/scan.mk
 -include checks/spares.mk
 -include tb/tb.mk
+-include flow/power.mk
+-include flow/rails.mk
 
 # ============================================================================
 # Synthesis
@@ -245,6 +247,8 @@ SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-s
 ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
 GRADE_OWN_CHECKS   := grade-check-sources grade-check-floorplan grade-check-clock grade-check-vt \
                       grade-check-stack-views handoff-2.0 grade-check-scan-routed grade-bench-four-state
+# Reports on the routed layouts of releases 2.1 and 3.0, with their bad inputs
+REPORT_STEPS       := power-groups check-power-groups-cases rail-channels check-rail-channels-cases
 SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-clock spare-check-vt \
                       spare-check-stack-views handoff-2.1 spare-check-scan-routed $(SPARE_CHECKS)
 
@@ -286,6 +290,9 @@ signoff:
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed compact-sign-off"; \
 	for check in $(COMPACT_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for step in $(REPORT_STEPS); do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "make signoff: every other step passed; open in tb/pending:$$open"; exit 0; fi; \
