@@ -786,7 +786,7 @@ stage, flow/eco_dropped.tcl and its companions, with a new plan.
 ==============
 
 Release 3.0 is release 2.2's function at 0.833 ns in a die of
-198.72 x 99.36 um (19,744 um2) for the smaller slot of a cost-reduced chip. It
+198.72 x 99.36 um (19,745 um2) for the smaller slot of a cost-reduced chip. It
 is not a drop-in for releases 1.x and 2.x: the outline, every pin's place and
 shape, the netlist, the layout and all hand-off views change, and the chip's
 floorplan must take the smaller slot. Each port stays on its edge and layer,

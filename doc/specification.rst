@@ -1094,7 +1094,7 @@ bench fails on each.
 Release 3.0 is release 2.2's function at 0.833 ns in the smaller slot of a
 cost-reduced chip, which gives each of its eight engines 85% of the area of
 releases 1.x and 2.x. It is laid out afresh from synthesis in a 2:1 die of
-198.72 x 99.36 um (19,744 um2, within the slot's 19,829 um2), with spare cells
+198.72 x 99.36 um (19,745 um2, within the slot's 19,829 um2), with spare cells
 in its base. It is not a drop-in. The ports keep their edges and their order
 along each edge, so the chip's routes to the clock spine, the distributor,
 the NoC port and the neighbouring engines keep their topology, but every pin

@@ -113,7 +113,7 @@ ns. Run 24 is the grade's own build, with synthesis aimed at 1.0 ns and the
 pins copied from release 1.0. Run 25 is make signoff from a fresh clone of all
 three releases, and run 26 the sign-off command's release run of release 2.0
 on its build. grade_1200.png is the picture of run 25's routed grade that the
-finish stage draws, reduced to 800 pixels wide, and the README shows it.
+finish stage draws, reduced to 800 pixels wide.
 
 Runs 27 to 33 followed the mend of the testbench, which changed no layout. Run
 27 is the testbench's runs at RTL on the three releases, with the probes and
