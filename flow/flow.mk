@@ -177,8 +177,10 @@ $(FLOW_DIR)/trial_congestion.png: $(FLOW_DIR)/reports/trial_summary.txt $(FLOW_D
 
 # Static IR drop of the placed database, fed at the M7 strap ends, with each
 # layer group's share. The cells' power is scaled so that, with the macros at
-# the specification's figures, the block draws the workload's power of the
-# grade's sign-off.
+# the specification's figures and the clock drivers at their clock's
+# activity, the block draws the workload's power of the grade's sign-off.
+# The power is found with the Liberty views and solved in a second run
+# without them, since the solver would add their power to the power set.
 TRIAL_IR_POWER_MW ?= 47.05
 TRIAL_IR_MACRO_MW ?= fakeregfile_128x64 1.8 fakeram7_64x28 0.6 fakeregfile_32x46 0.6
 TRIAL_IR_LIBS      = $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
@@ -187,9 +189,35 @@ TRIAL_IR_LIBS      = $(foreach vt,LVT SLVT RVT,$(filter-out %FAKE.lib,$(wildcard
 .PHONY: trial-ir
 trial-ir: $(FLOW_DIR)/reports/trial_ir.txt
 
+TRIAL_IR_LEFS  = $(TECH_LEF) $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
+TRIAL_IR_POWER = $(FLOW_DIR)/reports/trial_ir.power.tsv
+
 $(FLOW_DIR)/reports/trial_ir.txt: $(FLOW_DIR)/placed.def flow/trial_ir.tcl $(SDC_FUNC) $(DERIVED_MACRO_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs
-	IR_DEF=$< IR_OUT=$@ IR_LEFS="$(TECH_LEF) $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)" \
+	IR_PHASE=power IR_DEF=$< IR_LEFS="$(TRIAL_IR_LEFS)" IR_POWER_FILE=$(TRIAL_IR_POWER) \
 	    IR_LIBS="$(TRIAL_IR_LIBS)" IR_SDC=$(SDC_FUNC) IR_RC=$(SET_RC_TCL) IR_MACRO_MW="$(TRIAL_IR_MACRO_MW)" \
-	    IR_POWER_MW=$(TRIAL_IR_POWER_MW) IR_VOLTS=0.63 IR_THREADS=4 \
+	    IR_POWER_MW=$(TRIAL_IR_POWER_MW) IR_THREADS=4 \
+	    $(OPENROAD) -exit -no_splash flow/trial_ir.tcl 2>&1 | tee $(FLOW_DIR)/logs/trial_ir_power.log
+	IR_PHASE=solve IR_DEF=$< IR_LEFS="$(TRIAL_IR_LEFS)" IR_POWER_FILE=$(TRIAL_IR_POWER) IR_OUT=$@ \
+	    IR_VOLTS=0.63 IR_THREADS=4 \
 	    $(OPENROAD) -exit -no_splash flow/trial_ir.tcl 2>&1 | tee $(FLOW_DIR)/logs/trial_ir.log
+
+# Each bad power file must stop the solve with the message that its file
+# names. The solve reads the power file before the layout, so the small
+# layout of the rail case stands in for a placed one.
+.PHONY: check-trial-ir-cases
+check-trial-ir-cases: flow/trial_ir.tcl
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in tests/cases/trial_ir_*.tsv; do \
+	    name=$$(basename $$case .tsv); \
+	    expected=$$(sed -n 's/^. The check fails with: //p' $$case); \
+	    test -n "$$expected" || { echo "$$name: FAIL the case names no expected failure"; exit 1; }; \
+	    if IR_PHASE=solve IR_DEF=tests/cases/rails_no_stacks.def IR_LEFS="$(TECH_LEF)" IR_POWER_FILE=$$case \
+	        IR_OUT=$(FLOW_DIR)/cases/$$name.txt IR_VOLTS=0.63 IR_THREADS=1 \
+	        $(OPENROAD) -exit -no_splash flow/trial_ir.tcl > $(FLOW_DIR)/cases/$$name.log 2>&1; then \
+	        echo "$$name: FAIL the trial passed a bad power file"; exit 1; \
+	    fi; \
+	    grep -F "trial_ir: $$case $$expected" $(FLOW_DIR)/cases/$$name.log \
+	        || { cat $(FLOW_DIR)/cases/$$name.log; echo "$$name: FAIL the trial stopped, but not on '$$expected'"; exit 1; }; \
+	    echo "$$name: fails on '$$expected', as it must"; \
+	done
