@@ -333,8 +333,17 @@ weaknesses of the releases stay, with the runs that show them (runs/runs.rst):
   own layout put 2 at one FIFO input where the FIFO channel allows 1 (run 58).
 * The IR trial read 3.95% on release 2.1's routed database, where sign-off
   reads 2.42%, at one rail segment with a single via stack between slab banks
-  10 and 11. The cause of the difference was not found, so the trial is used
-  on placed databases only (run 60).
+  10 and 11 (run 60). The solver had added the Liberty views' power to the
+  power set, so the trial solved about 76.5 mW for 47.05 mW. The mended trial
+  reads 2.35% there, 1.50% on release 2.1's placed database and 1.44% on
+  release 3.0's, and the layer shares behind row CO-8 rest on the old
+  figures, which only leaves the strap pitch more margin (run 69).
+* The power grid leaves 102 of 126 VDD rails and 120 of 128 VSS rails in the
+  channels between slab banks 10 and 11 and 2 and 3 of releases 2.1 and 2.2
+  with one via stack (release 2.0 has the same grid stage and was not read), and the ends of cut rail segments in every release up
+  to 5.5 um from a stack, twice the open core's 2.7 um (run 68). No released
+  layout changes, and the change that a new layout takes is in the
+  specification, section 7.
 * The congestion map comes from OpenROAD's own global route of the placed
   DEF, and the overflow figures from the layout tool's (run 59).
 * make ci runs release 3.0's RTL and bench as release 2.2's, whose sources

@@ -314,16 +314,89 @@ chip's grid up to the feed points adds to it, so the chip sizes its own grid
 from its own share of the budget, for eight engines that draw about 500 mA
 together.
 
+8.1 Power by group and at idle
+------------------------------
+
+Table 8 splits the power of releases 2.1 and 3.0, the two products, on their
+routed databases (make power-groups, run 66). The activity is that of the
+testbench's workload run on each routed netlist, traced over the whole run
+(20.41 us, as sign-off's power takes it), and the power is taken at SS with
+the hand-off SPEF and the cells' SS views. The clk tree is traced from the
+clk pin through buffers, inverters, delay cells and clock gates. A cell
+behind a clock gate counts as behind the gates, and the gates themselves
+count ahead of them. The groups other than leakage hold internal and
+switching power, and the hold buffers are the repair's, apart from the
+combinational logic. The macros draw their specified 1.8 and 0.6 mW, and
+their views carry no power of their own, so the macro row and the totals are
+estimates.
+
+.. table:: Table 8. Power by group on the workload, SS, run 66 (mW)
+
+   ===================================== ============ ============
+   Group                                 Release 2.1  Release 3.0
+   ===================================== ============ ============
+   macros (estimate)                     31.39        31.37
+   clk tree ahead of the clock gates     2.71         2.75
+   clk tree behind the clock gates       1.57         1.55
+   ring_clk tree                         0.01         0.01
+   registers                             5.26         5.24
+   combinational logic                   4.50         4.40
+   hold buffers                          0.28         0.30
+   leakage of the cells                  1.38         1.30
+   total of the session                  47.11        46.92
+   sign-off power (runs 64 and 65)       47.05        46.85
+   ===================================== ============ ============
+
+The session reads 0.07 mW (0.15%) more than sign-off in both releases. With
+the parasitics that sign-off extracted in place of the hand-off SPEF, the
+switching power agrees within 0.003 mW and the total reads 0.09 mW less than
+sign-off's (run 67), so the hand-off SPEF carries about 3% more switching
+power than sign-off's extraction. The remaining 0.08 mW is internal power
+of the clk tree, 10% under sign-off's in the session. Sign-off's copies of
+the sequential views, which drop a condition on the clock gate's arc, gave
+the same figures, and the cause of that remainder was not found.
+
+Table 9 gives an engine at idle. It is configured (table loaded, planes
+set), both clocks run, and it receives no samples and no ring packets. The
+activity comes from a simulated idle stretch, the last 250 clk cycles of the
+same workload run (208 ns), after the run is stopped and the registers are
+read, with the clock gates in the state that the RTL leaves them without
+traffic. The macros have no idle figure in the specification, which gives
+their power at full load only, so the table leaves them out and the chip
+must add their clock and leakage power. Every idle figure is an estimate.
+
+.. table:: Table 9. Idle power of one engine without the macros, SS, run 66 (mW)
+
+   ===================================== ============ ============
+   Group                                 Release 2.1  Release 3.0
+   ===================================== ============ ============
+   clk tree ahead of the clock gates     2.62 (54%)   2.66 (55%)
+   clk tree behind the clock gates       0.00         0.00
+   ring_clk tree                         0.01         0.01
+   registers on ungated clocks           0.94 (19%)   0.94 (19%)
+   combinational logic and hold buffers  0.00         0.00
+   leakage of the cells                  1.31 (27%)   1.23 (25%)
+   total without the macros              4.87         4.84
+   ===================================== ============ ============
+
+At idle the tree ahead of the gates (610 cells in release 2.1 and 669 in
+release 3.0, 115 of them clock gates), which switches every cycle, and about
+1,010 registers whose clock no gate stops (the slab banks'
+address and valid stages, the input FIFO's beat register and the ring
+registers) take three quarters of the power, and leakage the rest. Eight
+engines draw about 375 mW on the workload at SS (600 mA at 0.63 V) and about
+39 mW at idle without the macros.
+
 9 Floorplan, stack and macros
 =============================
 
 The abstract blocks M1 to M7 over the whole die, so the chip routes nothing over
 the block, and the block holds no shape on V7, M8, V8 or M9. The seven-layer
-stack has no M8 or M9 at all. Table 8 gives the SRAM macros inside the block,
+stack has no M8 or M9 at all. Table 10 gives the SRAM macros inside the block,
 which the GDS holds as empty cells (section 11). Their halos are inside the
 block and need no keep-out at the chip.
 
-.. table:: Table 8. SRAM macros
+.. table:: Table 10. SRAM macros
 
    ===================== ===== =========== ============= ==========================================
    Macro                 Count Orientation Size (um)     Place
@@ -355,11 +428,11 @@ handoff-1.0`` build those of the earlier releases from their own layouts into
 ``build/g1200d/backend/handoff``, ``build/g1200s/backend/handoff``,
 ``build/g1200/backend/handoff``, ``build/eco/backend/handoff`` and
 ``build/backend/handoff``. Each checks its views, and ``make signoff`` runs
-each among the project's own checks. Table 9 lists the files, which are the
+each among the project's own checks. Table 11 lists the files, which are the
 same for every release except the spare list, which releases 2.1, 2.2 and 3.0
 have.
 
-.. table:: Table 9. Hand-off files
+.. table:: Table 11. Hand-off files
 
    ============================= ================================================================
    File                          Content
@@ -402,11 +475,11 @@ their register has no clock gate and is kept. It arrives 30.3 ps (SS) before
 the mean, because no ring_clk register arrives nearer it. The header of each
 file names the registers and their arrivals.
 
-Table 10 gives the checks that ``make handoff`` runs and their results in
+Table 12 gives the checks that ``make handoff`` runs and their results in
 run 15. The whole target took 3 min 14 s at two threads in that run, measured
 from the times of its first and last files.
 
-.. table:: Table 10. Checks of the hand-off views
+.. table:: Table 12. Checks of the hand-off views
 
    ========================= ===============================================================
    Check                     Result
@@ -438,11 +511,11 @@ installed flow. Against another installed kit it runs as::
     tclsh tech/derive_stack.tcl -platform KIT/asap7 -out OUT
 
 where KIT/asap7 holds the kit's ``lef/``, ``KLayout/``, ``setRC.tcl``,
-``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``. Table 11 gives what it
+``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``. Table 13 gives what it
 writes into OUT. Every other file of the kit is linked, so that OUT serves as
 the platform folder of the flow.
 
-.. table:: Table 11. Derived technology files
+.. table:: Table 13. Derived technology files
 
    ================================= =============================================
    File                              Content
@@ -474,12 +547,12 @@ LEF abstract, the outline and the supply pins are therefore those of release
 SPEF and the timing models are new, and the chip must take all of them from
 the same release.
 
-Table 12 gives the figures of the views that changed, at SS, TT and FF, from
+Table 14 gives the figures of the views that changed, at SS, TT and FF, from
 ``grd_engine_views.txt`` of each release. Every other arc of the ring_clk,
 ring_rst_n and rst_n ports moved by 0.7 ps at most, and the clk arcs not at
 all.
 
-.. table:: Table 12. Port timing that release 1.1 changes, in ps
+.. table:: Table 14. Port timing that release 1.1 changes, in ps
 
    ====================== ========================= ========================= =========================
    Port, arc              SS (1.0, 1.1)             TT (1.0, 1.1)             FF (1.0, 1.1)
@@ -522,12 +595,12 @@ new netlist's unit areas, so the macro layouts are merged at the places that
 The figures below come from the release of release 2.0: run 36, ``make
 signoff`` in a fresh clone at its release commit, whose views they are, and run
 37, the sign-off command's release run on that build (runs/runs.rst). They
-equal those of run 25, the first build of the grade. Table 13 gives the port
+equal those of run 25, the first build of the grade. Table 15 gives the port
 timing of the models beside release 1.0's, in ps, as the worst over the ports
 of each row at the smallest slew and load of each table
 (``grd_engine_views.txt``).
 
-.. table:: Table 13. Port timing of the models, release 1.0 and 2.0, in ps
+.. table:: Table 15. Port timing of the models, release 1.0 and 2.0, in ps
 
    ====================== ========================= ========================= =========================
    Port, arc              SS (1.0, 2.0)             TT (1.0, 2.0)             FF (1.0, 2.0)
@@ -548,10 +621,10 @@ that repair gave it at 0.833 ns. The grid port's clock to output and its wire
 to the block must fit in 833 ps less the setup arc, and the same holds for the
 distributor against sample_*.
 
-Table 14 gives the clock, power and IR figures of both releases (make
+Table 16 gives the clock, power and IR figures of both releases (make
 check-clock, sign-off power and ir).
 
-.. table:: Table 14. Clock, power and IR drop, release 1.x and 2.0
+.. table:: Table 16. Clock, power and IR drop, release 1.x and 2.0
 
    ==================================== ======================= =======================
    Figure                               1.x (runs 36, 38, 39)   2.0 (runs 36, 37)
@@ -586,9 +659,9 @@ them from release 2.1 together.
 
 The figures below come from run 42, the sign-off command on release 2.1's
 configuration in the working checkout, and from run 44, the project's own
-checks on the same layout. Table 15 gives them beside those of release 2.0.
+checks on the same layout. Table 17 gives them beside those of release 2.0.
 
-.. table:: Table 15. Figures of release 2.0 and 2.1
+.. table:: Table 17. Figures of release 2.0 and 2.1
 
    ==================================== ======================= =======================
    Figure                               2.0 (runs 36, 37)       2.1 (runs 42, 44)
@@ -629,10 +702,10 @@ Those whose centre fell on a macro or its halo stand on the nearest free
 sites, t60 and t63 up to 7.59 um away in the channel at x = 183 um. Cluster
 tready stands at the centre of the cells that grid_tready drives. No further
 cluster was needed to reach every cell. Every standard cell lies within
-26.97 um (Manhattan) of a cluster, against a limit of 30 um, and Table 16 gives
+26.97 um (Manhattan) of a cluster, against a limit of 30 um, and Table 18 gives
 the clusters of the likeliest fix sites (run 44).
 
-.. table:: Table 16. Clusters of the likeliest fix sites, run 44
+.. table:: Table 18. Clusters of the likeliest fix sites, run 44
 
    ================================ ========================= ==========================
    Logic                            Nearest cluster           Clusters serving its cells
@@ -720,10 +793,10 @@ release 2.1's and release 2.2 is a drop-in for releases 2.1, 2.0 and 1.x. The
 netlist, GDS, SPEF and timing models change with the new wires, and the chip
 must take them from release 2.2 together.
 
-Table 17 gives release 2.2's figures beside release 2.1's. The clk domain is
+Table 19 gives release 2.2's figures beside release 2.1's. The clk domain is
 unchanged, since the changed nets lie in the ring domain.
 
-.. table:: Table 17. Figures of release 2.1 and 2.2
+.. table:: Table 19. Figures of release 2.1 and 2.2
 
    ==================================== ======================= =======================
    Figure                               2.1 (runs 42, 44)       2.2 (runs 51, 53)
@@ -743,9 +816,9 @@ unchanged, since the changed nets lie in the ring domain.
 
 The ECO used 19 spares of clusters t00, t10 and t01, the three nearest the
 DROP_COUNT flops and the ring output register. The hand-off spare list of
-release 2.2 marks each as used, with its function, and Table 18 counts them.
+release 2.2 marks each as used, with its function, and Table 20 counts them.
 
-.. table:: Table 18. Spares used by release 2.2, run 48
+.. table:: Table 20. Spares used by release 2.2, run 48
 
    ======= ========================================== =============================================
    Cluster Used                                       Function
@@ -795,12 +868,12 @@ topology. The function, the ports, the configuration ring with STATUS bit 5,
 the clocks, the port budgets and the scan chains (eight chains, chain 7 of
 257 flops) are those of release 2.2.
 
-Table 19 gives the pin positions of release 3.0, taken from its LEF abstract
+Table 21 gives the pin positions of release 3.0, taken from its LEF abstract
 by make handoff (``grd_engine_pins.txt`` gives every pin). Positions are in
 um, along the west and east edges from the south end and along the north and
 south edges from the west end.
 
-.. table:: Table 19. Pins of release 3.0
+.. table:: Table 21. Pins of release 3.0
 
    ================ ====== ======================= =====================
    Ports            Edge   Layers                  Span

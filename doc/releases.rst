@@ -219,6 +219,8 @@ Beside those of release 2.1, these weaknesses are known:
 * The setup and hold of the new paths and scan hops come from the layout
   tool's timer, since the sign-off command reports the worst path of each mode
   and corner only.
+* The ECO keeps release 2.1's power grid, with its one-stack channel rails
+  (section 3.4).
 
 3 Release 2.1
 =============
@@ -321,6 +323,12 @@ Beside those of release 2.0, these weaknesses are known:
   later runs than in earlier ones, for a cause outside the project (Run
   record: release 2.1, spare cells, section 5). The sign-off runs of run 46
   took 20 to 23 minutes each.
+* The power grid leaves 102 of the 126 VDD rails and 120 of the 128 VSS
+  rails in the channels between slab banks 10 and 11 and between banks 2 and
+  3 with one via stack from M5, and the ends of cut rail segments up to
+  5.5 um from a stack, against 2.7 um between two stacks (run 68). The
+  sign-off IR drop of 2.42% includes them. The change that a new layout takes
+  is given in the Trierarch-GRD specification, section 7.
 
 4 Release 2.0
 =============

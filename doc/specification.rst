@@ -376,6 +376,44 @@ draw exactly 1.5 mW (slab) and 0.5 mW (others) at full load, 26 mW in all.
 Timing arcs and pins are unchanged. Power and IR drop are taken at SS, like every
 other target.
 
+Every macro and its halo cut the follow-pin rails, so the channels between
+the slab macros, between the FIFO and table macros, and the strips between a
+macro and the core edge carry short rail segments. The power grid script
+places a via stack from M2 to M5 wherever an M5 strap crosses a rail and the
+stack's M2 pad fits on it. Between two stacks of one segment no point of a
+rail is then farther than 2.7 um (half the M5 pitch) from a stack, as in the
+open core, but the farthest point of a cut segment is its end, up to 5.5 um
+from a stack, and a channel of 10.5 um can hold a single stack. In release
+2.1 (and release 2.2, which keeps its grid) 102 of the 126 VDD rails and 120
+of the 128 VSS rails in the channels between slab banks 10 and 11 and
+between banks 2 and 3 have one stack, because the stack of the strap 0.1 um
+inside the channel edge would overhang the rail end by 2 nm and is left out.
+Release 2.0 has the same grid stage, and its routed DEF was not read.
+Release 3.0 has at least two stacks on 95% of its channel rails. Table 6 gives
+the cut segments of both releases by stack count and by the largest distance
+to a stack (make rail-channels, run 68).
+
+.. table:: Table 6. Cut rail segments by stacks from M5 and by the farthest point, run 68
+
+   ================================ ============ ============ ============ ============
+   Figure                           2.1, VDD     2.1, VSS     3.0, VDD     3.0, VSS
+   ================================ ============ ============ ============ ============
+   channel segments                 530          539          542          553
+   with one stack                   128          147          26           27
+   with two or more stacks          402          392          516          526
+   farthest point over 5.4 um       102          0            0            105
+   largest distance to a stack      5.50 um      5.32 um      5.19 um      5.48 um
+   edge segments (macro to core)    384          390          360          362
+   with one stack                   66           67           66           67
+   largest distance to a stack      5.24 um      5.53 um      5.12 um      5.11 um
+   ================================ ============ ============ ============ ============
+
+No released layout changes for this. In a new layout the power grid script
+will place a stack within 0.5 um of each end of every cut rail segment, and
+will lengthen the rail or add a short M5 strap inside the channel edge where
+no strap crosses there, so that no point of a channel rail is farther from a
+stack than in the open core.
+
 8 Clock tree
 ============
 
@@ -393,10 +431,10 @@ macro clock pins included.
 9 Budgets
 =========
 
-Table 6 gives the budgets at SS (0.63 V, 100 C) with 5% OCV. The macros have
+Table 7 gives the budgets at SS (0.63 V, 100 C) with 5% OCV. The macros have
 typical-only views, so their figures carry a 10% derate and are estimates.
 
-.. table:: Table 6. Budgets
+.. table:: Table 7. Budgets
 
    ============================== ============================================================
    Item                           Budget
@@ -430,13 +468,13 @@ own share. The chip's grid above M7 takes its own share of the chip's budget.
 
 The reference model is bit-exact and comes from this document and the interface
 description. The testbench is self-checking, drives only the ports and checks
-every grid beat against the model. Its runs are listed in Table 7, where a run
+every grid beat against the model. Its runs are listed in Table 8, where a run
 appears once more for each reset or conflict case that it checks. Rows marked
 1.1 are checks of the testbench of release 1.1, and their cases a to h are
 those of section 13. Rows marked 2.2 are checks of the testbench of release
 2.2 (section 16).
 
-.. table:: Table 7. Testbench runs
+.. table:: Table 8. Testbench runs
 
    =============== ===========================================================================
    Run             Content
@@ -577,7 +615,7 @@ predicted change is at the first clk edge after that edge. The stop offset is
 counted in clk cycles from the edge before it, which drives the status word
 onto ring_in. Its window is six offsets either side of the nearest whole number
 of clk cycles in a ring cycle, 4 to 16 at 1 ns and 6 to 18 at 0.833 ns, so the
-gap is found with the same offsets to spare at each period. Table 8 gives what
+gap is found with the same offsets to spare at each period. Table 9 gives what
 the runs printed at 1 ns (release 1.0) and at 0.833 ns (release 2.0), which was
 the same in the two-state and the four-state simulator (make bench and make
 bench-four-state) at 1 ns. The four-state simulator keeps the time step of the
@@ -585,9 +623,9 @@ testbench's files, 1 ps, which makes each half period of clk 0.417 ns and the
 period 0.834 ns. The bench measures it, and ring_clk then drifts -8 ps a ring
 cycle. Only the bench's own phases differ there (0.485 ns in the reset_clk run,
 0.185 ns in the edges run); the phases set, the outcomes and the offsets are
-those of Table 8.
+those of Table 9.
 
-.. table:: Table 8. Sweeps at four ring_clk phases
+.. table:: Table 9. Sweeps at four ring_clk phases
 
    ======== ================= ============================ ============ =====================
    clk      ring_clk after    TABLE outcome changes        Predicted    Stop meets tlast
@@ -647,10 +685,10 @@ layout of each release.
 The RTL is frozen at L = 8 from the commit that adds this section. A later
 change to rtl/ needs a reason from a sign-off report, a review finding or a
 failing test, and its commit names that reason. The outline is frozen with the
-RTL. The floorplan script builds exactly the rows and sites of Table 9 and
+RTL. The floorplan script builds exactly the rows and sites of Table 10 and
 stops if the starting utilization leaves 52% +- 0.5%.
 
-.. table:: Table 9. Frozen outline
+.. table:: Table 10. Frozen outline
 
    ============ ============ ============= ============= ==========================
    Outline      Width        Height        Area          Rows and sites
@@ -682,10 +720,10 @@ is taken. The decoder counts a drop only at a header or at a word after a status
 word, never between a packet's data word and its status word, so the data word
 holds every drop counted before the clear, and a drop counted later starts from
 zero. The outcome of each case is given in the interface description, sections
-5.3 and 5.4. Table 10 lists the cases that the testbench of release 1.1 checks,
-and Table 7 gives the runs that check them.
+5.3 and 5.4. Table 11 lists the cases that the testbench of release 1.1 checks,
+and Table 8 gives the runs that check them.
 
-.. table:: Table 10. Release 1.1 cases
+.. table:: Table 11. Release 1.1 cases
 
    ==== ============================================================= =================================================
    Case Packet                                                        Outcome
@@ -770,9 +808,9 @@ mode by constraints/grd_engine_1200_func.sdc and the shift mode by the shift
 constraints of release 1.0, and holds release 1.0's ports, pins, pin order and
 outline in its frozen table.
 
-Table 11 gives the budgets at SS that change with the period.
+Table 12 gives the budgets at SS that change with the period.
 
-.. table:: Table 11. Budgets at 0.833 ns, SS
+.. table:: Table 12. Budgets at 0.833 ns, SS
 
    ============================================ ============ ============
    Item                                         1.0 ns       0.833 ns
@@ -879,13 +917,13 @@ at x = 183 um, t50 and t53 by 6.24 um, t40 and t43 by 4.83 um, t30 and t33 by
 15.2 Cells and tie-off
 ----------------------
 
-Each cluster holds the 15 cells of Table 12. Each function takes the size that
+Each cluster holds the 15 cells of Table 13. Each function takes the size that
 the design uses most, and the flops are SDFHx1, the design's own scan flop.
 The gates are LVT in clusters t00 to t63 and SLVT in t70 to t73 and tready,
 which serve the retire unit's stream control, since a metal-only change cannot
 swap a threshold later. The flops and the tie cells are LVT in every cluster.
 
-.. table:: Table 12. Cells of a spare cluster
+.. table:: Table 13. Cells of a spare cluster
 
    ============ ============= ======================== ========================================
    Cells        Cell          Inputs tied to           Use
@@ -981,14 +1019,14 @@ starting utilization to release 2.0's on the placed database. In run 44 each
 passed, with 495 spares and a largest distance of 26.97 um on the clock tree,
 routed and final databases (26.98 um placed).
 
-Table 13 gives the bad inputs of these rules, each of which must fail its
+Table 14 gives the bad inputs of these rules, each of which must fail its
 check with the line given, and each did in run 44. make
 spare-check-spares-cases runs the first seven on copies of the placed layout,
 or of the final one for the clock check. The last leaves ring_clk undefined, and the hand-off constraint check of every
 release runs it, so that the rule for unused spare flops is seen to pass no
 other register without a clock.
 
-.. table:: Table 13. Bad inputs of the spare checks
+.. table:: Table 14. Bad inputs of the spare checks
 
    ========================= ==================== ===============================================================
    Bad input                 Check                Line of the failure
@@ -1048,7 +1086,7 @@ copy of the clk-domain state reaches it.
 
 The RTL and testbench changes are two patches, applied after those of release
 1.1 to a copy of the sources of its own, so that releases 1.1, 2.0 and 2.1 are
-built from unchanged sources. The rows of Table 7 marked 2.2 give the checks,
+built from unchanged sources. The rows of Table 8 marked 2.2 give the checks,
 which go into existing runs. The testbench expects bit 5 at every READ of
 STATUS from the count that it expects. A WRITE to DROP_COUNT cut short before
 its status word is itself a counted drop, so there the flag shows nothing of
@@ -1070,11 +1108,11 @@ the cells added, removed, resized and moved to 0. The run record of release
 2.2 gives the stage and its figures.
 
 A random draw of mutants may miss the flag's logic, so the sign-off
-configuration of release 2.2 lists the deliberate faults of Table 14, each a
+configuration of release 2.2 lists the deliberate faults of Table 15, each a
 patch applied on top of the copy, and its faults check passes only if the
 bench fails on each.
 
-.. table:: Table 14. Faults of release 2.2
+.. table:: Table 15. Faults of release 2.2
 
    ============ ========================================================= ==========================
    Fault        Change                                                    Checked in
@@ -1145,12 +1183,12 @@ rather than at that of the die outside the west band, so the bank pitch
 widens, and the west and centre bands give up the width. The macro channels
 are set by the hold buffers that release 2.1's routed layout placed at each
 macro input: at most 2 in front of a slab macro input and 1 in front of a
-table or FIFO macro input (Table 15), where releases 1.x and 2.x allowed five.
+table or FIFO macro input (Table 16), where releases 1.x and 2.x allowed five.
 The floorplan stage stops if the west and centre bands then fall below the
 width that their units need at the die's density, less the rounding of the
-channels to whole sites. Table 16 gives the bands.
+channels to whole sites. Table 17 gives the bands.
 
-.. table:: Table 15. Hold buffers in front of macro inputs, release 2.1's routed layout
+.. table:: Table 16. Hold buffers in front of macro inputs, release 2.1's routed layout
 
    ==================== ======== ============= ============ =========
    Macro                Inputs   Hold buffers  Mean         Largest
@@ -1160,7 +1198,7 @@ channels to whole sites. Table 16 gives the bands.
    input FIFO (2)       109      86            0.79         1
    ==================== ======== ============= ============ =========
 
-.. table:: Table 16. Bands of releases 2.1 and 3.0, floorplan stage
+.. table:: Table 17. Bands of releases 2.1 and 3.0, floorplan stage
 
    ================================ ================== ==================
    Figure                           2.1                3.0
@@ -1206,6 +1244,16 @@ tracks) for the clock trunk and signals, and each M6 pitch about 70 of its 84
 tracks. The trial of release 3.0's placed database gave 2.42% on VDD and
 2.30% on VSS, with its worst point in the kernel evaluator near the middle of
 the west band, farthest from the feeds.
+
+These trial figures are high. The solver added the power of the Liberty views
+at the trial's activity of 0.1 (29.4 mW on release 2.1's routed database) to
+the power that the trial set, so it solved about 76.5 mW where it reported
+47.05 mW (run 69). The trial now finds the power with the Liberty views and
+solves without them, and keeps the clock drivers at their clock's activity.
+It then reads 1.50% on release 2.1's placed database, 1.44% on release 3.0's
+and 2.35% on release 2.1's routed database, where it read 3.95%. The layer
+shares and the pitch decision above rest on the old figures. The decision
+only gains margin, and sign-off gave 2.25% on VDD and 2.35% on VSS (run 65).
 
 The clock keeps the root buffer at the pin, the trunk with its non-default
 rule on M6 and M7 from the southwest corner to the die centre, the H-tree to

@@ -144,6 +144,13 @@ out the routed drop is 2.04%. The sign-off analysis does not show that
 segment, and the cause of the difference was not found, so the trial is used
 on placed databases, before the clock tree, only.
 
+The cause was found later (Run record: power by group and the rails in the
+macro channels, section 4). The solver added the Liberty views' power at the
+trial's activity to the power that the trial set, so every figure of Table 6
+and the 3.95% rest on about 76.5 mW, not 47.05 mW. The mended trial reads
+1.50% on release 2.1's placed database, 1.44% on release 3.0's and 2.35% on
+release 2.1's routed one. The strap pitch only gains margin from this.
+
 4 Spares
 ========
 

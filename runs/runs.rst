@@ -81,6 +81,11 @@ macros. The records beside this file give the details.
    63   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         compact_1200.rst
    64   make signoff, PASS     8       +2.3      0     +7.6   0        0     7,972.3     compact_1200.rst
    65   release sign-off, PASS 8       +2.3      0     +7.6   0        0     7,972.3     compact_1200.rst
+   66   power by group         8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
+   67   power against sign-off 8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
+   68   rail channels          8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
+   69   IR trial mended        8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
+   70   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -186,3 +191,9 @@ release commit, and run 65 the sign-off command's release run of release 3.0
 on its build. Row 64 gives release 3.0's figures, and releases 1.0 to 2.2
 repeated theirs.
 
+Runs 66 to 70 examine the routed databases of releases 2.1 and 3.0 and build
+no release. Run 66 is the power split by group on the workload and at idle,
+run 67 the same session with sign-off's parasitics and views, to find why it
+differs from sign-off, run 68 the rail segments that the macros cut, run 69
+the cause of the IR trial's 3.95% and the mended trial, and run 70 make ci in
+a clean clone.
