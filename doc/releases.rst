@@ -94,6 +94,19 @@ database) and ``make compact-bench-four-state``, and release 2.1's stages and
 checks with the prefix ``compact-``, such as ``make compact-check-spares``.
 ``make hold-count`` counts the hold buffers in front of each macro input of
 release 2.1's routed layout, which set release 3.0's macro channels.
+``make power-groups`` splits the power of the routed releases 2.1 and 3.0 by
+group on the workload and at idle, and ``make rail-channels`` lists the rail
+segments that their macros cut with the via stacks that feed them, each with
+its bad inputs in ``make check-power-groups-cases`` and ``make
+check-rail-channels-cases``. ``make check-trial-ir-cases`` runs the IR
+trial's bad input.
+
+After the release, runs 66 to 70 examined release 3.0's and release 2.1's
+routed databases without building a release again (Run record: power by
+group and the rails in the macro channels). The power by group and at idle
+is in the Trierarch-GRD integration notes, section 8.1, the channel rails in
+the Trierarch-GRD specification, section 7, and the mended IR trial in the
+same specification, section 17.5.
 
 1.4 Own targets
 ---------------

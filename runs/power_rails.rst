@@ -141,8 +141,14 @@ check was copied, run or tested.
 5 make ci
 =========
 
-Run 70 is make ci in a clean clone with an empty HOME at the commit of these
-records (section 6 of the README gives its time).
+Run 70 is make ci in a clean clone with an empty HOME at the commit that
+records runs 66 to 69. It passed in 21 min 27 s (1,287 s) at 8 threads a
+stream, with no other run beside it,
+and its last line was that of the spare cases::
+
+   check-spares-cases: 7 bad inputs fail as they must, 3 not run
+
+make ci takes no part of the new reports, which need routed databases.
 
 6 What failed or stayed open
 ============================
@@ -157,3 +163,7 @@ records (section 6 of the README gives its time).
   cause not found (section 2).
 * Release 2.0's routed DEF was not read for the rails. It shares release
   2.1's grid stage.
+* The repeated-code report of the change lists two pairs of six lines of
+  the same shape: the bad-input loops of the trial and rail cases, and the
+  design reading of the power split and the IR trial. They were left as
+  they are.
