@@ -100,6 +100,7 @@ include tools/tools.mk
 -include flow/trial.mk
 -include flow/dropped.mk
 -include flow/compact.mk
+-include flow/lp.mk
 -include checks/scan.mk
 -include checks/spares.mk
 -include tb/tb.mk

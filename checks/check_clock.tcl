@@ -121,6 +121,56 @@ if {$macro_pins == 0} {
 }
 
 # ============================================================================
+# Engine gate
+# ============================================================================
+
+# Where the settings name an engine gate at the root, every sink lies either
+# behind it or on the free branch that leaves the root ahead of it, and both
+# must hold sinks. Each sink's clock is traced back through buffers and gates.
+if {[info exists engine_gate]} {
+    if {[catch {source $flow_dir/clock_network.tcl} message]} {
+        fail "clock network: $message"
+    }
+    set gate_inst [$block findInst $engine_gate]
+    if {$gate_inst eq "NULL"} {
+        fail "no engine gate $engine_gate"
+    }
+    set behind_gate {}
+    set free_branch {}
+    foreach pin $sinks {
+        set iterm  [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$iterm getNet]]
+        set gated  0
+        while {$driver ne ""} {
+            set inst [$driver getInst]
+            if {$inst eq $gate_inst} {
+                set gated 1
+                break
+            }
+            if {!([is_tree_cell $inst] || [is_clock_gate $inst])} {
+                fail "the clock of [get_full_name $pin] comes from [$inst getName], no buffer or gate"
+            }
+            set driver [net_driver [[clock_input $inst] getNet]]
+        }
+        if {$gated} {
+            lappend behind_gate $pin
+        } else {
+            lappend free_branch $pin
+        }
+    }
+    if {![llength $free_branch]} {
+        fail "no sink on the free branch, [llength $behind_gate] behind $engine_gate"
+    }
+    if {![llength $behind_gate]} {
+        fail "no sink behind $engine_gate, [llength $free_branch] on the free branch"
+    }
+    set free_arrivals [lmap pin $free_branch {get_property $pin arrival_max_rise}]
+    puts [format "check_clock: %s, %d sinks behind %s, %d on the free branch from %.1f to %.1f ps" \
+        $kit_corner [llength $behind_gate] $engine_gate [llength $free_branch] \
+        [tcl::mathfunc::min {*}$free_arrivals] [tcl::mathfunc::max {*}$free_arrivals]]
+}
+
+# ============================================================================
 # Insertion and skew
 # ============================================================================
 

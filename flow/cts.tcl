@@ -73,7 +73,89 @@ set centre_y [expr {$core_y0 + $core_h / 2}]
 # Root buffer just inside the core from the pin
 set pin_box   [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]
 set root_x    [expr {max($core_x0, ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
-set trunk_net [add_clock_buffer clock_root $root_master $root_x $core_y0 $clock_net clock_trunk]
+if {![info exists engine_gate]} {
+    set trunk_net [add_clock_buffer clock_root $root_master $root_x $core_y0 $clock_net clock_trunk]
+}
+
+# With an engine gate at the root, the root buffer drives the gate and one
+# free-branch buffer. The gate stands beside it and drives the trunk, so the
+# loads of its gated net take the place of the clock pin's loads below. The
+# free buffer sits among every other load of the clock pin, the control
+# unit's gates among them.
+if {[info exists engine_gate]} {
+    set gate_inst [$block findInst $engine_gate]
+    if {$gate_inst eq "NULL" || [[$gate_inst getMaster] getName] ne $engine_gate_master} {
+        error "cts: no $engine_gate_master named $engine_gate"
+    }
+    set gate_clock [$gate_inst findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+        error "cts: $engine_gate takes its clock from [[$gate_clock getNet] getName], not $clock_pin"
+    }
+    set trunk_net  [[$gate_inst findITerm GCLK] getNet]
+    set free_loads [lsearch -all -inline -not -exact $loads $gate_clock]
+    set loads      [net_loads $trunk_net]
+
+    set root_net [add_clock_buffer clock_root $root_master $root_x $core_y0 $clock_net clock_root_out]
+    set root_box [[$block findInst clock_root] getBBox]
+    $gate_inst setLocation [$root_box xMax] [$root_box yMin]
+    $gate_inst setPlacementStatus PLACED
+    $gate_clock disconnect
+    $gate_clock connect $root_net
+
+    # The enable register goes one row above the gate
+    set enable_insts {}
+    foreach inst [$block getInsts] {
+        if {[string match $engine_enable* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend enable_insts $inst
+        }
+    }
+    if {[llength $enable_insts] != 1} {
+        error "cts: [llength $enable_insts] registers named $engine_enable*, not one"
+    }
+    set enable_inst [lindex $enable_insts 0]
+    $enable_inst setLocation [$root_box xMax] [$root_box yMax]
+    $enable_inst setPlacementStatus PLACED
+
+    # As at a tap, the free buffer drives the gates directly, and one buffer
+    # in each tap region the registers there that no gate drives, so that
+    # each is a branch of its own and none spans more than a region
+    set free_gates     {}
+    set free_registers [dict create]
+    foreach iterm $free_loads {
+        if {[is_clock_gate [$iterm getInst]]} {
+            lappend free_gates $iterm
+            continue
+        }
+        lassign [pin_xy $iterm] x y
+        set column [expr {min($tap_columns - 1, max(0, int(($x - $core_x0) * $tap_columns / $core_w)))}]
+        set row    [expr {min($tap_rows - 1, max(0, int(($y - $core_y0) * $tap_rows / $core_h)))}]
+        dict lappend free_registers $column,$row $iterm
+    }
+    set free_xs   [lmap iterm $free_loads {lindex [pin_xy $iterm] 0}]
+    set free_ys   [lmap iterm $free_loads {lindex [pin_xy $iterm] 1}]
+    set free_root [add_clock_buffer clock_free_root $engine_free_master [mean $free_xs] [mean $free_ys] \
+        $root_net clock_free_root_out]
+    foreach iterm $free_gates {
+        $iterm disconnect
+        $iterm connect $free_root
+    }
+    set free_register_nets {}
+    dict for {region iterms} $free_registers {
+        lassign [split $region ,] column row
+        set xs  [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+        set ys  [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+        set net [add_clock_buffer clock_free_root_${column}_$row $engine_register_master [mean $xs] [mean $ys] \
+            $free_root clock_free_root_${column}_${row}_out]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend free_register_nets $net
+        puts "cts: clock_free_root_${column}_$row drives [llength $iterms] free registers"
+    }
+    puts "cts: $engine_gate drives the trunk, clock_free_root [llength $free_gates] clock gates\
+        and [dict size $free_registers] register buffers"
+}
 
 # Trunk from the southwest corner to the die centre
 set htree_net  [add_clock_buffer clock_centre $htree_master $centre_x $centre_y $trunk_net clock_htree]
@@ -164,6 +246,14 @@ foreach inst [$block getInsts] {
 set ring_net [[$block findBTerm $ring_clock_pin] getNet]
 lappend tree_nets [$ring_net getName]
 
+# The engine gate's net is the trunk, and the free branch gets a tree
+if {[info exists engine_gate]} {
+    set tree_nets [lsearch -all -inline -not -exact $tree_nets [$trunk_net getName]]
+    foreach net $free_register_nets {
+        lappend tree_nets [$net getName]
+    }
+}
+
 # Clock wires are estimated as M5, nearer the routed tree than the
 # platform's figure
 set_wire_rc -clock -layer M5
@@ -191,7 +281,11 @@ if {!$ring_tree} {
 # ============================================================================
 
 set macro_master BUFx12f_ASAP7_75t_SL
-attach_macro_clock_pins $macro_pins [$clock_net getName] [dict values $tap_nets] $macro_master
+if {[info exists engine_gate]} {
+    attach_macro_clock_pins $macro_pins [$trunk_net getName] [dict values $tap_nets] $macro_master
+} else {
+    attach_macro_clock_pins $macro_pins [$clock_net getName] [dict values $tap_nets] $macro_master
+}
 detailed_placement
 estimate_parasitics -placement
 puts "cts: after the tree, [clock_balance $clock_pin]"

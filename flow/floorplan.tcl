@@ -378,6 +378,41 @@ for {set pass 1} {1} {incr pass} {
         place_macro -macro_name [$inst getName] -location [list $table_x $y] -orientation R0
     }
 
+    # A derivative layout takes every macro's place from the layout that it
+    # replaces, so that its bands and channels are exactly that layout's
+    if {[info exists macro_source_def]} {
+        set source [open $macro_source_def]
+        set text   [read $source]
+        close $source
+        if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> source_dbu]} {
+            error "floorplan: $macro_source_def has no units"
+        }
+        set pattern {\n\s+- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (N|FN|S|FS) ;}
+        set places {}
+        foreach {match name master_name x y orient} [regexp -all -inline -- $pattern $text] {
+            if {$master_name ni $macro_masters} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+                error "floorplan: $macro_source_def has macro $name, which the netlist lacks"
+            }
+            $inst setPlacementStatus NONE
+            lappend places [list $inst $x $y $orient]
+        }
+        set moved 0
+        foreach place $places {
+            lassign $place inst x y orient
+            place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $source_dbu}] \
+                [expr {double($y) / $source_dbu}]] -orientation [dict get {N R0 FN MY S R180 FS MX} $orient]
+            incr moved
+        }
+        if {$moved != [llength $slab_macros] + [llength $table_macros] + [llength $fifo_macros]} {
+            error "floorplan: $moved macros placed from $macro_source_def"
+        }
+        puts "floorplan: $moved macros placed as in $macro_source_def"
+    }
+
     tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -54,6 +54,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# A layout that sets rail_end_reach gives every cut rail end a stack nearby
+if {[info exists rail_end_reach]} {
+    source $flow_dir/rail_ends.tcl
+}
+
 # ============================================================================
 # Checks
 # ============================================================================

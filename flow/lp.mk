@@ -1,0 +1,189 @@
+# ============================================================================
+# lp.mk - release 3.1, power recovery on the smaller outline
+# ============================================================================
+# Included by the Makefile after compact.mk, whose sources, settings and
+# floorplan release 3.1 takes.
+
+LP_DIR     := $(BUILD)/g1200lp
+LP_DESIGN  := $(LP_DIR)/design.json
+LP_CONFIG  := signoff/$(DESIGN)_1200_lp.toml
+LP_BASE    := $(LP_DIR)/base
+LP_FLOW    := $(LP_DIR)/flow
+LP_OWN     := rtl/lp
+LP_GATE    := $(LP_OWN)/grd_engine_gate.sv
+LP_THREADS ?= 4
+
+# The macros stand where release 3.0's final layout has them
+LP_MACRO_DEF := $(COMPACT_DIR)/backend/final.def
+
+export LP_THREADS LP_MACRO_DEF
+
+# Release 3.0's sources, each unit of 3.1's own in place of its file of the
+# same name, and the engine gate ahead of the top
+LP_RTL_FILES := $(patsubst $(LP_OWN)/grd_engine.sv,$(LP_GATE) $(LP_OWN)/grd_engine.sv, \
+                    $(foreach file,$(COMPACT_RTL_FILES),$(if $(and $(filter rtl/%,$(file)), \
+                        $(wildcard $(LP_OWN)/$(notdir $(file)))),$(LP_OWN)/$(notdir $(file)),$(file))))
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+.PHONY: lp-sources
+lp-sources: $(LP_DESIGN)
+
+$(LP_DIR)/sources.hash: $(COMPACT_DESIGN) FORCE
+	$(call update_hash,$(COMPACT_DESIGN) flow/lp_design.py $(LP_RTL_FILES),files=$(LP_RTL_FILES))
+
+$(LP_DESIGN): $(LP_DIR)/sources.hash
+	$(PYTHON_EXE) flow/lp_design.py --design $(COMPACT_DESIGN) --own $(LP_OWN) \
+	    --insert $(LP_GATE) $(LP_OWN)/grd_engine.sv --out $@
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Release 3.0's synthesis settings and aim, floorplan settings, macro places
+# and pins, and 3.1's own settings on top. The stage hashes take
+# settings_lp.tcl, the grid's rail ends and 3.0's final DEF as well.
+LP_FLOW_COMMON    := $(FLOW_COMMON) flow/settings_lp.tcl flow/rail_ends.tcl $(LP_MACRO_DEF)
+LP_BACKEND_COMMON := $(filter-out $(SDC_FUNC),$(BACKEND_COMMON)) $(GRADE_SDC_FUNC) \
+                     flow/settings_compact.tcl flow/settings_lp.tcl
+
+LP_COMMON = SYNTH_DIR=$(LP_DIR)/synth FLOW_NETLIST=$(LP_DIR)/synth/$(DESIGN).v \
+    RTL_FILES="$(LP_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SYNTH_AIM=$(GRADE_SYNTH_AIM) \
+    FLOW_GRADE=lp PIN_SOURCE_DEF=$(GRADE_PIN_DEF) CHECK_OUTLINE=compact \
+    SOURCES_COMMITTED=signoff/$(DESIGN)_compact_sources.toml \
+    FLOW_COMMON="$(LP_FLOW_COMMON)" BACKEND_COMMON="$(LP_BACKEND_COMMON)"
+
+# The base runs through global placement and stitching
+LP_BASE_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
+    FLOW_DIR=$(LP_BASE) BACKEND_DIR=$(LP_DIR)/backend PLACE_GLOBAL_ONLY=1
+
+# The release adds 3.0's spare mix to that and runs every later stage
+LP_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
+    FLOW_DIR=$(LP_FLOW) BACKEND_DIR=$(LP_DIR)/backend \
+    EQUIV_DIR=$(LP_DIR)/equivalence EQUIV_RUN=$(BUILD_DIR)/g1200lp/equivalence/run \
+    SCAN_DIR=$(LP_DIR)/scan SCAN_NETLIST=$(LP_FLOW)/placed.v \
+    SCAN_REPORT=$(LP_BASE)/reports/scan_chains.txt \
+    FLOORPLAN_START_DEF=$(LP_BASE)/scan.def \
+    FLOORPLAN_CASES="$(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))" \
+    SPARE_START=$(LP_BASE)/gplaced.odb PLACE_START=$(LP_FLOW)/spares.odb HANDOFF_SPARES=1
+
+.PHONY: lp-synth lp-base lp-layout
+lp-synth: $(LP_DESIGN)
+	$(LP_MAKE) synth
+
+lp-base: $(LP_DESIGN) $(GRADE_PIN_DEF)
+	$(LP_BASE_MAKE) $(LP_BASE)/gplaced.odb
+
+lp-layout: lp-base
+	$(LP_MAKE) finish views
+
+LP_TARGETS := spares place trial-route trial-ir equivalence cts route finish views \
+              check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
+              check-scan-routed handoff-layout \
+              check-spares check-spares-distance check-spares-area check-spares-cases
+
+.PHONY: $(addprefix lp-,$(LP_TARGETS))
+$(addprefix lp-,$(LP_TARGETS)): lp-%: lp-base
+	$(LP_MAKE) $*
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# The signal pins of the floorplan and every pin of the grid, whose M7
+# straps give the supply pins, against release 3.0's final DEF
+LP_PINS_OF = sed -n '/^PINS /,/^END PINS/p' $(1)
+LP_SIGNAL_PINS_OF = $(call LP_PINS_OF,$(1)) | awk '/^(PINS|END PINS)/ { next } \
+    /^    - / { if (pin !~ /USE (POWER|GROUND)/) printf "%s", pin; pin = "" } { pin = pin $$0 "\n" } \
+    END { if (pin !~ /USE (POWER|GROUND)/) printf "%s", pin }'
+
+.PHONY: lp-check-pins
+lp-check-pins: lp-base
+	diff <($(call LP_SIGNAL_PINS_OF,$(COMPACT_DIR)/backend/final.def)) \
+	     <($(call LP_SIGNAL_PINS_OF,$(LP_BASE)/floorplan.def))
+	diff <($(call LP_PINS_OF,$(COMPACT_DIR)/backend/final.def)) <($(call LP_PINS_OF,$(LP_BASE)/grid.def))
+	@echo "lp-check-pins: the pins of $(LP_BASE)/floorplan.def and grid.def equal those of release 3.0's final DEF"
+
+# ============================================================================
+# Rail ends
+# ============================================================================
+
+# The cut rail segments of 3.1's grid beside 3.0's, and every rail end that
+# a macro cuts within rail_end_reach of a stack from M5
+# The routed DEF once there is one, else the grid's, which has the same
+# supply wiring
+LP_RAIL_DIR := $(LP_DIR)/rails
+LP_RAIL_DEF ?= $(firstword $(wildcard $(LP_DIR)/backend/final.def) $(LP_BASE)/grid.def)
+
+.PHONY: lp-rail-channels lp-check-rail-ends check-rail-ends-cases
+lp-rail-channels: lp-base
+	@mkdir -p $(LP_RAIL_DIR)
+	$(RAIL_CHANNELS) --design 3.1=$(LP_RAIL_DEF) --design 3.0=$(COMPACT_DIR)/backend/final.def \
+	    --out-dir $(LP_RAIL_DIR) > $(LP_RAIL_DIR)/rail_channels.log
+	cat $(LP_RAIL_DIR)/rail_channels.txt
+
+lp-check-rail-ends: lp-rail-channels
+	$(PYTHON_EXE) checks/check_rail_ends.py --reach 0.5 $(LP_RAIL_DIR)/rail_channels_3.1.tsv
+
+# A table with a cut end too far from its stacks must fail the check
+check-rail-ends-cases: checks/check_rail_ends.py
+	@for case in tests/cases/rail_ends_*.tsv; do \
+	    expected=$$(sed -n 's/^# The check fails with: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case: FAIL the case names no expected failure"; exit 1; }; \
+	    if said=$$($(PYTHON_EXE) checks/check_rail_ends.py --reach 0.5 $$case 2>&1); then \
+	        echo "$$case: FAIL the check passed a bad table"; exit 1; \
+	    fi; \
+	    echo "$$said" | grep -F "check_rail_ends: FAIL $$expected" \
+	        || { echo "$$said"; echo "$$case: FAIL the check failed, but not on '$$expected'"; exit 1; }; \
+	done
+
+# ============================================================================
+# Clock sinks
+# ============================================================================
+
+# The clk registers of 3.0's and 3.1's netlists by the clock net that
+# drives them
+LP_SINK_NETLISTS := 3.0=$(COMPACT_DIR)/synth/$(DESIGN).v 3.1=$(LP_DIR)/synth/$(DESIGN).v
+LP_ENGINE_GATE   := u_engine_gate.u_icg
+
+.PHONY: clock-sinks check-clock-sinks-cases
+clock-sinks: $(LP_DIR)/reports/clock_sinks.txt
+
+$(LP_DIR)/reports/clock_sinks.txt: flow/clock_sinks.py $(foreach item,$(LP_SINK_NETLISTS),$(lastword $(subst =, ,$(item))))
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/clock_sinks.py $(LP_SINK_NETLISTS:%=--netlist %) --gate $(LP_ENGINE_GATE) > $@
+	cat $@
+
+# Each bad netlist must stop the count with the message that it names
+check-clock-sinks-cases: flow/clock_sinks.py
+	@for case in tests/cases/clock_sinks_*.v; do \
+	    expected=$$(sed -n 's/^.. The count fails with: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case: FAIL the case names no expected failure"; exit 1; }; \
+	    if said=$$($(PYTHON_EXE) flow/clock_sinks.py --netlist case=$$case --gate $(LP_ENGINE_GATE) 2>&1); then \
+	        echo "$$case: FAIL the count passed a bad netlist"; exit 1; \
+	    fi; \
+	    echo "$$said" | grep -F "clock_sinks: ERROR $$case: $$expected" \
+	        || { echo "$$said"; echo "$$case: FAIL the count stopped, but not on '$$expected'"; exit 1; }; \
+	done
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+LP_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(LP_DESIGN) TB_DIR=$(LP_DIR)/tb
+
+.PHONY: lp-bench-four-state
+lp-bench-four-state: $(LP_DESIGN)
+	$(LP_BENCH) bench-four-state
+
+# ============================================================================
+# Checks of the release
+# ============================================================================
+
+LP_SPARE_CHECKS := lp-check-spares lp-check-spares-distance lp-check-spares-area lp-check-spares-cases
+LP_CI_CHECKS    := lp-check-floorplan lp-check-scan $(LP_SPARE_CHECKS)
+LP_OWN_CHECKS   := lp-check-sources lp-check-floorplan lp-check-clock lp-check-vt \
+                   lp-check-stack-views lp-handoff-layout lp-check-scan-routed \
+                   $(LP_SPARE_CHECKS) lp-bench-four-state

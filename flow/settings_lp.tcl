@@ -1,0 +1,64 @@
+# ============================================================================
+# settings_lp.tcl - layout settings of release 3.1, power recovery
+# ============================================================================
+# Sourced at the end of settings.tcl. Release 3.0's values come first, and
+# each value below adds to them or replaces one.
+
+source $flow_dir/settings_compact.tcl
+
+# ============================================================================
+# Design and libraries
+# ============================================================================
+
+# The make call of the release gives the thread count of its stages
+if {[info exists ::env(LP_THREADS)] && $::env(LP_THREADS) ne ""} {
+    set thread_count      $::env(LP_THREADS)
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Every macro stands where it stands in release 3.0's layout, so the bands and
+# channels are 3.0's, which the cell areas alone would shift by a few sites
+set macro_source_def      $::env(LP_MACRO_DEF)
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Each end of a follow-pin rail segment that a macro or its halo cuts gets a
+# via stack from M5 within rail_end_reach. Where an M5 strap crosses in the
+# halo the rail is lengthened to it, else a short M5 strap is added just
+# inside the channel edge, held rail_end_clearance off other M5 shapes and
+# run to the M6 straps of its net. A stack in the halo keeps
+# rail_end_macro_gap from the macro, whose M4 pins the halo keeps reachable.
+set rail_end_reach        0.5
+set rail_end_clearance    0.072
+set rail_end_macro_gap    0.2
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The engine gate at the root: the root buffer drives it and the free-branch
+# buffer, the gate drives the trunk, and the enable register stands beside
+# it. The free-branch buffer drives the control unit's gates and one buffer
+# for the free registers in each tap region.
+set engine_gate            u_engine_gate.u_icg
+set engine_gate_master     ICGx8DC_ASAP7_75t_SL
+set engine_enable          engine_active
+set engine_free_master     BUFx12f_ASAP7_75t_SL
+set engine_register_master BUFx8_ASAP7_75t_SL
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# Hold cells of release 3.1 (written apart, joined here)
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+# Threshold swaps after routing (written apart, joined here)

@@ -1,0 +1,38 @@
+# ============================================================================
+# grd_engine_1200_lp.toml - sign-off configuration of release 3.1
+# ============================================================================
+
+include = ["signoff/grd_engine_1200_lp.limits.toml", "signoff/grd_engine_compact_sources.toml",
+           "signoff/grd_engine_setup.toml"]
+design  = "build/g1200lp/design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grd_engine_1200_func.sdc"]
+
+# Scan shift runs at 200 MHz in every grade
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grd_engine_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/g1200lp/synth/grd_engine.v"
+def   = "build/g1200lp/backend/final.def"
+gds   = "build/g1200lp/backend/grd_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Ports, pins and outline of release 3.0
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/g1200c/backend/final.def"
+keep   = ["ports", "pins", "outline"]
+reason = "release 3.1 is a drop-in for release 3.0, so the chip swaps the engine's views and nothing else: its ports, every pin shape and place, and the die and core stay those of 3.0's final layout, while its cells and wiring are laid out afresh"
