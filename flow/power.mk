@@ -19,6 +19,19 @@ POWER_SDC_2.1     := $(GRADE_SDC_FUNC)
 POWER_LAYOUT_3.0  := $(COMPACT_DIR)
 POWER_DESIGN_3.0  := $(COMPACT_DESIGN)
 POWER_SDC_3.0     := $(GRADE_SDC_FUNC)
+POWER_LAYOUT_3.1  := $(LP_DIR)
+POWER_DESIGN_3.1  := $(LP_DESIGN)
+POWER_SDC_3.1     := $(GRADE_SDC_FUNC)
+
+# A routed release takes its hand-off netlist and SPEF; release 3.1's trial
+# takes the tree-built database, its netlist written here, and the placement
+# estimate of the parasitics
+POWER_TRIAL       := 3.1-trial
+POWER_DESIGN_3.1-trial := $(LP_DESIGN)
+POWER_SDC_3.1-trial    := $(GRADE_SDC_FUNC)
+power_netlist = $(if $(filter $(POWER_TRIAL),$(1)),$(POWER_DIR)/$(1)/$(DESIGN).v,$(POWER_LAYOUT_$(1))/backend/views/$(DESIGN).v)
+power_def     = $(if $(filter $(POWER_TRIAL),$(1)),$(LP_DIR)/backend/cts.def,$(POWER_LAYOUT_$(1))/backend/final.def)
+power_spef    = $(if $(filter $(POWER_TRIAL),$(1)),estimate,$(POWER_LAYOUT_$(1))/backend/views/$(DESIGN)_SS.spef)
 
 POWER_MACRO_MW    := fakeregfile_128x64 1.8 fakeram7_64x28 0.6 fakeregfile_32x46 0.6
 POWER_IDLE_MW     := fakeregfile_128x64 0 fakeram7_64x28 0 fakeregfile_32x46 0
@@ -33,12 +46,13 @@ power_json = $(PYTHON_EXE) -c "import json, sys; d = json.load(open(sys.argv[1])
 # Gate-level bench
 # ============================================================================
 
-$(foreach release,$(POWER_RELEASES),$(eval $(POWER_DIR)/$(release)/sim.hash: $(POWER_DESIGN_$(release))))
+$(foreach release,$(POWER_RELEASES) 3.1 $(POWER_TRIAL),$(eval $(POWER_DIR)/$(release)/sim.hash: $(POWER_DESIGN_$(release))))
+$(POWER_DIR)/$(POWER_TRIAL)/sim.hash: $(POWER_DIR)/$(POWER_TRIAL)/$(DESIGN).v
 
 $(POWER_DIR)/%/sim.hash: $(SCAN_CELLS) FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_THREADS)"; \
-	   sha256sum $(POWER_LAYOUT_$*)/backend/views/$(DESIGN).v $(POWER_DESIGN_$*) $(POWER_TRACE) $(SCAN_CELLS) \
+	   sha256sum $(call power_netlist,$*) $(POWER_DESIGN_$*) $(POWER_TRACE) $(SCAN_CELLS) \
 	             tools/tools.mk rtl/grd_pkg.sv $(wildcard macros/*.sv) \
 	             $$($(call power_json,$(POWER_DESIGN_$*),' '.join(d['bench']['files']))); } \
 	    | sha256sum > $@.new
@@ -50,7 +64,7 @@ $(POWER_DIR)/%/sim/Vgrd_tb: $(POWER_DIR)/%/sim.hash
 	timescale=$$($(call power_json,$(POWER_DESIGN_$*),d['bench']['timescale'])); \
 	bench=$$($(call power_json,$(POWER_DESIGN_$*),' '.join(d['bench']['files']))); \
 	$(call SIM_ACTIVITY_BUILD,grd_tb,$$timescale,$(@D),-DGRD_LANES=$(LANES) rtl/grd_pkg.sv \
-	    $(POWER_LAYOUT_$*)/backend/views/$(DESIGN).v $(wildcard macros/*.sv) $(SCAN_CELLS) $$bench $(POWER_TRACE)) \
+	    $(call power_netlist,$*) $(wildcard macros/*.sv) $(SCAN_CELLS) $$bench $(POWER_TRACE)) \
 	    > $(POWER_DIR)/$*/sim_build.log 2>&1 || { tail -40 $(POWER_DIR)/$*/sim_build.log; exit 1; }
 
 # ============================================================================
@@ -82,7 +96,7 @@ $(POWER_DIR)/%/idle.saif: $(POWER_DIR)/%/sim/Vgrd_tb $(POWER_DIR)/%/workload.sai
 	mv $@.new $@
 
 # The bench and the traces take minutes each, so make keeps them
-.SECONDARY: $(foreach release,$(POWER_RELEASES),$(POWER_DIR)/$(release)/sim/Vgrd_tb \
+.SECONDARY: $(foreach release,$(POWER_RELEASES) 3.1 $(POWER_TRIAL),$(POWER_DIR)/$(release)/sim/Vgrd_tb \
               $(POWER_DIR)/$(release)/workload.saif $(POWER_DIR)/$(release)/idle.saif)
 
 # ============================================================================
@@ -90,8 +104,7 @@ $(POWER_DIR)/%/idle.saif: $(POWER_DIR)/%/sim/Vgrd_tb $(POWER_DIR)/%/workload.sai
 # ============================================================================
 
 define run_power_groups
-	POWER_DEF=$(POWER_LAYOUT_$*)/backend/final.def \
-	POWER_SPEF=$(POWER_LAYOUT_$*)/backend/views/$(DESIGN)_SS.spef \
+	POWER_DEF=$(call power_def,$*) POWER_SPEF=$(call power_spef,$*) POWER_RC=$(SET_RC_TCL) \
 	POWER_SDC=$(POWER_SDC_$*) POWER_LEFS="$(POWER_LEFS)" POWER_LIBS="$(POWER_LIBS)" \
 	POWER_SAIF=$(1) POWER_SCOPE=grd_tb/dut POWER_MACRO_MW="$(2)" POWER_OUT=$(3) \
 	POWER_THREADS=$(POWER_THREADS) \
@@ -105,6 +118,17 @@ $(POWER_DIR)/%/workload.txt: $(POWER_DIR)/%/workload.saif flow/power_groups.tcl 
 
 $(POWER_DIR)/%/idle.txt: $(POWER_DIR)/%/idle.saif flow/power_groups.tcl $(DERIVED_MACRO_LIBS)
 	$(call run_power_groups,$<,$(POWER_IDLE_MW),$@)
+
+# The trial's netlist, without taps and fill, from the tree-built database
+$(POWER_DIR)/$(POWER_TRIAL)/$(DESIGN).v: $(LP_DIR)/backend/cts.odb flow/trial_netlist.tcl
+	@mkdir -p $(@D)
+	TRIAL_DB=$< TRIAL_NETLIST=$@ $(PNR) -exit -no_splash flow/trial_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+.PHONY: lp-trial-power
+lp-trial-power: $(SCAN_CELLS)
+	$(MAKE) --no-print-directory -j 2 $(POWER_DIR)/$(POWER_TRIAL)/workload.txt $(POWER_DIR)/$(POWER_TRIAL)/idle.txt
+	@for run in workload idle; do echo "== release 3.1 trial, $$run"; cat $(POWER_DIR)/$(POWER_TRIAL)/$$run.txt; done
 
 # The four simulations run side by side, one thread each
 .PHONY: power-groups

@@ -8,7 +8,17 @@ foreach name {POWER_DEF POWER_LEFS POWER_LIBS POWER_SPEF POWER_SDC POWER_SAIF PO
         error "power_groups: environment variable $name is not set"
     }
 }
-foreach file [concat $::env(POWER_DEF) $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_SPEF) \
+# A database before routing has no SPEF: POWER_SPEF=estimate takes the
+# placement estimate with the layer values of POWER_RC instead
+set estimated [expr {$::env(POWER_SPEF) eq "estimate"}]
+set parasitics [expr {$estimated ? [list] : $::env(POWER_SPEF)}]
+if {$estimated} {
+    if {![info exists ::env(POWER_RC)] || [string trim $::env(POWER_RC)] eq ""} {
+        error "power_groups: POWER_SPEF=estimate needs POWER_RC"
+    }
+    lappend parasitics $::env(POWER_RC)
+}
+foreach file [concat $::env(POWER_DEF) $::env(POWER_LEFS) $::env(POWER_LIBS) $parasitics \
                      $::env(POWER_SDC) $::env(POWER_SAIF)] {
     if {![file isfile $file] || ![file readable $file]} {
         error "power_groups: cannot read $file"
@@ -42,7 +52,12 @@ foreach lib $::env(POWER_LIBS) {
 }
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
+if {$estimated} {
+    source $::env(POWER_RC)
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(POWER_SPEF)
+}
 
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
