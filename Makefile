@@ -104,6 +104,7 @@ include tools/tools.mk
 -include checks/scan.mk
 -include checks/spares.mk
 -include tb/tb.mk
+-include tb/idle_wake/idle_wake.mk
 -include flow/power.mk
 -include flow/rails.mk
 
