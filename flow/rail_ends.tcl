@@ -132,6 +132,12 @@ set stack_half 0
 foreach {lower layer} {M2 M2 M2 M3 M3 M4 M4 M4 M4 M5} {
     set stack_half [expr {max($stack_half, [lindex [via_half [dict get $stack_vias $lower] $layer] 0])}]
 }
+set vias_replaced 0
+set m3_patch   [list 0 0]
+foreach lower {M2 M3} {
+    lassign [via_half [dict get $stack_vias $lower] M3] half_x half_y
+    set m3_patch [list [expr {max([lindex $m3_patch 0], $half_x)}] [expr {max([lindex $m3_patch 1], $half_y)}]]
+}
 set strap_half [expr {round([lindex [dict get $strap_plan M5] 0] * $dbu / 2)}]
 set rail_half  [expr {round($rail_width * $dbu / 2)}]
 set stack_top  [lindex [via_half [dict get $stack_vias M4] M5] 1]
@@ -238,12 +244,43 @@ proc add_via {net_name via x y} {
     return 1
 }
 
+# The grid's own vias on the rail whose pads the new stack would overlap
+# (a part stack where a strap passes close to a macro) give way to it, and a
+# new stack gets the M3 patch that the grid gives its own, since the two
+# vias' M3 pads alone form a cross that breaks the rectangle-only rule
 proc add_stack {net_name x y} {
-    global stack_vias
+    global stack_vias vias_at pad_half m3_patch swire_of
+    if {[has_stack $net_name $x $y]} {
+        return 0
+    }
+    set removed 0
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            lassign [$box getViaXY] px py
+            set lower [[$via getBottomLayer] getName]
+            if {$py == $y && $px != $x && abs($px - $x) < 2 * $pad_half && $lower in {M2 M3 M4}} {
+                dict unset vias_at $net_name $px,$py
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    if {$removed} {
+        incr ::vias_replaced $removed
+    }
     set added 0
     foreach lower {M2 M3 M4} {
         incr added [add_via $net_name [dict get $stack_vias $lower] $x $y]
     }
+    lassign $m3_patch half_x half_y
+    add_box $net_name M3 [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}] DRCFILL
     return [expr {$added > 0}]
 }
 
@@ -481,9 +518,24 @@ foreach end $after {
 }
 puts [format "rail_ends: %d cut rail ends, %d given a stack on a strap that crosses near them, %d on %d short straps" \
     [llength $after] $at_straps [llength $open_ends] $short_straps]
-puts [format "rail_ends: %d stacks added, %d rails lengthened" $stacks_added $lengthened]
+puts [format "rail_ends: %d stacks added, %d rails lengthened, %d overlapped grid vias replaced" \
+    $stacks_added $lengthened $vias_replaced]
 puts [format "rail_ends: farthest cut end %.3f um from a stack, %d over %.3f um" \
     [expr {double($farthest) / $dbu}] $far_ends $rail_end_reach]
 if {$far_ends} {
+    foreach end $after {
+        set distance [end_distance $end]
+        if {$distance eq "" || $distance > $reach} {
+            lassign $end net_name y side x x0 x1
+            set near {}
+            dict for {point lowers} [dict get $vias_at $net_name] {
+                lassign [split $point ,] px py
+                if {$py == $y && abs($px - $x) < 1500} {
+                    lappend near "$px:[join [dict keys $lowers] /]"
+                }
+            }
+            puts "rail_ends: far end $net_name y $y $side x $x segment $x0 $x1 vias $near"
+        }
+    }
     error "rail_ends: $far_ends cut rail ends farther than $rail_end_reach um from a stack"
 }
