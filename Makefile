@@ -165,10 +165,10 @@ CI_THREADS     ?= 8
 # 2.2's RTL and bench are release 3.0's, so they run once. The metal-only
 # ECOs of releases 1.1 and 2.2 need a routed base, so they run in make
 # signoff alone.
-.PHONY: ci ci-bench-1 ci-bench-2 ci-layout
+.PHONY: ci ci-bench-1 ci-bench-2 ci-layout ci-lp
 ci: tech
-	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources
-	$(MAKE) -j 3 --no-print-directory ci-bench-1 ci-bench-2 ci-layout
+	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources lp-sources
+	$(MAKE) -j 4 --no-print-directory ci-bench-1 ci-bench-2 ci-layout ci-lp
 
 ci-bench-1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
@@ -197,6 +197,16 @@ ci-layout:
 	$(MAKE) -j 1 compact-equivalence NETLIST=$(COMPACT_FLOW)/placed.v
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_compact
 	$(MAKE) -j 1 $(COMPACT_CI_CHECKS) SPARE_CHECK_STAGES=placed
+
+# Release 3.1's own RTL: its idle and wake bench with the bad inputs, the
+# sign-off bench, coverage and mutants, and its flow through placement
+ci-lp:
+	$(MAKE) -j 1 idle-wake check-idle-wake-cases
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
+	$(MAKE) -j 1 lp-place
+	$(MAKE) -j 1 lp-equivalence NETLIST=$(LP_FLOW)/placed.v
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_lp
+	$(MAKE) -j 1 $(LP_CI_CHECKS) lp-check-pins check-clock-sinks-cases check-rail-ends-cases SPARE_CHECK_STAGES=placed
 
 # ============================================================================
 # Sign-off

@@ -172,7 +172,8 @@ check-clock-sinks-cases: flow/clock_sinks.py
 # Bench
 # ============================================================================
 
-LP_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(LP_DESIGN) TB_DIR=$(LP_DIR)/tb
+LP_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(LP_DESIGN) TB_DIR=$(LP_DIR)/tb \
+    TB_CELL_FILES="tb/cells/ICGx1_ASAP7_75t_SL.sv tb/idle_wake/ICGx8DC_ASAP7_75t_SL.sv"
 
 .PHONY: lp-bench-four-state
 lp-bench-four-state: $(LP_DESIGN)
