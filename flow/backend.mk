@@ -26,10 +26,11 @@ define run_backend
 	$(3) $(PNR) -exit -no_splash $(1) 2>&1 | tee $(BACKEND_DIR)/logs/$(2).log
 endef
 
-.PHONY: cts route finish views check-clock check-vt
+.PHONY: cts route leakage finish views check-clock check-vt
 
 cts:    $(BACKEND_DIR)/cts.odb
 route:  $(BACKEND_DIR)/route.odb
+leakage: $(BACKEND_DIR)/leakage.odb
 finish: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/$(DESIGN).gds $(BACKEND_DIR)/$(DESIGN).png $(VIEW_DIR)/sdc.stamp
 views:  $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib)
 
@@ -60,11 +61,25 @@ $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.def &: $(BACKEND_DIR)/route.hash
 FINAL_OUTPUTS := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(VIEW_DIR)/$(DESIGN).v \
                  $(VIEW_DIR)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.spef)
 
-$(BACKEND_DIR)/finish.hash: $(BACKEND_DIR)/route.odb FORCE
-	$(call update_hash,$(BACKEND_COMMON) flow/finish.tcl $(BACKEND_DIR)/route.odb)
+# A release with a stage after routing starts the finish from its database
+FINISH_START ?= $(BACKEND_DIR)/route.odb
+
+$(BACKEND_DIR)/finish.hash: $(FINISH_START) FORCE
+	$(call update_hash,$(BACKEND_COMMON) flow/finish.tcl $(FINISH_START))
 
 $(FINAL_OUTPUTS) &: $(BACKEND_DIR)/finish.hash
-	$(call run_backend,flow/finish.tcl,finish)
+	$(call run_backend,flow/finish.tcl,finish,FINISH_START=$(FINISH_START))
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+# Threshold swaps on the routed database, for a release whose settings ask
+$(BACKEND_DIR)/leakage.hash: $(BACKEND_DIR)/route.odb FORCE
+	$(call update_hash,$(BACKEND_COMMON) flow/leakage.tcl $(BACKEND_DIR)/route.odb)
+
+$(BACKEND_DIR)/leakage.odb $(BACKEND_DIR)/leakage.def &: $(BACKEND_DIR)/leakage.hash
+	$(call run_backend,flow/leakage.tcl,leakage)
 
 # Cell layouts of every threshold in use; the SRAM macros have none
 GDS_CELLS  := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -335,7 +335,13 @@ estimate_parasitics -placement
 # barred elsewhere, do that with fewer cells.
 set setup_margin 20
 set hold_margin  5
-set hold_buffers [get_lib_cells {*/HB*_ASAP7_75t_L}]
+
+# A release may name hold cells of its own
+if {[info exists hold_cells]} {
+    set hold_buffers [get_lib_cells $hold_cells]
+} else {
+    set hold_buffers [get_lib_cells {*/HB*_ASAP7_75t_L}]
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

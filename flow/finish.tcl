@@ -13,7 +13,12 @@ set report_dir  $backend_dir/reports
 set view_dir    $backend_dir/views
 file mkdir $report_dir $view_dir
 
-read_db $backend_dir/route.odb
+# A release with a stage after routing names the database that it wrote
+set start_db $backend_dir/route.odb
+if {[info exists ::env(FINISH_START)] && $::env(FINISH_START) ne ""} {
+    set start_db $::env(FINISH_START)
+}
+read_db $start_db
 set ::clock_tree_built 1
 read_func_mode $sdc_func
 read_shift_mode $::env(SDC_SHIFT)

@@ -67,7 +67,8 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
     SCAN_REPORT=$(LP_BASE)/reports/scan_chains.txt \
     FLOORPLAN_START_DEF=$(LP_BASE)/scan.def \
     FLOORPLAN_CASES="$(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))" \
-    SPARE_START=$(LP_BASE)/gplaced.odb PLACE_START=$(LP_FLOW)/spares.odb HANDOFF_SPARES=1
+    SPARE_START=$(LP_BASE)/gplaced.odb PLACE_START=$(LP_FLOW)/spares.odb HANDOFF_SPARES=1 \
+    FINISH_START=$(LP_DIR)/backend/leakage.odb
 
 .PHONY: lp-synth lp-base lp-layout
 lp-synth: $(LP_DESIGN)
@@ -79,7 +80,7 @@ lp-base: $(LP_DESIGN) $(GRADE_PIN_DEF)
 lp-layout: lp-base
 	$(LP_MAKE) finish views
 
-LP_TARGETS := spares place trial-route trial-ir equivalence cts route finish views \
+LP_TARGETS := spares place trial-route trial-ir equivalence cts route leakage finish views \
               check-floorplan check-clock check-vt check-scan check-sources check-stack-views \
               check-scan-routed handoff-layout \
               check-spares check-spares-distance check-spares-area check-spares-cases
@@ -188,3 +189,29 @@ LP_CI_CHECKS    := lp-check-floorplan lp-check-scan $(LP_SPARE_CHECKS)
 LP_OWN_CHECKS   := lp-check-sources lp-check-floorplan lp-check-clock lp-check-vt \
                    lp-check-stack-views lp-handoff-layout lp-check-scan-routed \
                    $(LP_SPARE_CHECKS) lp-bench-four-state
+
+# ============================================================================
+# Leakage recovery, bad inputs
+# ============================================================================
+
+# Each case changes the stage's settings on release 3.1's routed database,
+# in a folder of its own, and must stop the stage with the message it names
+LP_LEAKAGE_CASES := $(LP_DIR)/leakage_cases
+
+.PHONY: lp-check-leakage-cases
+lp-check-leakage-cases: lp-base
+	$(LP_MAKE) route
+	@for case in tests/cases/leakage_*.tcl; do \
+	    name=$$(basename $$case .tcl); dir=$(LP_LEAKAGE_CASES)/$$name; \
+	    expected=$$(sed -n 's/^# The check fails with: //p' $$case); \
+	    test -n "$$expected" || { echo "$$case: FAIL the case names no expected failure"; exit 1; }; \
+	    rm -rf $$dir; mkdir -p $$dir/reports $$dir/logs; \
+	    ln -s $(abspath $(LP_DIR)/backend/route.odb) $$dir/route.odb; \
+	    ln -s $(abspath $(LP_DIR)/backend/reports/route.spef) $$dir/reports/route.spef; \
+	    if $(LP_COMMON) BACKEND_BUILD=$$dir LEAKAGE_CASE=$$case \
+	       $(PNR) -exit -no_splash flow/leakage.tcl > $$dir/logs/leakage.log 2>&1; then \
+	        echo "$$case: FAIL the stage passed a bad input"; exit 1; \
+	    fi; \
+	    grep -F -m 1 "leakage: FAIL $$expected" $$dir/logs/leakage.log \
+	        || { tail -n 5 $$dir/logs/leakage.log; echo "$$case: FAIL the stage stopped, but not on '$$expected'"; exit 1; }; \
+	done

@@ -44,7 +44,13 @@ report_stage_timing global_route $report_dir/global_route_timing.rpt
 # the hold slack that the global routes showed
 set setup_margin 15
 set hold_margin  10
-set hold_buffers [get_lib_cells {*/HB*_ASAP7_75t_L}]
+
+# A release may name hold cells of its own
+if {[info exists hold_cells]} {
+    set hold_buffers [get_lib_cells $hold_cells]
+} else {
+    set hold_buffers [get_lib_cells {*/HB*_ASAP7_75t_L}]
+}
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

@@ -61,4 +61,22 @@ set engine_register_master BUFx8_ASAP7_75t_SL
 # Leakage recovery
 # ============================================================================
 
-# Threshold swaps after routing (written apart, joined here)
+# Threshold steps as master name endings, in this order. Every SLVT cell is
+# tried before any LVT cell, because a step from SLVT saves about six times
+# the leakage of a step from LVT.
+set leakage_steps {
+    _ASAP7_75t_SL  _ASAP7_75t_L  0.20
+    _ASAP7_75t_L   _ASAP7_75t_R  0.28
+}
+
+# Each step swaps in rounds the cells with at least this much setup slack
+# at SS, so that the paths with most slack are served first
+set leakage_round_slack_ps {200 150 110}
+
+# A swap may take the setup slack at SS, or the hold slack at FF and TT, of
+# an endpoint down to its floor; one already under its floor keeps its slack
+set leakage_setup_floor_ps 10.0
+set leakage_hold_floor_ps  10.0
+
+# Timed rounds that take swaps back near an endpoint under its floor
+set leakage_revert_rounds  10
