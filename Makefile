@@ -232,9 +232,11 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
 # Hand-off views of each release from its own layout; make handoff gives the
-# newest, release 3.0
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-3.0
-handoff: handoff-3.0
+# newest, release 3.1
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-3.0 handoff-3.1
+handoff: handoff-3.1
+
+handoff-3.1: lp-handoff-layout
 
 handoff-3.0: compact-handoff-layout
 
@@ -259,7 +261,7 @@ SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-s
 ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
 GRADE_OWN_CHECKS   := grade-check-sources grade-check-floorplan grade-check-clock grade-check-vt \
                       grade-check-stack-views handoff-2.0 grade-check-scan-routed grade-bench-four-state
-# Reports on the routed layouts of releases 2.1 and 3.0, with their bad inputs
+# Reports on the routed layouts of releases 3.0 and 3.1, with their bad inputs
 REPORT_STEPS       := power-groups check-power-groups-cases rail-channels check-rail-channels-cases
 SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-clock spare-check-vt \
                       spare-check-stack-views handoff-2.1 spare-check-scan-routed $(SPARE_CHECKS)
@@ -270,7 +272,7 @@ SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-cloc
 # runs follow one at a time.
 .PHONY: signoff signoff-layouts-1 signoff-layouts-2
 signoff:
-	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources
+	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources lp-sources
 	$(MAKE) -j 1 $(GRADE_PIN_DEF)
 	$(MAKE) -j 2 --no-print-directory signoff-layouts-1 signoff-layouts-2
 	@failed=""; open=""; \
@@ -303,6 +305,10 @@ signoff:
 	for check in $(COMPACT_OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed lp-sign-off"; \
+	for check in $(LP_OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	for step in $(REPORT_STEPS); do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
@@ -314,6 +320,7 @@ signoff-layouts-1:
 	$(MAKE) -j 1 finish views
 	$(MAKE) -j 1 eco-synth eco-layout
 	$(MAKE) -j 1 compact-layout
+	$(MAKE) -j 1 lp-layout
 
 signoff-layouts-2:
 	$(MAKE) -j 1 grade-layout

@@ -187,8 +187,9 @@ lp-bench-four-state: $(LP_DESIGN)
 LP_SPARE_CHECKS := lp-check-spares lp-check-spares-distance lp-check-spares-area lp-check-spares-cases
 LP_CI_CHECKS    := lp-check-floorplan lp-check-scan $(LP_SPARE_CHECKS)
 LP_OWN_CHECKS   := lp-check-sources lp-check-floorplan lp-check-clock lp-check-vt \
-                   lp-check-stack-views lp-handoff-layout lp-check-scan-routed \
-                   $(LP_SPARE_CHECKS) lp-bench-four-state
+                   lp-check-stack-views handoff-3.1 lp-check-scan-routed \
+                   $(LP_SPARE_CHECKS) lp-bench-four-state lp-check-pins lp-check-rail-ends \
+                   lp-check-leakage-cases clock-sinks
 
 # ============================================================================
 # Leakage recovery, bad inputs

@@ -5,7 +5,7 @@
 # of releases 2.1 and 3.0 come first (make spare-layout compact-layout).
 
 POWER_DIR         := $(BUILD)/power
-POWER_RELEASES    := 2.1 3.0
+POWER_RELEASES    := 3.0 3.1
 POWER_TRACE       := flow/power_trace.sv
 POWER_THREADS     ?= 4
 
@@ -46,7 +46,7 @@ power_json = $(PYTHON_EXE) -c "import json, sys; d = json.load(open(sys.argv[1])
 # Gate-level bench
 # ============================================================================
 
-$(foreach release,$(POWER_RELEASES) 3.1 $(POWER_TRIAL),$(eval $(POWER_DIR)/$(release)/sim.hash: $(POWER_DESIGN_$(release))))
+$(foreach release,2.1 $(POWER_RELEASES) $(POWER_TRIAL),$(eval $(POWER_DIR)/$(release)/sim.hash: $(POWER_DESIGN_$(release))))
 $(POWER_DIR)/$(POWER_TRIAL)/sim.hash: $(POWER_DIR)/$(POWER_TRIAL)/$(DESIGN).v
 
 $(POWER_DIR)/%/sim.hash: $(SCAN_CELLS) FORCE
@@ -96,7 +96,7 @@ $(POWER_DIR)/%/idle.saif: $(POWER_DIR)/%/sim/Vgrd_tb $(POWER_DIR)/%/workload.sai
 	mv $@.new $@
 
 # The bench and the traces take minutes each, so make keeps them
-.SECONDARY: $(foreach release,$(POWER_RELEASES) 3.1 $(POWER_TRIAL),$(POWER_DIR)/$(release)/sim/Vgrd_tb \
+.SECONDARY: $(foreach release,2.1 $(POWER_RELEASES) $(POWER_TRIAL),$(POWER_DIR)/$(release)/sim/Vgrd_tb \
               $(POWER_DIR)/$(release)/workload.saif $(POWER_DIR)/$(release)/idle.saif)
 
 # ============================================================================
@@ -124,6 +124,11 @@ $(POWER_DIR)/$(POWER_TRIAL)/$(DESIGN).v: $(LP_DIR)/backend/cts.odb flow/trial_ne
 	@mkdir -p $(@D)
 	TRIAL_DB=$< TRIAL_NETLIST=$@ $(PNR) -exit -no_splash flow/trial_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+.PHONY: power-groups-2.1
+power-groups-2.1: $(SCAN_CELLS)
+	$(MAKE) --no-print-directory -j 2 $(POWER_DIR)/2.1/workload.txt $(POWER_DIR)/2.1/idle.txt
+	@for run in workload idle; do echo "== release 2.1, $$run"; cat $(POWER_DIR)/2.1/$$run.txt; done
 
 .PHONY: lp-trial-power
 lp-trial-power: $(SCAN_CELLS)

@@ -4,7 +4,7 @@
 # Included by the Makefile after compact.mk, whose release folders it reads.
 
 RAIL_DIR   := $(BUILD)/rails
-RAIL_DEFS  := 2.1=$(SPARE_DIR)/backend/final.def 3.0=$(COMPACT_DIR)/backend/final.def
+RAIL_DEFS  := 3.0=$(COMPACT_DIR)/backend/final.def 3.1=$(LP_DIR)/backend/final.def
 RAIL_LEFS   = $(TECH_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEF_FILES)
 RAIL_KINDS := fakeregfile_128x64=slab fakeram7_64x28=table fakeregfile_32x46=fifo
 RAIL_CASES := $(sort $(wildcard tests/cases/rails_*.def))
@@ -15,9 +15,16 @@ RAIL_CHANNELS = $(PYTHON_EXE) flow/rail_channels.py $(RAIL_LEFS:%=--lef %) $(RAI
 # Rails of the routed releases
 # ============================================================================
 
-.PHONY: rail-channels check-rail-channels-cases
+.PHONY: rail-channels rail-channels-2.1 check-rail-channels-cases
 
 rail-channels: $(RAIL_DIR)/rail_channels.txt
+
+# Release 2.1's rails, beside 3.0's, in a folder of their own
+rail-channels-2.1: flow/rail_channels.py
+	@mkdir -p $(RAIL_DIR)/2.1
+	$(RAIL_CHANNELS) --design 2.1=$(SPARE_DIR)/backend/final.def --design 3.0=$(COMPACT_DIR)/backend/final.def \
+	    --out-dir $(RAIL_DIR)/2.1 > $(RAIL_DIR)/2.1/rail_channels.log
+	cat $(RAIL_DIR)/2.1/rail_channels.txt
 
 # The routed DEFs and the derived tech LEF are read as they are and never
 # rebuilt here, since a rebuild would touch the released layouts. The script
