@@ -168,6 +168,7 @@ CI_THREADS     ?= 8
 .PHONY: ci ci-bench-1 ci-bench-2 ci-layout ci-lp
 ci: tech
 	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources lp-sources
+	$(MAKE) -j 1 compact-base
 	$(MAKE) -j 4 --no-print-directory ci-bench-1 ci-bench-2 ci-layout ci-lp
 
 ci-bench-1:
@@ -200,13 +201,15 @@ ci-layout:
 
 # Release 3.1's own RTL: its idle and wake bench with the bad inputs, the
 # sign-off bench, coverage and mutants, and its flow through placement
+ci-lp: CI_LP = LP_MACRO_DEF=$(COMPACT_BASE)/grid.def LP_PINS_DEF=$(COMPACT_BASE)/grid.def
 ci-lp:
 	$(MAKE) -j 1 idle-wake check-idle-wake-cases
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
-	$(MAKE) -j 1 lp-place
-	$(MAKE) -j 1 lp-equivalence NETLIST=$(LP_FLOW)/placed.v
+	$(MAKE) -j 1 lp-place $(CI_LP)
+	$(MAKE) -j 1 lp-equivalence NETLIST=$(LP_FLOW)/placed.v $(CI_LP)
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_lp
-	$(MAKE) -j 1 $(LP_CI_CHECKS) lp-check-pins check-clock-sinks-cases check-rail-ends-cases SPARE_CHECK_STAGES=placed
+	$(MAKE) -j 1 $(LP_CI_CHECKS) lp-check-pins check-clock-sinks-cases check-rail-ends-cases SPARE_CHECK_STAGES=placed \
+	    $(CI_LP)
 
 # ============================================================================
 # Sign-off

@@ -1278,3 +1278,201 @@ no other limits file. Its frozen table starts from release 1.0's final DEF
 and keeps the ports and their order only, since the outline, the pin shapes'
 places and every cell change. The project's own checks run on release 3.0's
 build, the floorplan check with the fixed die and the 63% ceiling.
+
+18 Release 3.1
+==============
+
+Release 3.1 is the power-recovery derivative of release 3.0, the engine that
+the cost-reduced chip carries eight times. Its function at the ports is
+release 2.2's, cycle for cycle on the sample and grid streams, at 0.833 ns,
+and it is a drop-in for release 3.0: the same die of 198.72 x 99.36 um, the
+same pin shapes in the same places, the same macro places and the same port
+budgets. It stops the engine's clock when the engine has nothing to do,
+gates the registers that no gate stopped, and swaps cells with setup slack to
+slower thresholds after routing. Releases 1.0 to 3.0 stay signed off and
+buildable as they are.
+
+18.1 Sources
+------------
+
+The sources are release 2.2's, exactly as release 3.0's design file lists
+them, with each changed unit in a file of its own in ``rtl/lp`` under the same
+module name (Table 18). Release 3.1's design file, written by
+``flow/lp_design.py`` from release 3.0's, lists them. No port changes, and
+the interface description holds unchanged.
+
+.. table:: Table 18. Units of release 3.1
+
+   ================== ===========================================================
+   Unit               Change
+   ================== ===========================================================
+   top                engine clock gate and engine_active, free branch
+   engine gate        new wrapper of ICGx8DC_ASAP7_75t_SL
+   control unit       on the free branch; counters and snapshot behind gates
+   input FIFO         input register on the free branch, FIFO behind the gate
+   kernel evaluator   tags, fractions and table address behind gates
+   footprint          stage valids and steering registers behind gates
+   slab and banks     access, read and add stages and the valids behind gates
+   retire             held fields behind a gate; output and skid registers in
+                      eight gated parts of 64 bits
+   ================== ===========================================================
+
+18.2 Engine clock gate
+----------------------
+
+One gate at the root of the clk tree stops the trunk, the H-tree and every
+sink below it, the macros' clock pins included. Its enable is the register
+engine_active beside it. engine_active loads the OR of the next-state values
+of every condition under which a register or macro behind the gate must load
+(Table 19), so the gate opens on the edge at which the first register behind
+it must load and no cycle is added on either stream. The rule is that every
+gated register whose value another register reads is covered by a term.
+
+.. table:: Table 19. Terms of engine_active
+
+   ====================== =========================================================
+   Term                   Next state of
+   ====================== =========================================================
+   reset_early            the main reset, which every gated unit takes
+   command_next           a start, stop or table write decided at this edge
+   FIFO                   a beat accepted at the pins, the count, the head
+   evaluator              sequence, tag valids, entries allocated, table port
+   footprint              walk, stage valids to stage 5
+   slab                   each bank's request, access, read, add and write valids
+   retire                 sweep, drain count, tile end, retire, held beat, late
+                          event
+   output buffer          held beat, skid and grid_tvalid, at their present value
+   ====================== =========================================================
+
+The output buffer is taken at its present value, so that grid_tready reaches
+no gate enable, and the gate closes one edge after the last beat leaves. The
+free branch leaves the root buffer ahead of the gate and clocks all that must
+see the ports and the ring while the gate is closed: the input register at the
+pins with the seek and tile state, the reset synchronizers, engine_active and
+the whole control unit, whose plane, table, counter and snapshot registers sit
+behind gates of their own. A command therefore takes effect on the same edge
+as in release 2.2, and the gated units read run_start and table_write one edge
+later, also as in 2.2. engine_active takes synchronizer outputs only. In shift
+scan_en holds the gate open on its test enable.
+
+18.3 Register gating
+--------------------
+
+The registers that no gate stopped are gated where their own valid lets them
+hold: a bank's access, read and add stages by the valid of the stage before,
+the valid chain of a bank and of the footprint by the chain's own activity,
+the evaluator's tags by their stage's valid, and the control unit's counters
+and snapshot by their events. Table 20 counts the clk registers of the
+synthesized netlists by the clock net that drives them (make clock-sinks).
+
+.. table:: Table 20. clk registers by clock net, synthesized netlists
+
+   ========================================== ========= =========
+   Clock net                                  3.0       3.1
+   ========================================== ========= =========
+   clk port net, no gate                      875       102
+   engine gate output, no gate of their own   0         114
+   behind a gate on the clk port net          8,695     148
+   behind a gate on the engine gate output    0         9,207
+   clock gates besides the engine gate        115       204
+   ========================================== ========= =========
+
+The 102 free registers are the input register at the pins (81 bits with its
+state), the control unit's handshakes and run state, and the synchronizers.
+The input register stays ungated because its enable would be the port
+handshake into a gate enable.
+
+18.4 Clock tree
+---------------
+
+The root buffer at the pin drives only the engine gate and one free-branch
+buffer. The gate stands beside it at the southwest corner and drives the trunk
+directly. The free-branch buffer drives the control unit's four gates and one
+buffer in each tap region for the free registers there, so that each is a
+branch of its own and the delay rounds balance it with the rest. The gate
+and the slower drive of the trunk take about 42 ps, and insertion is budgeted
+at about 330 ps against the limit of 350 ps. The fallback, gates at the eight
+taps in place of the one at the root, was not needed.
+
+18.5 Power grid
+---------------
+
+The grid takes the change of section 7 for a new layout. Each end of a
+follow-pin rail segment that a macro or its halo cuts gets a via stack from
+M5 within 0.5 um. Where an M5 strap crosses in the halo the rail is
+lengthened to it, else a short M5 strap goes just inside the channel edge and
+is run to the M6 straps of its net. Each new stack gets the M3 patch that the
+grid gives its own stacks, since the two vias' M3 pads alone form a cross
+that the rectangle-only rule forbids, and a part stack of the grid that a new
+stack would overlap gives way to it. The ends of rails at the core edge keep
+the open core's distance, as in every earlier release.
+
+18.6 Leakage recovery
+---------------------
+
+After routing and hold repair a stage on the routed database swaps cells to a
+slower threshold, SLVT to LVT and then LVT to RVT. The twins have the same
+outline, pins and obstructions and differ only in the implant layer, so no
+net is routed again, and the stage checks that. Cells with at least 200, 150
+and 110 ps of setup slack at SS are swapped in rounds, and the rest one at a
+time, most leakage first. A swap stands only while no endpoint falls under
++10 ps of setup at SS or of hold at FF and TT, or under its slack before the
+stage where that is lower. The clock tree's cells stay SLVT. The stage ends
+with setup at SS and hold at FF and TT timed again on the routing stage's
+parasitics, and fails if any endpoint broke the rule. It adds about 20
+minutes to the flow.
+
+The plan asks hold repair to use the slowest threshold and the hold cells
+with the most delay per cell first. The repair picks the smallest usable
+cell that covers each pin, so a trial on release 3.0's tree-built database
+gave 5,469 to 5,485 hold cells whichever set was usable. The choice of cell
+buys leakage, not count. Release 3.1's layout ran with release 3.0's hold
+cells, and the leakage stage took them to RVT.
+
+18.7 Verification
+-----------------
+
+The locked bench's twelve runs, with release 2.2's two bench patches, pass on
+release 3.1's RTL and netlists unchanged. The sign-off bench sees only the
+ports, and an enable held open changes no port, so the gating has a bench of
+its own. The idle and wake bench (make idle-wake) runs release 3.1's RTL
+against release 2.2's (modules prefixed ``ref_``), both driven by the same
+inputs at clk 0.833 ns and ring_clk 10 ns. It compares Table 21 after every
+rising edge of clk and the memories at six checkpoints. A data or address
+register is compared only where its valid is set in 2.2, whose don't-care
+loads a gated register of 3.1 skips.
+
+.. table:: Table 21. Values that the idle and wake bench compares
+
+   ========= =================================================== =============================================
+   Unit      At every edge                                       Where the valid is set in release 2.2
+   ========= =================================================== =============================================
+   top       every port, both resets, ring and control registers
+   FIFO      input stage, pointers, count, head_valid            beat, head
+   evaluator sequence, step, table enables, tag valids, entries  fractions, table address, tags, taps, entries
+   footprint active, step, stage valids, point_valid             held sample, stage data, lane registers
+   banks     access, read, add, write and copy1 valids           addresses, selects, words, copies
+   retire    sweep, drain, plane state, beat, held, skid_valid   front, held fields, beat and skid data
+   ========= =================================================== =============================================
+
+The engine is empty where 2.2 holds no valid bit, sample or grid beat, retire
+is idle and swept, and no start, stop or table write is decided or waits to
+be taken. From the second edge after that engine_clk must not pulse. A run
+passes where nothing differs, the gate closes in time and this stimulus was
+reached:
+
+* every command (table write, register read, start, stop) and rst_n and
+  ring_rst_n arriving with the gate closed;
+* a second sample at each edge of a drain, and idle stretches of 1 to 64
+  edges;
+* a late sample, 100 idle edges, then reads of LATE_COUNT and STATUS;
+* grid_tready low with planes pending, and with one beat alone in the engine.
+
+Seed 1 compares 59,185 edges, at 31,534 of which engine_clk does not pulse,
+and seeds 2 to 5 pass too. Four bad inputs in ``tests/cases`` make it fail
+(make check-idle-wake-cases): an enable without the late event's term, an
+enable held at 1, and the two mutants that survived the sign-off mutant run
+(the engine gate's test enable tied to 1, and bank 3 left out of the slab's
+term). Its weaknesses: data is compared only under 2.2's valid, the memories
+only at checkpoints, the lanes at 8 only, scan_en at 0, and rst_n is released
+with the gate open, since the reset term opens it.

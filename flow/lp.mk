@@ -14,7 +14,11 @@ LP_GATE    := $(LP_OWN)/grd_engine_gate.sv
 LP_THREADS ?= 4
 
 # The macros stand where release 3.0's final layout has them
-LP_MACRO_DEF := $(COMPACT_DIR)/backend/final.def
+# Release 3.0's final DEF gives the macro places and pins; make ci, which
+# routes no layout, gives release 3.0's grid DEF, whose macros and pins are
+# the same
+LP_MACRO_DEF ?= $(COMPACT_DIR)/backend/final.def
+LP_PINS_DEF  ?= $(COMPACT_DIR)/backend/final.def
 
 export LP_THREADS LP_MACRO_DEF
 
@@ -102,10 +106,10 @@ LP_SIGNAL_PINS_OF = $(call LP_PINS_OF,$(1)) | awk '/^(PINS|END PINS)/ { next } \
 
 .PHONY: lp-check-pins
 lp-check-pins: lp-base
-	diff <($(call LP_SIGNAL_PINS_OF,$(COMPACT_DIR)/backend/final.def)) \
+	diff <($(call LP_SIGNAL_PINS_OF,$(LP_PINS_DEF))) \
 	     <($(call LP_SIGNAL_PINS_OF,$(LP_BASE)/floorplan.def))
-	diff <($(call LP_PINS_OF,$(COMPACT_DIR)/backend/final.def)) <($(call LP_PINS_OF,$(LP_BASE)/grid.def))
-	@echo "lp-check-pins: the pins of $(LP_BASE)/floorplan.def and grid.def equal those of release 3.0's final DEF"
+	diff <($(call LP_PINS_OF,$(LP_PINS_DEF))) <($(call LP_PINS_OF,$(LP_BASE)/grid.def))
+	@echo "lp-check-pins: the pins of $(LP_BASE)/floorplan.def and grid.def equal those of $(LP_PINS_DEF)"
 
 # ============================================================================
 # Rail ends
