@@ -14,6 +14,9 @@ set target_reach    30.0
 set ring_patterns   {u_ring.* u_control.*}
 set retire_patterns {u_retire.*}
 set retire_gate     u_retire.u_skid_gate.u_icg
+if {[info exists ::env(SPARE_CHECK_RETIRE_GATE)] && $::env(SPARE_CHECK_RETIRE_GATE) ne ""} {
+    set retire_gate $::env(SPARE_CHECK_RETIRE_GATE)
+}
 
 # ============================================================================
 # Layout

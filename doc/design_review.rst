@@ -23,7 +23,10 @@ as a metal-only ECO on release 2.1's spares, was worked against the patched
 copies, the spare mix, the held masks, scan and equivalence, and gave DF-1 to
 DF-7. The plan of release 3.0, the grade in 85% of the area, was worked
 against the outline's row grid, the band between the slab rows, the power
-grid, the sources and the order of make signoff, and gave CO-1 to CO-8.
+grid, the sources and the order of make signoff, and gave CO-1 to CO-8. The
+plan of release 3.1, power recovery on release 3.0's die, was worked against
+ordinary operation, resets, ring commands, backpressure and scan, and against
+the clock, power and run-time budgets, and gave LP-1 to LP-8.
 Table 1 gives each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Runs are those of the testbench (Table 7 of
@@ -243,6 +246,34 @@ the run records.
                   while the same power in 85% of the area      2.1's drop split by layer, and the placed    the split of 2.1 (run 60); sign-off
                   raises the current density by 18% on the     database is analysed for static IR drop      ir 2.25% and 2.35% (run 61)
                   rails, M5 and M6.                            before routing.
+   LP-1  serious  With only the first register behind each     The whole control unit is on the free        locked bench's twelve runs on 3.1
+                  synchronizer on the free branch, a command   branch, its plane, table, counter and        (run 75); idle and wake bench, each
+                  arriving with the gate closed is             snapshot registers behind gates of their     command with the gate closed (run
+                  acknowledged before the gate opens, and      own; a command decided is a term.            77)
+                  lost.
+   LP-2  serious  A late sample taken with no lanes sets       late_event's next state is a term; every     idle and wake bench, late sample,
+                  late_event while every other term is 0, so   gated register that another register reads   idle stretch, reads; bad input
+                  LATE_COUNT is stale or counts every edge.    is covered by one.                           without the term (run 77)
+   LP-3  serious  At the plan's idle and leakage figures the   Gate open two edges a command, idle at most  trial 45.25 mW (run 71); 44.47 mW
+                  workload reads about 45.2 mW, over the 45.0  1.3 mW, leakage at most 0.8 mW; the trial    routed (run 76); sign-off power (run
+                  mW goal.                                     estimates the workload power before routing. 75); idle 1.315 mW and leakage 0.862
+                                                                                                            mW, both missed
+   LP-4  serious  At L = 8 release 2.2 loads don't-care        The lock-step bench compares data and        idle and wake bench passes on 3.1
+                  addresses where 3.1's gated stages hold, so  addresses only where 2.2's valid is set.     and fails on its four bad inputs
+                  a compare of every register at every edge                                                 (run 77)
+                  fails on a correct 3.1.
+   LP-5  serious  An ICGx1 at the root would take about 128 ps An ICGx8DC (SLVT) in a wrapper of 3.1's own  tree stage 329.2 ps (run 71); make
+                  into the trunk's load and put insertion at   drives the trunk; insertion budgeted at      check-clock on the routed layout
+                  430 to 460 ps.                               about 330 ps.                                (run 75)
+   LP-6  minor    Taking the output buffer's beat at its next  The held beat, skid and grid_tvalid are      sign-off setup at SS (run 75); idle
+                  state puts grid_tready into engine_active's  taken at their present value; the gate       and wake bench close bound of two
+                  input.                                       closes one edge later.                       edges
+   LP-7  minor    Run 64's 4 h 8 min plus the power split, the Power split and rail report on 3.0 and 3.1   open: make signoff over seven
+                  rail report and a seventh sign-off run is    only, 2.1's in targets of their own; make ci releases not run; make ci time (run
+                  about 5 h 10 min.                            aims at 20 minutes.                          78)
+   LP-8  minor    No sign-off bench patch can see the gate's   Surviving mutants in the enable logic are    mutants of 3.1: survivors 12 and 21,
+                  state, and an enable held open changes no    answered by the idle and wake bench and      each failed by the idle and wake
+                  port.                                        listed.                                      bench (run 77)
    ===== ======== ============================================ ============================================ ====================================
 
 Weaknesses that stay

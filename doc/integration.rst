@@ -379,6 +379,37 @@ must add their clock and leakage power. Every idle figure is an estimate.
    total without the macros              4.87         4.84
    ===================================== ============ ============
 
+Release 3.1 stops the engine's clock at a gate at the root of the tree when
+the engine has nothing to do, gates the registers that no gate stopped, and
+swaps cells with setup slack to slower thresholds after routing. Table 10
+gives its split beside release 3.0's, on the same workload run and idle
+stretch (make power-groups, run 76). The trunk and H-tree stand behind the
+engine gate, so they count behind the gates, and ahead of them stand only
+the root buffer, the engine gate and the free branch. In release 3.1 the
+gate is closed at 49% of the workload run's edges.
+
+.. table:: Table 10. Power by group, releases 3.0 and 3.1, SS, runs 66 and 76 (mW)
+
+   ===================================== ============== ============== ============== ==============
+   Group                                 3.0, workload  3.1, workload  3.0, idle      3.1, idle
+   ===================================== ============== ============== ============== ==============
+   macros (estimate)                     31.37          31.37          left out       left out
+   clk tree ahead of the clock gates     2.75           0.35           2.66 (55%)     0.35 (26%)
+   clk tree behind the clock gates       1.55           3.36           0.00           0.00
+   ring_clk tree                         0.01           0.01           0.01           0.01
+   registers                             5.24           4.18           0.94 (19%)     0.11 (8%)
+   combinational logic                   4.40           4.05           0.00           0.00
+   hold buffers                          0.30           0.28           0.00           0.00
+   leakage of the cells                  1.30           0.86           1.23 (25%)     0.85 (65%)
+   total                                 46.92          44.47          4.84           1.32
+   ===================================== ============== ============== ============== ==============
+
+At idle release 3.1 draws 1.32 mW without the macros, against a target of
+1.3 mW, and two thirds of it is leakage. Eight engines of release 3.1 draw
+about 356 mW on the workload at SS and about 11 mW at idle without the
+macros. The macros' clock pins stand behind the engine gate, so their clocks
+stop at idle too, but their specification gives no idle figure.
+
 At idle the tree ahead of the gates (610 cells in release 2.1 and 669 in
 release 3.0, 115 of them clock gates), which switches every cycle, and about
 1,010 registers whose clock no gate stops (the slab banks'
@@ -392,11 +423,11 @@ engines draw about 375 mW on the workload at SS (600 mA at 0.63 V) and about
 
 The abstract blocks M1 to M7 over the whole die, so the chip routes nothing over
 the block, and the block holds no shape on V7, M8, V8 or M9. The seven-layer
-stack has no M8 or M9 at all. Table 10 gives the SRAM macros inside the block,
+stack has no M8 or M9 at all. Table 11 gives the SRAM macros inside the block,
 which the GDS holds as empty cells (section 11). Their halos are inside the
 block and need no keep-out at the chip.
 
-.. table:: Table 10. SRAM macros
+.. table:: Table 11. SRAM macros
 
    ===================== ===== =========== ============= ==========================================
    Macro                 Count Orientation Size (um)     Place
@@ -428,11 +459,11 @@ handoff-1.0`` build those of the earlier releases from their own layouts into
 ``build/g1200d/backend/handoff``, ``build/g1200s/backend/handoff``,
 ``build/g1200/backend/handoff``, ``build/eco/backend/handoff`` and
 ``build/backend/handoff``. Each checks its views, and ``make signoff`` runs
-each among the project's own checks. Table 11 lists the files, which are the
+each among the project's own checks. Table 12 lists the files, which are the
 same for every release except the spare list, which releases 2.1, 2.2 and 3.0
 have.
 
-.. table:: Table 11. Hand-off files
+.. table:: Table 12. Hand-off files
 
    ============================= ================================================================
    File                          Content
@@ -475,11 +506,11 @@ their register has no clock gate and is kept. It arrives 30.3 ps (SS) before
 the mean, because no ring_clk register arrives nearer it. The header of each
 file names the registers and their arrivals.
 
-Table 12 gives the checks that ``make handoff`` runs and their results in
+Table 13 gives the checks that ``make handoff`` runs and their results in
 run 15. The whole target took 3 min 14 s at two threads in that run, measured
 from the times of its first and last files.
 
-.. table:: Table 12. Checks of the hand-off views
+.. table:: Table 13. Checks of the hand-off views
 
    ========================= ===============================================================
    Check                     Result
@@ -511,11 +542,11 @@ installed flow. Against another installed kit it runs as::
     tclsh tech/derive_stack.tcl -platform KIT/asap7 -out OUT
 
 where KIT/asap7 holds the kit's ``lef/``, ``KLayout/``, ``setRC.tcl``,
-``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``. Table 13 gives what it
+``openRoad/make_tracks.tcl`` and ``rcx_patterns.rules``. Table 14 gives what it
 writes into OUT. Every other file of the kit is linked, so that OUT serves as
 the platform folder of the flow.
 
-.. table:: Table 13. Derived technology files
+.. table:: Table 14. Derived technology files
 
    ================================= =============================================
    File                              Content
@@ -547,12 +578,12 @@ LEF abstract, the outline and the supply pins are therefore those of release
 SPEF and the timing models are new, and the chip must take all of them from
 the same release.
 
-Table 14 gives the figures of the views that changed, at SS, TT and FF, from
+Table 15 gives the figures of the views that changed, at SS, TT and FF, from
 ``grd_engine_views.txt`` of each release. Every other arc of the ring_clk,
 ring_rst_n and rst_n ports moved by 0.7 ps at most, and the clk arcs not at
 all.
 
-.. table:: Table 14. Port timing that release 1.1 changes, in ps
+.. table:: Table 15. Port timing that release 1.1 changes, in ps
 
    ====================== ========================= ========================= =========================
    Port, arc              SS (1.0, 1.1)             TT (1.0, 1.1)             FF (1.0, 1.1)
@@ -595,12 +626,12 @@ new netlist's unit areas, so the macro layouts are merged at the places that
 The figures below come from the release of release 2.0: run 36, ``make
 signoff`` in a fresh clone at its release commit, whose views they are, and run
 37, the sign-off command's release run on that build (runs/runs.rst). They
-equal those of run 25, the first build of the grade. Table 15 gives the port
+equal those of run 25, the first build of the grade. Table 16 gives the port
 timing of the models beside release 1.0's, in ps, as the worst over the ports
 of each row at the smallest slew and load of each table
 (``grd_engine_views.txt``).
 
-.. table:: Table 15. Port timing of the models, release 1.0 and 2.0, in ps
+.. table:: Table 16. Port timing of the models, release 1.0 and 2.0, in ps
 
    ====================== ========================= ========================= =========================
    Port, arc              SS (1.0, 2.0)             TT (1.0, 2.0)             FF (1.0, 2.0)
@@ -621,10 +652,10 @@ that repair gave it at 0.833 ns. The grid port's clock to output and its wire
 to the block must fit in 833 ps less the setup arc, and the same holds for the
 distributor against sample_*.
 
-Table 16 gives the clock, power and IR figures of both releases (make
+Table 17 gives the clock, power and IR figures of both releases (make
 check-clock, sign-off power and ir).
 
-.. table:: Table 16. Clock, power and IR drop, release 1.x and 2.0
+.. table:: Table 17. Clock, power and IR drop, release 1.x and 2.0
 
    ==================================== ======================= =======================
    Figure                               1.x (runs 36, 38, 39)   2.0 (runs 36, 37)
@@ -659,9 +690,9 @@ them from release 2.1 together.
 
 The figures below come from run 42, the sign-off command on release 2.1's
 configuration in the working checkout, and from run 44, the project's own
-checks on the same layout. Table 17 gives them beside those of release 2.0.
+checks on the same layout. Table 18 gives them beside those of release 2.0.
 
-.. table:: Table 17. Figures of release 2.0 and 2.1
+.. table:: Table 18. Figures of release 2.0 and 2.1
 
    ==================================== ======================= =======================
    Figure                               2.0 (runs 36, 37)       2.1 (runs 42, 44)
@@ -702,10 +733,10 @@ Those whose centre fell on a macro or its halo stand on the nearest free
 sites, t60 and t63 up to 7.59 um away in the channel at x = 183 um. Cluster
 tready stands at the centre of the cells that grid_tready drives. No further
 cluster was needed to reach every cell. Every standard cell lies within
-26.97 um (Manhattan) of a cluster, against a limit of 30 um, and Table 18 gives
+26.97 um (Manhattan) of a cluster, against a limit of 30 um, and Table 19 gives
 the clusters of the likeliest fix sites (run 44).
 
-.. table:: Table 18. Clusters of the likeliest fix sites, run 44
+.. table:: Table 19. Clusters of the likeliest fix sites, run 44
 
    ================================ ========================= ==========================
    Logic                            Nearest cluster           Clusters serving its cells
@@ -793,10 +824,10 @@ release 2.1's and release 2.2 is a drop-in for releases 2.1, 2.0 and 1.x. The
 netlist, GDS, SPEF and timing models change with the new wires, and the chip
 must take them from release 2.2 together.
 
-Table 19 gives release 2.2's figures beside release 2.1's. The clk domain is
+Table 20 gives release 2.2's figures beside release 2.1's. The clk domain is
 unchanged, since the changed nets lie in the ring domain.
 
-.. table:: Table 19. Figures of release 2.1 and 2.2
+.. table:: Table 20. Figures of release 2.1 and 2.2
 
    ==================================== ======================= =======================
    Figure                               2.1 (runs 42, 44)       2.2 (runs 51, 53)
@@ -816,9 +847,9 @@ unchanged, since the changed nets lie in the ring domain.
 
 The ECO used 19 spares of clusters t00, t10 and t01, the three nearest the
 DROP_COUNT flops and the ring output register. The hand-off spare list of
-release 2.2 marks each as used, with its function, and Table 20 counts them.
+release 2.2 marks each as used, with its function, and Table 21 counts them.
 
-.. table:: Table 20. Spares used by release 2.2, run 48
+.. table:: Table 21. Spares used by release 2.2, run 48
 
    ======= ========================================== =============================================
    Cluster Used                                       Function
@@ -868,12 +899,12 @@ topology. The function, the ports, the configuration ring with STATUS bit 5,
 the clocks, the port budgets and the scan chains (eight chains, chain 7 of
 257 flops) are those of release 2.2.
 
-Table 21 gives the pin positions of release 3.0, taken from its LEF abstract
+Table 22 gives the pin positions of release 3.0, taken from its LEF abstract
 by make handoff (``grd_engine_pins.txt`` gives every pin). Positions are in
 um, along the west and east edges from the south end and along the north and
 south edges from the west end.
 
-.. table:: Table 21. Pins of release 3.0
+.. table:: Table 22. Pins of release 3.0
 
    ================ ====== ======================= =====================
    Ports            Edge   Layers                  Span
@@ -901,3 +932,43 @@ on 8 x 4 tiles of 24.84 um and beside the grid_tready tree, 63.03 um2 in all.
 cell, place and tie nets, and a fix by wires and vias follows the steps of
 section 15.2. The cluster names are those of release 2.1, but the places
 differ, so a fix planned on release 2.1 must be planned again on release 3.0.
+
+18 Release 3.1
+==============
+
+Release 3.1 is a drop-in for release 3.0. The die (198.72 x 99.36 um), the
+pin shapes and places, the macro places, the supply straps and their feed
+points, the ports and the port budgets of the hand-off constraints are those
+of release 3.0, so the chip swaps the engine's views and nothing else. The
+sign-off configuration holds the ports, the pins and the outline against
+release 3.0's final DEF (sign-off, frozen, run 75). The function at the ports
+is release 2.2's, cycle for cycle, and the interface description holds
+unchanged.
+
+The engine stops its clk tree at a gate at the root when it has nothing to
+do, about 2 clk edges after the last beat leaves, and wakes on the edge at
+which a sample beat, a ring command or a reset must reach it, without a cycle
+added on either stream. A chip that measures the engine's idle power must
+therefore keep grid_tready and the ring quiet, and the engine idles with its
+table loaded and its run stopped or waiting for samples. In scan shift
+scan_en holds the gate open.
+
+Table 23 gives the figures that differ from release 3.0's.
+
+.. table:: Table 23. Figures of releases 3.0 and 3.1
+
+   ======================================== ================ ================
+   Figure                                   3.0              3.1
+   ======================================== ================ ================
+   power on the workload at SS, sign-off    46.85 mW         44.41 mW
+   power at idle without the macros, SS     4.84 mW          1.32 mW
+   leakage of the cells on the workload, SS 1.30 mW          0.86 mW
+   clk insertion and skew at SS             306.8, 51.0 ps   333.1, 52.5 ps
+   clk insertion and skew at FF             205.0, 35.5 ps   221.3, 38.5 ps
+   setup at SS, hold at FF (sign-off)       +2.3, +7.6 ps    +10.2, +7.8 ps
+   SLVT share of cells                      15.61%           9.87%
+   cells after routing                      52,905           54,838
+   ======================================== ================ ================
+
+Its hand-off views are in build/g1200lp/backend/handoff (make handoff), made
+as release 3.0's are.

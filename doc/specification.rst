@@ -1476,3 +1476,36 @@ enable held at 1, and the two mutants that survived the sign-off mutant run
 term). Its weaknesses: data is compared only under 2.2's valid, the memories
 only at checkpoints, the lanes at 8 only, scan_en at 0, and rst_n is released
 with the gate open, since the reset term opens it.
+
+18.8 Targets and results
+------------------------
+
+Every limit of the grade holds as in release 3.0. Table 22 gives release
+3.1's own targets against the trial (run 71), the sign-off run on the first
+routed layout (run 75), the power split (run 76) and the project's checks
+(run 77). Release 3.1 is not yet released: its layout must be built again
+with the leakage stage that keeps the spare flops, and make signoff and the
+release run are still to run.
+
+.. table:: Table 22. Targets of release 3.1
+
+   =========================================== ============ ============== ==================
+   Figure                                      3.0          3.1 target     3.1
+   =========================================== ============ ============== ==================
+   power on the workload at SS (sign-off)      46.85 mW     <= 45.0 mW     44.41 mW
+   idle power without the macros at SS         4.84 mW      <= 1.3 mW      1.315 mW, missed
+   leakage of the cells at SS                  1.30 mW      <= 0.8 mW      0.863 mW, missed
+   clk insertion at SS, every sink             306.8 ps     <= 350 ps      333.1 ps
+   worst setup slack at SS                     +2.3 ps      >= +2.3 ps     +10.2 ps
+   die, pin shapes and places                  3.0's        unchanged      frozen check passes
+   workload rate, bench, coverage              96.2%, 12,   unchanged      96.2%, 12, 100%
+                                               100%
+   mutants, gate-level runs                    30 of 30, 24 unchanged      93.3% (two answered
+                                                                           by the idle and
+                                                                           wake bench), 24
+   =========================================== ============ ============== ==================
+
+Leakage and idle power miss their targets after one attempt. The clock tree
+keeps 2,236 SLVT cells and 0.38 mW of leakage at the timer's default
+activity, about half of what is left, and the stage's one-at-a-time pass
+tried 11,120 of its 16,916 candidates.

@@ -81,6 +81,10 @@ source $flow_dir/timing_report.tcl
 # The clock tree is every clock gate and every other combinational cell
 # with a clock on an input: buffers, inverters and delay cells on clock nets
 proc cell_kind {inst} {
+    # Spares keep the cells that the spare inventory lists, flops included
+    if {[string match spare_* [$inst getName]]} {
+        return held
+    }
     set cell [sta::db_to_sta_inst $inst]
     set lib_cell [get_lib_cells -of_objects $cell]
     if {[get_property $lib_cell is_clock_gate]} {

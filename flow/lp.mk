@@ -63,7 +63,9 @@ LP_COMMON = SYNTH_DIR=$(LP_DIR)/synth FLOW_NETLIST=$(LP_DIR)/synth/$(DESIGN).v \
 LP_BASE_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
     FLOW_DIR=$(LP_BASE) BACKEND_DIR=$(LP_DIR)/backend PLACE_GLOBAL_ONLY=1
 
-# The release adds 3.0's spare mix to that and runs every later stage
+# The release adds 3.0's spare mix to that and runs every later stage. The
+# first of the eight gates of the skid register stands for its one gate in
+# the spare distance check.
 LP_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
     FLOW_DIR=$(LP_FLOW) BACKEND_DIR=$(LP_DIR)/backend \
     EQUIV_DIR=$(LP_DIR)/equivalence EQUIV_RUN=$(BUILD_DIR)/g1200lp/equivalence/run \
@@ -72,7 +74,8 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_COMMON) \
     FLOORPLAN_START_DEF=$(LP_BASE)/scan.def \
     FLOORPLAN_CASES="$(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))" \
     SPARE_START=$(LP_BASE)/gplaced.odb PLACE_START=$(LP_FLOW)/spares.odb HANDOFF_SPARES=1 \
-    FINISH_START=$(LP_DIR)/backend/leakage.odb
+    FINISH_START=$(LP_DIR)/backend/leakage.odb \
+    'SPARE_CHECK_RETIRE_GATE=u_retire.g_part\[0\].u_skid_gate.u_icg'
 
 .PHONY: lp-synth lp-base lp-layout
 lp-synth: $(LP_DESIGN)

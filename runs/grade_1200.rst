@@ -675,7 +675,7 @@ failed as they must::
     check_sdc: PASS grd_engine_shift.sdc at SS, clocks clk, ring_clk, untimed 517 ports and 14088 register
         pins, worst setup slack 852.5 ps, worst hold slack 27.5 ps
 
-The port timing of its models equals Table 13 of the integration notes.
+The port timing of its models equals Table 16 of the Trierarch-GRD integration notes.
 make handoff was not run again on its own after run 36; make signoff runs it
 as make handoff-2.0.
 

@@ -86,6 +86,14 @@ macros. The records beside this file give the details.
    68   rail channels          8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
    69   IR trial mended        8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
    70   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         power_rails.rst
+   71   3.1 trial, tree stage  4       +8.3      0     +5.2   n/a      n/a   n/a         lp_1200.rst
+   72   3.1 detailed route     8       +24.5     0     +7.9   0        0     n/a         lp_1200.rst
+   73   leakage stage on 3.0   4       +0.0      0     +7.1   0        n/a   7,972.3     lp_1200.rst
+   74   3.1 leakage, finish    8       +10.0     0     +7.9   0        n/a   8,181.6     lp_1200.rst
+   75   whole sign-off, FAIL   8       +10.2     0     +7.8   0        0     8,181.6     lp_1200.rst
+   76   power by group, 3.1    4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   77   3.1 bench, own checks  4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   78   make ci                8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -197,3 +205,11 @@ run 67 the same session with sign-off's parasitics and views, to find why it
 differs from sign-off, run 68 the rail segments that the macros cut, run 69
 the cause of the IR trial's 3.95% and the mended trial, and run 70 make ci in
 a clean clone.
+
+Runs 71 to 78 are release 3.1, the power recovery of release 3.0, in the
+working build: the trial before routing, the routing and its rail-end
+mend, the leakage stage on a copy of release 3.0's layout and on release
+3.1's, the first whole sign-off run (which failed only its record, since
+runs/signoff.csv has no row of release 3.1 yet), the power split, the
+benches and own checks, and make ci in a clean clone. Runs 72 and 74 give
+the layout tool's timing. lp_1200.png is the picture of run 74's layout.
