@@ -16,6 +16,24 @@ every release from its own sources and scripts, each after the release that it
 starts from. The run numbers are those of Trierarch-GRD runs, and the README,
 Table 1, gives the results of all six against the targets.
 
+Release 3.1, in progress
+========================
+
+Release 3.1 is the power recovery of release 3.0 on its die and pins, a
+drop-in for it, and is not yet released. Its design, checks and targets are
+in the Trierarch-GRD specification, section 18, its power in the
+integration notes, sections 8.1 and 18, and its runs (71 to 78) in Run
+record: release 3.1, power recovery. Its first layout gave 44.41 mW on the
+workload and +10.2 ps of setup at SS, and passed every sign-off check but the
+record (run 75). Leakage (0.863 mW) and idle power (1.315 mW) miss their
+targets, and the spare inventory check fails on that layout, since the
+leakage stage took the spare flops to RVT before it was mended. Its make
+targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
+``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
+idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.
+``make clock-sinks`` counts the clk registers of releases 3.0 and 3.1 by
+clock net. The README, section 7, lists its open items.
+
 1 Release 3.0
 =============
 
