@@ -27,7 +27,8 @@ record: release 3.1, power recovery. Its first layout gave 44.41 mW on the
 workload and +10.2 ps of setup at SS, and passed every sign-off check but the
 record (run 75). Leakage (0.863 mW) and idle power (1.315 mW) miss their
 targets, and the spare inventory check fails on that layout, since the
-leakage stage took the spare flops to RVT before it was mended. Its make
+leakage stage took the spare flops to RVT before it was mended. The layout
+made again with the mended stage passes it (run 79) and was not signed off. Its make
 targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
 idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.

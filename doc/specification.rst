@@ -1483,9 +1483,10 @@ with the gate open, since the reset term opens it.
 Every limit of the grade holds as in release 3.0. Table 22 gives release
 3.1's own targets against the trial (run 71), the sign-off run on the first
 routed layout (run 75), the power split (run 76) and the project's checks
-(run 77). Release 3.1 is not yet released: its layout must be built again
-with the leakage stage that keeps the spare flops, and make signoff and the
-release run are still to run.
+(run 77). Release 3.1 is not yet released. The layout made again with the leakage
+stage that keeps the spare flops (run 79) passes the spare inventory check
+but was not signed off again, and make signoff and the release run are still
+to run.
 
 .. table:: Table 22. Targets of release 3.1
 

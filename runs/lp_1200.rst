@@ -35,6 +35,10 @@ Trierarch-GRD specification, section 18.
         (make power-groups, release 3.1)             32 min     idle without the macros
    77   sign-off bench, coverage and mutants; idle   6 min,     16 of 16 runs, 96.2%; two survivors, both
         and wake bench with its bad inputs           9 min      failed by the idle and wake bench
+   78   make ci in a clean clone with an empty HOME  26 min 3 s passed, beside run 79
+   79   leakage stage and finish again with the      26 min     39,900 swaps, 0.755 mW at the default
+        spares kept, 8 threads, and the spare,                  activity; spare, threshold and clock
+        threshold and clock checks                              checks pass; sign-off not repeated
    ==== ============================================ ========== ============================================
 
 1 Sources and cells
@@ -181,8 +185,11 @@ against release 3.0's final DEF, rail ends, clock-net counts, the leakage
 stage's bad inputs and the four-state runs (run 77). The spare inventory
 check failed: the leakage stage had taken the 66 spare flops to RVT, since
 only dont_touch cells were kept, and the inventory lists them at LVT. The
-stage now keeps every spare, and run 74 and the sign-off run must be made
-again with it.
+stage now keeps every spare. Run 79 made the stage and the finish again with
+it: the spare inventory check then passes, 39,900 cells are swapped and the
+cells leak 0.755 mW at the default activity (0.754 mW in run 74), with the
+same timing, threshold share and clock. The sign-off run and the power split
+were not made again on run 79's layout.
 
 6 Power
 =======
@@ -205,7 +212,7 @@ integration notes, section 8.1, give both). On the workload the session reads
   release 3.0's grid DEF, whose macro places and pins are the same.
 * The leakage stage swapped the 66 spare flops to RVT, which the spare
   inventory check caught on run 74's layout. The stage now leaves spares
-  alone, and the layout was not built again in this run record.
+  alone (run 79).
 * The spare distance check named release 3.0's one skid gate, which release
   3.1 splits in eight. It now takes the first part's gate for release 3.1.
 * Setting the leakage stage's values in the release's settings file reruns
@@ -222,9 +229,9 @@ integration notes, section 8.1, give both). On the workload the session reads
   tree-built database gave about the same count with any set of hold cells.
 * The leakage stage judges each endpoint's worst path per scene, and takes
   about 20 minutes.
-* Runs 74 and 75 were made before the leakage stage kept the spare flops, so
-  the spare inventory check fails on that layout, and it must be built and
-  signed off again.
+* The sign-off figures are those of run 74's layout, before the leakage stage
+  kept the spare flops. Run 79's layout passes the spare inventory but was
+  not signed off.
 * make signoff over seven releases was not run, and its time is not known.
 * The two surviving mutants are answered by the idle and wake bench, not by
   the sign-off bench, so the mutant figure is 93.3% where release 3.0 had

@@ -93,7 +93,8 @@ macros. The records beside this file give the details.
    75   whole sign-off, FAIL   8       +10.2     0     +7.8   0        0     8,181.6     lp_1200.rst
    76   power by group, 3.1    4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    77   3.1 bench, own checks  4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
-   78   make ci                8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   78   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   79   3.1 leakage again      8       +10.0     0     +7.9   0        n/a   8,181.6     lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -206,10 +207,11 @@ differs from sign-off, run 68 the rail segments that the macros cut, run 69
 the cause of the IR trial's 3.95% and the mended trial, and run 70 make ci in
 a clean clone.
 
-Runs 71 to 78 are release 3.1, the power recovery of release 3.0, in the
+Runs 71 to 79 are release 3.1, the power recovery of release 3.0, in the
 working build: the trial before routing, the routing and its rail-end
 mend, the leakage stage on a copy of release 3.0's layout and on release
 3.1's, the first whole sign-off run (which failed only its record, since
 runs/signoff.csv has no row of release 3.1 yet), the power split, the
-benches and own checks, and make ci in a clean clone. Runs 72 and 74 give
-the layout tool's timing. lp_1200.png is the picture of run 74's layout.
+benches and own checks, make ci in a clean clone (26 min 3 s, beside run
+79), and the leakage stage made again with the spare flops kept. Runs 72, 74
+and 79 give the layout tool's timing. lp_1200.png is the picture of run 74's layout.
