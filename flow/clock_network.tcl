@@ -234,10 +234,9 @@ proc clock_branches {clock_name} {
 # Branches that end early get delay cells ahead of their head, one for each
 # whole step of delay that they lack, so that none overtakes the aim. The
 # latest register branch sets the aim, and macro branches aim earlier by the
-# lead given.
-proc delay_early_branches {clock_name macro_lead delay_master step} {
-    global block
-    set dbu      [$block getDbUnitsPerMicron]
+# lead given. The delay cells come as pairs of master and step, the longest
+# step first, and the remainder of one goes to the next.
+proc branch_lacks {clock_name macro_lead} {
     set branches [dict create]
     set means    {}
     dict for {iterm values} [clock_branches $clock_name] {
@@ -246,25 +245,71 @@ proc delay_early_branches {clock_name macro_lead delay_master step} {
             lappend means [mean $values]
         }
     }
-    set aim [tcl::mathfunc::max {*}$means]
-
-    set added 0
+    set aim   [tcl::mathfunc::max {*}$means]
+    set lacks [dict create]
     dict for {iterm arrival} $branches {
         set lack [expr {$aim - $arrival}]
         if {[string match clock_macro_* [[$iterm getInst] getName]]} {
             set lack [expr {$lack - $macro_lead}]
         }
-        set count [expr {min(6, int($lack / $step))}]
-        if {$count <= 0} {
-            continue
-        }
-        lassign [pin_xy $iterm] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        dict set lacks $iterm $lack
+    }
+    return $lacks
+}
+
+proc insert_delay_cells {iterm lack delay_cells limit} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [pin_xy $iterm] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set added 0
+    foreach {master step} $delay_cells {
+        set count [expr {min($limit - $added, int($lack / $step))}]
         for {set cell 0} {$cell < $count} {incr cell} {
-            insert_buffer -buffer_cell $delay_master -load_pins [list [sta::db_to_sta_pin $iterm]] \
+            insert_buffer -buffer_cell $master -load_pins [list [sta::db_to_sta_pin $iterm]] \
                 -location $location -buffer_name clock_delay -net_name clock_delay_out
-            incr added
+        }
+        set lack  [expr {$lack - $count * $step}]
+        incr added $count
+    }
+    return $added
+}
+
+proc delay_early_branches {clock_name macro_lead delay_cells} {
+    set added 0
+    dict for {iterm lack} [branch_lacks $clock_name $macro_lead] {
+        if {$lack > 0} {
+            incr added [insert_delay_cells $iterm $lack $delay_cells 6]
         }
     }
     return $added
+}
+
+# A buffer whose every branch ends early gets the delay that all of them
+# lack ahead of its own input, less one step of the first delay cell, so
+# that its branches share one chain where each would have its own
+proc delay_shared_branch {clock_name head macro_lead delay_cells} {
+    set below [tree_nets_below [[$head getFirstOutput] getNet]]
+    set least ""
+    dict for {iterm lack} [branch_lacks $clock_name $macro_lead] {
+        set driver [net_driver [$iterm getNet]]
+        while {$driver ne "" && [$driver getNet] ni $below} {
+            set inst [$driver getInst]
+            if {![is_tree_cell $inst]} {
+                set driver ""
+                break
+            }
+            set driver [net_driver [[clock_input $inst] getNet]]
+        }
+        if {$driver eq "" && [$iterm getNet] ni $below} {
+            continue
+        }
+        if {$least eq "" || $lack < $least} {
+            set least $lack
+        }
+    }
+    if {$least eq "" || $least <= [lindex $delay_cells 1]} {
+        return 0
+    }
+    insert_delay_cells [clock_input $head] [expr {$least - [lindex $delay_cells 1]}] $delay_cells 1000
 }

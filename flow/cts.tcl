@@ -257,11 +257,20 @@ if {[info exists engine_gate]} {
 # Clock wires are estimated as M5, nearer the routed tree than the
 # platform's figure
 set_wire_rc -clock -layer M5
+set tree_root    $htree_master
+set tree_options {}
+if {[info exists clock_tree_root_master]} {
+    set tree_root $clock_tree_root_master
+}
+if {[info exists clock_tree_options]} {
+    set tree_options $clock_tree_options
+}
 clock_tree_synthesis \
-    -root_buf  $htree_master \
+    -root_buf  $tree_root \
     -buf_list  $clock_buffers \
     -clk_nets  $tree_nets \
-    -max_skew  $tree_skew
+    -max_skew  $tree_skew \
+    {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # A clock of ten registers or fewer may get no tree at all
@@ -294,20 +303,36 @@ puts "cts: after the tree, [clock_balance $clock_pin]"
 # which takes part of their 55 ps of hold off the register-driven inputs and
 # costs those short paths nothing of note in setup.
 set macro_lead   30
-set delay_master BUFx2_ASAP7_75t_SL
-set delay_step   16
 set skew_goal    40
+# A release may balance with delay cells that are barred elsewhere
+set own_delay_cells [info exists clock_delay_cells]
+if {$own_delay_cells} {
+    unset_dont_use [get_lib_cells [lmap {master step} $clock_delay_cells {format */%s $master}]]
+} else {
+    set clock_delay_cells {BUFx2_ASAP7_75t_SL 16}
+}
+
+# The free branch's registers and gates share one chain ahead of its buffer
+if {[info exists engine_gate] && [info exists engine_free_shared_delay]} {
+    set added [delay_shared_branch $clock_pin [$block findInst clock_free_root] $macro_lead $clock_delay_cells]
+    estimate_parasitics -placement
+    puts "cts: $added delay cells ahead of clock_free_root, [clock_balance $clock_pin]"
+}
+
 for {set round 0} {$round < 10} {incr round} {
     set arrivals [lmap sink [clock_sinks $clock_pin] {lindex $sink 1}]
     if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] <= $skew_goal} {
         break
     }
-    set added [delay_early_branches $clock_pin $macro_lead $delay_master $delay_step]
+    set added [delay_early_branches $clock_pin $macro_lead $clock_delay_cells]
     estimate_parasitics -placement
     puts "cts: balance round $round, $added delay cells, [clock_balance $clock_pin]"
     if {!$added} {
         break
     }
+}
+if {$own_delay_cells} {
+    set_dont_use $dont_use_cells
 }
 detailed_placement
 estimate_parasitics -placement

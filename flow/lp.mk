@@ -11,7 +11,10 @@ LP_BASE    := $(LP_DIR)/base
 LP_FLOW    := $(LP_DIR)/flow
 LP_OWN     := rtl/lp
 LP_GATE    := $(LP_OWN)/grd_engine_gate.sv
-LP_THREADS ?= 4
+
+# A stage repeats exactly only at one thread count, so the layout of the
+# records is built at 8, as every other release's
+LP_THREADS ?= 8
 
 # The macros stand where release 3.0's final layout has them
 # Release 3.0's final DEF gives the macro places and pins; make ci, which

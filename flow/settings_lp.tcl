@@ -51,19 +51,32 @@ set engine_enable          engine_active
 set engine_free_master     BUFx12f_ASAP7_75t_SL
 set engine_register_master BUFx8_ASAP7_75t_SL
 
-# ============================================================================
-# Hold repair
-# ============================================================================
+# The free branch runs every cycle, so its branches, each about 200 ps early,
+# share one delay chain ahead of the free-branch buffer
+set engine_free_shared_delay 1
 
-# Hold cells of release 3.1 (written apart, joined here)
+# Balance takes one HB4 for each 75 ps that a branch lacks, one HB2 for each
+# 40 ps of the rest and a BUFx2 for each 16 ps left. An HB4 or HB2 leaks about
+# a quarter of a BUFx2 for twice its delay or more, and each step is over its
+# cell's delay, so that no branch overtakes the latest.
+set clock_delay_cells {
+    HB4xp67_ASAP7_75t_SL  75
+    HB2xp67_ASAP7_75t_SL  40
+    BUFx2_ASAP7_75t_SL    16
+}
+
+# The trees below the gates take a BUFx6f at their root, in place of 3.0's
+# BUFx12f
+set clock_tree_root_master BUFx6f_ASAP7_75t_SL
 
 # ============================================================================
 # Leakage recovery
 # ============================================================================
 
-# Threshold steps as master name endings, in this order. Every SLVT cell is
-# tried before any LVT cell, because a step from SLVT saves about six times
-# the leakage of a step from LVT.
+# Threshold steps as master name endings, in this order, with the share of a
+# cell's delay that its setup slack must hold over the floor before it is
+# tried alone. Every SLVT cell is tried before any LVT cell, because a step
+# from SLVT saves about six times the leakage of a step from LVT.
 set leakage_steps {
     _ASAP7_75t_SL  _ASAP7_75t_L  0.20
     _ASAP7_75t_L   _ASAP7_75t_R  0.28
