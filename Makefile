@@ -75,11 +75,12 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 # A stage's hash file holds the sha256 of its input files and settings and is
 # rewritten only when that changes, so a stage reruns on new content and
-# never on a new date alone
+# never on a new date alone. Each call writes its own temporary file, since
+# two makes side by side may check one hash at once.
 define update_hash
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.new.XXXXXX); { echo "$(2)"; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -155,59 +156,85 @@ ECO_CONFIG     := signoff/$(DESIGN)_drop_clear.toml
 GRADE_CONFIG   := signoff/$(DESIGN)_1200.toml
 CI_THREADS     ?= 8
 
-# The bench and its coverage and mutants on the RTL of every release, and
-# the bad inputs of the testbench's own checks and of the patched copies, in
-# two streams. In the third, every release's flow through global placement
+# The bench and its coverage and mutants on the RTL of every release, the
+# bad inputs of the testbench's own checks and of the patched copies, and
+# release 3.1's idle and wake bench with its bad inputs run in four streams.
+# The layouts run in a fifth: every release's flow through global placement
 # (which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or a loose supply pin), the placed netlist proved equal to
 # the RTL, the constraints and taps of the placed design, and the project's
-# own floorplan, scan, stack and spare checks with their bad inputs. Release
-# 2.2's RTL and bench are release 3.0's, so they run once. The metal-only
-# ECOs of releases 1.1 and 2.2 need a routed base, so they run in make
-# signoff alone.
-.PHONY: ci ci-bench-1 ci-bench-2 ci-layout ci-lp
+# own floorplan, scan, stack and spare checks with their bad inputs.
+# Release 2.2's RTL and bench are release 3.0's, so they run once. The
+# metal-only ECOs of releases 1.1 and 2.2 need a routed base, so they run in
+# make signoff alone.
+#
+# The bench streams start with a sign-off run, and one make places the
+# layouts of several releases at once, so that no two makes check the same
+# stage and source hashes as they start.
+.PHONY: ci ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-layouts
 ci: tech
 	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources lp-sources
-	$(MAKE) -j 1 compact-base
-	$(MAKE) -j 4 --no-print-directory ci-bench-1 ci-bench-2 ci-layout ci-lp
+	$(MAKE) -j 5 --no-print-directory ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-layouts
 
+# Release 1.0
 ci-bench-1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci
-	$(MAKE) -j 1 check-bench-cases eco-sources check-eco-patch-cases
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
+	$(MAKE) -j 1 check-bench-cases
 
+# Release 2.0
 ci-bench-2:
-	$(MAKE) -j 1 grade-sources grade-check-bench-cases
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_1200
-	$(MAKE) -j 1 dropped-sources check-dropped-patch-cases
+	$(MAKE) -j 1 grade-sources grade-check-bench-cases
+
+# Releases 1.1 and 2.2
+ci-bench-3:
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_eco
+	$(MAKE) -j 1 eco-sources check-eco-patch-cases dropped-sources check-dropped-patch-cases
 	$(SIGNOFF) run $(DROP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_dropped
 
-ci-layout:
-	$(MAKE) -j 1 place
-	$(MAKE) -j 1 equivalence NETLIST=$(BUILD)/flow/placed.v
+# Release 3.1, with the five models of the idle and wake bench built side by
+# side
+ci-bench-4:
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
+	$(MAKE) -j 5 --output-sync=target idle-wake check-idle-wake-cases
+
+# Release 3.1 takes its macro places and pins from release 3.0's base, since
+# make ci routes no layout
+CI_LP = LP_MACRO_DEF=$(COMPACT_BASE)/grid.def LP_PINS_DEF=$(COMPACT_BASE)/grid.def
+
+# Releases 1.0 and 2.0 are placed and release 3.0's base is built first.
+# Then one make runs the steps of every release, and places releases 2.1,
+# 3.0 and 3.1 from their bases before theirs.
+CI_RELEASES := ci-layout-1.0 ci-layout-2.0 ci-layout-2.1 ci-layout-3.0 ci-layout-3.1
+
+.PHONY: $(CI_RELEASES)
+ci-layouts:
+	$(MAKE) -j 3 compact-base place grade-place
+	$(MAKE) -j 5 --no-print-directory $(CI_RELEASES) $(CI_LP)
+
+ci-layout-1.0:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early
+	$(MAKE) -j 1 equivalence NETLIST=$(BUILD)/flow/placed.v
 	$(MAKE) -j 1 check-floorplan check-scan check-stack-selftest
-	$(MAKE) -j 1 grade-place
-	$(MAKE) -j 1 grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
+
+ci-layout-2.0:
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_1200
+	$(MAKE) -j 1 grade-equivalence NETLIST=$(GRADE_DIR)/flow/placed.v
 	$(MAKE) -j 1 grade-check-floorplan grade-check-scan
-	$(MAKE) -j 1 spare-place
+
+# The spares start from release 2.0's global placement
+ci-layout-2.1: spare-place
 	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_DIR)/flow/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_spares
 	$(MAKE) -j 1 $(SPARE_CI_CHECKS) SPARE_CHECK_STAGES=placed
-	$(MAKE) -j 1 compact-place
-	$(MAKE) -j 1 compact-equivalence NETLIST=$(COMPACT_FLOW)/placed.v
+
+ci-layout-3.0: compact-place
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_compact
+	$(MAKE) -j 1 compact-equivalence NETLIST=$(COMPACT_FLOW)/placed.v
 	$(MAKE) -j 1 $(COMPACT_CI_CHECKS) SPARE_CHECK_STAGES=placed
 
-# Release 3.1's own RTL: its idle and wake bench with the bad inputs, the
-# sign-off bench, coverage and mutants, and its flow through placement
-ci-lp: CI_LP = LP_MACRO_DEF=$(COMPACT_BASE)/grid.def LP_PINS_DEF=$(COMPACT_BASE)/grid.def
-ci-lp:
-	$(MAKE) -j 1 idle-wake check-idle-wake-cases
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
-	$(MAKE) -j 1 lp-place $(CI_LP)
-	$(MAKE) -j 1 lp-equivalence NETLIST=$(LP_FLOW)/placed.v $(CI_LP)
+ci-layout-3.1: lp-place
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/placed.def -j $(CI_THREADS) --out $(BUILD)/signoff_early_lp
+	$(MAKE) -j 1 lp-equivalence NETLIST=$(LP_FLOW)/placed.v $(CI_LP)
 	$(MAKE) -j 1 $(LP_CI_CHECKS) lp-check-pins check-clock-sinks-cases check-rail-ends-cases SPARE_CHECK_STAGES=placed \
 	    $(CI_LP)
 

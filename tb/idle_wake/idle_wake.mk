@@ -46,18 +46,22 @@ idle-wake-sources: $(if $(wildcard $(IDLE_WAKE_REFERENCE)),,$(IDLE_WAKE_REFERENC
 # Build and run
 # ============================================================================
 
+# The models are compiled without optimization, which halves each build,
+# since a run lasts only seconds
+IDLE_WAKE_COMPILE := -MAKEFLAGS OPT_FAST=-O0
+
 # Folder, release 3.1's file list and defines. The build is skipped where
 # the sources, the flags and the simulator's command line are unchanged.
 define IDLE_WAKE_BUILD
 	mkdir -p $(1); \
-	{ echo "$(SIM_VERILATOR) $(VERILATOR_FLAGS) $(IDLE_WAKE_LANES) $(3)"; \
+	{ echo "$(SIM_VERILATOR) $(VERILATOR_FLAGS) $(IDLE_WAKE_COMPILE) $(IDLE_WAKE_LANES) $(3)"; \
 	  cat $(2) $(IDLE_WAKE_DIR)/reference/files.f | xargs sha256sum; sha256sum $(IDLE_WAKE_FILES); } > $(1)/sources.hash.new; \
 	if [ -x $(1)/obj/V$(IDLE_WAKE_TOP) ] && cmp -s $(1)/sources.hash.new $(1)/sources.hash; then \
 	  echo "$(1): bench up to date"; \
 	else \
 	  rm -f $(1)/sources.hash; \
 	  start=$$(date +%s); \
-	  $(SIM_VERILATOR) $(VERILATOR_FLAGS) --timescale 1ns/100fs -DGRD_LANES=$(IDLE_WAKE_LANES) $(3) \
+	  $(SIM_VERILATOR) $(VERILATOR_FLAGS) $(IDLE_WAKE_COMPILE) --timescale 1ns/100fs -DGRD_LANES=$(IDLE_WAKE_LANES) $(3) \
 	      --top-module $(IDLE_WAKE_TOP) -Mdir $(1)/obj -f $(2) -f $(IDLE_WAKE_DIR)/reference/files.f \
 	      $(IDLE_WAKE_FILES) > $(1)/build.log 2>&1 \
 	      || { tail -40 $(1)/build.log; echo "$(1): the bench does not build"; exit 1; }; \
@@ -90,26 +94,33 @@ idle-wake: idle-wake-sources
 # Each tests/cases/idle_wake_*.patch changes a copy of release 3.1's files
 # in rtl/lp and names in a line "# message: TEXT" a text that the run must
 # print before it ends in IDLE WAKE FAIL. A case that does not build fails.
-IDLE_WAKE_CASES := $(sort $(wildcard tests/cases/idle_wake_*.patch))
+# Each case builds in a folder of its own, so make -j runs them side by side.
+IDLE_WAKE_CASES     := $(sort $(wildcard tests/cases/idle_wake_*.patch))
+IDLE_WAKE_CASE_RUNS := $(patsubst tests/cases/idle_wake_%.patch,idle-wake-case-%,$(IDLE_WAKE_CASES))
 
-check-idle-wake-cases: idle-wake-sources
+.PHONY: idle-wake-case-list $(IDLE_WAKE_CASE_RUNS)
+
+check-idle-wake-cases: $(IDLE_WAKE_CASE_RUNS)
 	@test -n "$(IDLE_WAKE_CASES)" || { echo "no idle and wake cases in tests/cases"; exit 1; }
+
+# Release 3.1's file list, which each case patches a copy of
+idle-wake-case-list: idle-wake-sources
 	@mkdir -p $(IDLE_WAKE_DIR)/cases
 	@$(PYTHON_EXE) $(IDLE_WAKE_SCRIPT) lp --design $(IDLE_WAKE_REFERENCE) --lp-design $(IDLE_WAKE_LP_DESIGN) \
 	    --out $(IDLE_WAKE_DIR)/cases/lp.f
-	@for case in $(IDLE_WAKE_CASES); do \
-	  name=$$(basename $$case .patch); dir=$(IDLE_WAKE_DIR)/cases/$$name; \
-	  message=$$(sed -n 's/^# message: //p' $$case); \
-	  [ -n "$$message" ] || { echo "$$case names no message"; exit 1; }; \
-	  rm -rf $$dir; mkdir -p $$dir; \
-	  grep '^rtl/lp/' $(IDLE_WAKE_DIR)/cases/lp.f | xargs cp --parents -t $$dir; \
-	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $$dir -i $(abspath $$case) \
-	      > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "$$case does not apply"; exit 1; }; \
-	  $(PYTHON_EXE) $(IDLE_WAKE_SCRIPT) lp --design $(IDLE_WAKE_REFERENCE) --lp-design $(IDLE_WAKE_LP_DESIGN) \
-	      --lp-root $$dir --out $$dir/lp.f > /dev/null || exit 1; \
-	  $(call IDLE_WAKE_BUILD,$$dir,$$dir/lp.f,-DIDLE_WAKE_GATE) || exit 1; \
-	  $(call IDLE_WAKE_RUN,$$dir); \
-	  [ "$$(cat $$dir/result)" = "IDLE WAKE FAIL" ] || { echo "$$case: the run did not end in IDLE WAKE FAIL"; exit 1; }; \
-	  found=$$(grep -F -m 1 -- "$$message" $$dir/run.log) || { echo "$$case: failed without '$$message'"; exit 1; }; \
-	  echo "$$name: $$found"; \
-	done
+
+$(IDLE_WAKE_CASE_RUNS): idle-wake-case-%: idle-wake-case-list
+	@case=tests/cases/idle_wake_$*.patch; name=idle_wake_$*; dir=$(IDLE_WAKE_DIR)/cases/$$name; \
+	message=$$(sed -n 's/^# message: //p' $$case); \
+	[ -n "$$message" ] || { echo "$$case names no message"; exit 1; }; \
+	rm -rf $$dir; mkdir -p $$dir; \
+	grep '^rtl/lp/' $(IDLE_WAKE_DIR)/cases/lp.f | xargs cp --parents -t $$dir; \
+	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $$dir -i $(abspath $$case) \
+	    > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "$$case does not apply"; exit 1; }; \
+	$(PYTHON_EXE) $(IDLE_WAKE_SCRIPT) lp --design $(IDLE_WAKE_REFERENCE) --lp-design $(IDLE_WAKE_LP_DESIGN) \
+	    --lp-root $$dir --out $$dir/lp.f > /dev/null || exit 1; \
+	$(call IDLE_WAKE_BUILD,$$dir,$$dir/lp.f,-DIDLE_WAKE_GATE) || exit 1; \
+	$(call IDLE_WAKE_RUN,$$dir); \
+	[ "$$(cat $$dir/result)" = "IDLE WAKE FAIL" ] || { echo "$$case: the run did not end in IDLE WAKE FAIL"; exit 1; }; \
+	found=$$(grep -F -m 1 -- "$$message" $$dir/run.log) || { echo "$$case: failed without '$$message'"; exit 1; }; \
+	echo "$$name: $$found"
