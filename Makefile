@@ -284,8 +284,8 @@ handoff-1.0: finish views
 
 # Every level from the checkout to GDS and the hand-off views, for every
 # release, the sign-off command on each, and the project's own checks on
-# each layout. Each step runs even when an earlier one failed, and
-# the target fails if any did, unless tb/pending lists it as open.
+# each layout. Each step runs even when an earlier one failed, and the
+# target fails if any did, unless tb/pending lists it as open.
 SIGNOFF_OWN_CHECKS := check-sources check-floorplan check-clock check-vt check-stack-views handoff-1.0 \
                       check-scan-routed check-scan-selftest bench-four-state bench-lanes bench-table-check
 ECO_OWN_CHECKS     := check-sources check-clock check-vt check-stack-views handoff-layout check-scan-routed
@@ -296,66 +296,81 @@ REPORT_STEPS       := power-groups check-power-groups-cases rail-channels check-
 SPARE_OWN_CHECKS   := spare-check-sources spare-check-floorplan spare-check-clock spare-check-vt \
                       spare-check-stack-views handoff-2.1 spare-check-scan-routed $(SPARE_CHECKS)
 
+# Failed and open steps, one name a line
+SIGNOFF_STEPS := $(BUILD)/signoff_steps
+
+# Runs a command as one step: its name, then the command
+signoff_step = $(2) || echo $(1) >> $(SIGNOFF_STEPS)/failed
+
+# A check that tb/pending lists is open when it fails
+pending_step = $(2) || { if grep -q "^$(1) " tb/pending; then echo $(1) >> $(SIGNOFF_STEPS)/open; \
+                         else echo $(1) >> $(SIGNOFF_STEPS)/failed; fi; }
+
 # The patched copies and release 1.0's floorplan, whose pins the later
-# releases take, come first. The layouts then run in two streams of eight
-# threads, each release after the one that it starts from, and the sign-off
-# runs follow one at a time.
-.PHONY: signoff signoff-layouts-1 signoff-layouts-2
+# releases take, come first. The layouts of releases 1.0 to 3.0 then run in
+# two streams of eight threads, each release after the one that it starts
+# from. Three streams follow: the sign-off runs one at a time, the own
+# checks of releases 1.0 to 3.0, and release 3.1's layout with its own
+# checks and the reports. Release 3.1's sign-off run waits for its layout.
+.PHONY: signoff signoff-layouts-1 signoff-layouts-2 signoff-runs signoff-checks signoff-lp
 signoff:
 	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources lp-sources
 	$(MAKE) -j 1 $(GRADE_PIN_DEF)
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
 	$(MAKE) -j 2 --no-print-directory signoff-layouts-1 signoff-layouts-2
-	@failed=""; open=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off"; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed eco-sign-off"; \
-	for check in $(ECO_OWN_CHECKS); do \
-	    $(ECO_LAYOUT) $$check || failed="$$failed eco-$$check"; \
-	done; \
-	$(MAKE) eco-bench-four-state || failed="$$failed eco-bench-four-state"; \
-	$(MAKE) eco-images || failed="$$failed eco-images"; \
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --record | tee $(GRADE_DIR)/signoff.log \
-	    || failed="$$failed grade-sign-off"; \
-	if grep -q '^SIGNOFF OPEN' $(GRADE_DIR)/signoff.log; then open="$$open grade-sign-off"; fi; \
-	for check in $(GRADE_OWN_CHECKS); do \
-	    $(MAKE) $$check || { if grep -q "^$$check " tb/pending; then open="$$open $$check"; \
-	                         else failed="$$failed $$check"; fi; }; \
-	done; \
-	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed spare-sign-off"; \
-	for check in $(SPARE_OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(DROP_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed dropped-sign-off"; \
-	for check in $(DROP_OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed compact-sign-off"; \
-	for check in $(COMPACT_OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --record || failed="$$failed lp-sign-off"; \
-	for check in $(LP_OWN_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	for step in $(REPORT_STEPS); do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	if [ -n "$$open" ]; then echo "make signoff: every other step passed; open in tb/pending:$$open"; exit 0; fi; \
-	echo "make signoff: every step passed"
+	$(MAKE) -j 3 --no-print-directory signoff-runs signoff-checks signoff-lp
+	@if [ -s $(SIGNOFF_STEPS)/failed ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_STEPS)/failed); exit 1; fi
+	@if [ -s $(SIGNOFF_STEPS)/open ]; then \
+	    echo "make signoff: every other step passed; open in tb/pending:" $$(cat $(SIGNOFF_STEPS)/open); exit 0; fi
+	@echo "make signoff: every step passed"
 
 signoff-layouts-1:
 	$(MAKE) -j 1 finish views
 	$(MAKE) -j 1 eco-synth eco-layout
 	$(MAKE) -j 1 compact-layout
-	$(MAKE) -j 1 lp-layout
 
 signoff-layouts-2:
 	$(MAKE) -j 1 grade-layout
 	$(MAKE) -j 1 spare-layout
 	$(MAKE) -j 1 dropped-synth dropped-layout
+
+signoff-runs:
+	@$(call signoff_step,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@$(call signoff_step,eco-sign-off,$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@$(call signoff_step,grade-sign-off,$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --record \
+	    | tee $(GRADE_DIR)/signoff.log)
+	@if grep -q '^SIGNOFF OPEN' $(GRADE_DIR)/signoff.log; then echo grade-sign-off >> $(SIGNOFF_STEPS)/open; fi
+	@$(call signoff_step,spare-sign-off,$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@$(call signoff_step,dropped-sign-off,$(SIGNOFF) run $(DROP_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@$(call signoff_step,compact-sign-off,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@while [ ! -e $(SIGNOFF_STEPS)/lp-layout.done ]; do sleep 30; done
+	@$(call signoff_step,lp-sign-off,$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --record)
+
+signoff-checks:
+	@for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(call signoff_step,$$check,$(MAKE) $$check); \
+	done
+	@for check in $(ECO_OWN_CHECKS); do \
+	    $(call signoff_step,eco-$$check,$(ECO_LAYOUT) $$check); \
+	done
+	@$(call signoff_step,eco-bench-four-state,$(MAKE) eco-bench-four-state)
+	@$(call signoff_step,eco-images,$(MAKE) eco-images)
+	@for check in $(GRADE_OWN_CHECKS); do \
+	    $(call pending_step,$$check,$(MAKE) $$check); \
+	done
+	@for check in $(SPARE_OWN_CHECKS) $(DROP_OWN_CHECKS) $(COMPACT_OWN_CHECKS); do \
+	    $(call signoff_step,$$check,$(MAKE) $$check); \
+	done
+
+# The marker lets release 3.1's sign-off run start, whether or not the
+# layout passed
+signoff-lp:
+	@$(call signoff_step,lp-layout,$(MAKE) -j 1 lp-layout)
+	@touch $(SIGNOFF_STEPS)/lp-layout.done
+	@for check in $(LP_OWN_CHECKS) $(REPORT_STEPS); do \
+	    $(call signoff_step,$$check,$(MAKE) $$check); \
+	done
 
 # ============================================================================
 # Housekeeping
