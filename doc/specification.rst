@@ -1389,10 +1389,41 @@ The root buffer at the pin drives only the engine gate and one free-branch
 buffer. The gate stands beside it at the southwest corner and drives the trunk
 directly. The free-branch buffer drives the control unit's four gates and one
 buffer in each tap region for the free registers there, so that each is a
-branch of its own and the delay rounds balance it with the rest. The gate
-and the slower drive of the trunk take about 42 ps, and insertion is budgeted
-at about 330 ps against the limit of 350 ps. The fallback, gates at the eight
-taps in place of the one at the root, was not needed.
+branch of its own. The gate and the slower drive of the trunk take about
+42 ps, and insertion is budgeted at about 330 ps against the limit of 350 ps.
+The fallback, gates at the eight taps in place of the one at the root, was not
+needed.
+
+The tree is built for leakage and for the edges that run at idle. Every
+branch of the free branch ends about 200 ps ahead of the gated ones, and the
+free branch toggles at every edge, so its branches share one delay chain
+ahead of the free-branch buffer instead of one chain each. The delay rounds
+take an HB4xp67 for each 75 ps that a branch lacks, an HB2xp67 for each
+40 ps of the rest and a BUFx2 for each 16 ps left. An HB4 or HB2 has twice
+the delay of a BUFx2 or more at about a quarter of its leakage, and each step
+is longer than its cell's delay, so that no branch overtakes the latest. The
+trees below the gates take a BUFx6f at their root in place of a BUFx12f. All
+of these cells are SLVT, as is every clock cell. Table 21 compares the
+trees, built on the same placed database (runs 80 and 81).
+
+.. table:: Table 21. Clock tree of release 3.1, tree stage
+
+   ======================================= ============ ============ ============
+   Figure                                  run 79       run 80       run 81
+   ======================================= ============ ============ ============
+   delay cells: HB4, HB2, BUFx2            0, 0, 918    101, 0, 726  90, 128, 351
+   tree roots and leaves: BUFx12f, BUFx6f  368, 708     50, 221      98, 934
+   leaves BUFx4f                           0            1,029        0
+   clock network cells                     2,219        2,353        1,826
+   leakage of the clock network at SS      0.372 mW     0.275 mW     0.285 mW
+   clock power, ungated, default activity  7.08 mW      6.10 mW      5.77 mW
+   insertion and skew at SS, routed        333.2 ps,    353.8 ps,    337.8 ps,
+                                           52.7 ps      57.4 ps      55.7 ps
+   ======================================= ============ ============ ============
+
+Run 80's BUFx4f leaves took insertion over the limit after routing, since
+the weaker leaves meet more wire resistance than the tree stage's estimate
+gives, so run 81 keeps the builder's own leaves.
 
 18.5 Power grid
 ---------------
@@ -1419,15 +1450,16 @@ time, most leakage first. A swap stands only while no endpoint falls under
 +10 ps of setup at SS or of hold at FF and TT, or under its slack before the
 stage where that is lower. The clock tree's cells stay SLVT. The stage ends
 with setup at SS and hold at FF and TT timed again on the routing stage's
-parasitics, and fails if any endpoint broke the rule. It adds about 20
+parasitics, and fails if any endpoint broke the rule. It adds about 25
 minutes to the flow.
 
 The plan asks hold repair to use the slowest threshold and the hold cells
 with the most delay per cell first. The repair picks the smallest usable
 cell that covers each pin, so a trial on release 3.0's tree-built database
 gave 5,469 to 5,485 hold cells whichever set was usable. The choice of cell
-buys leakage, not count. Release 3.1's layout ran with release 3.0's hold
-cells, and the leakage stage took them to RVT.
+buys leakage, not count. Release 3.1's layout runs with release 3.0's hold
+cells, and the leakage stage takes them to RVT. With the tree of section 18.4
+the layout has 7,343 hold buffers, against 7,558 in release 3.0 (run 81).
 
 18.7 Verification
 -----------------
@@ -1437,12 +1469,12 @@ release 3.1's RTL and netlists unchanged. The sign-off bench sees only the
 ports, and an enable held open changes no port, so the gating has a bench of
 its own. The idle and wake bench (make idle-wake) runs release 3.1's RTL
 against release 2.2's (modules prefixed ``ref_``), both driven by the same
-inputs at clk 0.833 ns and ring_clk 10 ns. It compares Table 21 after every
+inputs at clk 0.833 ns and ring_clk 10 ns. It compares Table 22 after every
 rising edge of clk and the memories at six checkpoints. A data or address
 register is compared only where its valid is set in 2.2, whose don't-care
 loads a gated register of 3.1 skips.
 
-.. table:: Table 21. Values that the idle and wake bench compares
+.. table:: Table 22. Values that the idle and wake bench compares
 
    ========= =================================================== =============================================
    Unit      At every edge                                       Where the valid is set in release 2.2
@@ -1480,24 +1512,22 @@ with the gate open, since the reset term opens it.
 18.8 Targets and results
 ------------------------
 
-Every limit of the grade holds as in release 3.0. Table 22 gives release
-3.1's own targets against the trial (run 71), the sign-off run on the first
-routed layout (run 75), the power split (run 76) and the project's checks
-(run 77). Release 3.1 is not yet released. The layout made again with the leakage
-stage that keeps the spare flops (run 79) passes the spare inventory check
-but was not signed off again, and make signoff and the release run are still
-to run.
+Every limit of the grade holds as in release 3.0. Table 23 gives release
+3.1's own targets against the sign-off run on the layout with the tree of
+section 18.4 (run 82), its power split (run 83) and the project's checks
+(run 84).
 
-.. table:: Table 22. Targets of release 3.1
+.. table:: Table 23. Targets of release 3.1
 
    =========================================== ============ ============== ==================
    Figure                                      3.0          3.1 target     3.1
    =========================================== ============ ============== ==================
-   power on the workload at SS (sign-off)      46.85 mW     <= 45.0 mW     44.41 mW
-   idle power without the macros at SS         4.84 mW      <= 1.3 mW      1.315 mW, missed
-   leakage of the cells at SS                  1.30 mW      <= 0.8 mW      0.863 mW, missed
-   clk insertion at SS, every sink             306.8 ps     <= 350 ps      333.1 ps
-   worst setup slack at SS                     +2.3 ps      >= +2.3 ps     +10.2 ps
+   power on the workload at SS (sign-off)      46.85 mW     <= 45.0 mW     43.55 mW
+   idle power without the macros at SS         4.84 mW      <= 1.3 mW      1.051 mW
+   leakage of the cells at SS (sign-off)       1.30 mW      <= 0.8 mW      0.757 mW
+   clk insertion at SS, every sink             306.8 ps     <= 350 ps      337.8 ps
+   worst setup slack at SS                     +2.3 ps      >= +2.3 ps,    +6.6 ps, aim
+                                                            aim +10 ps     missed
    die, pin shapes and places                  3.0's        unchanged      frozen check passes
    workload rate, bench, coverage              96.2%, 12,   unchanged      96.2%, 12, 100%
                                                100%
@@ -1506,7 +1536,9 @@ to run.
                                                                            wake bench), 24
    =========================================== ============ ============== ==================
 
-Leakage and idle power miss their targets after one attempt. The clock tree
-keeps 2,236 SLVT cells and 0.38 mW of leakage at the timer's default
-activity, about half of what is left, and the stage's one-at-a-time pass
-tried 11,120 of its 16,916 candidates.
+The first layout (runs 75 and 76) missed leakage at 0.863 mW and idle power
+at 1.315 mW, with 2,236 SLVT cells and 0.38 mW in the clock tree. The tree of
+section 18.4 met both. The worst setup path at SS, grid_tready into the retire
+unit's grid_tuser register, reads 3.4 ps later at sign-off than on the layout
+tool's timer, on which the leakage stage holds every endpoint at +10 ps, so
+the aim of +10 ps is missed while the target holds.

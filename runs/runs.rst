@@ -95,6 +95,12 @@ macros. The records beside this file give the details.
    77   3.1 bench, own checks  4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    78   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    79   3.1 leakage again      8       +10.0     0     +7.9   0        n/a   8,181.6     lp_1200.rst
+   80   3.1 tree trials        4, 8    +10.0     0     +9.8   0        0     8,137.6     lp_1200.rst
+   81   3.1 layout, new tree   8       +10.0     0     +7.8   0        0     8,057.8     lp_1200.rst
+   82   whole sign-off, FAIL   8       +6.6      0     +8.0   0        0     8,057.8     lp_1200.rst
+   83   power by group, 3.1    4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   84   3.1 clock, vt, floor   4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   85   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -214,4 +220,14 @@ mend, the leakage stage on a copy of release 3.0's layout and on release
 runs/signoff.csv has no row of release 3.1 yet), the power split, the
 benches and own checks, make ci in a clean clone (26 min 3 s, beside run
 79), and the leakage stage made again with the spare flops kept. Runs 72, 74
-and 79 give the layout tool's timing. lp_1200.png is the picture of run 74's layout.
+and 79 give the layout tool's timing.
+
+Runs 80 to 85 are release 3.1's second and third attempts on leakage and
+idle power: trees built and routed in a scratch folder on run 79's placed
+database, with the leakage stage's pass over every candidate on the routed
+layout of the BUFx4f tree (run 80), the layout with the chosen tree (run 81),
+its whole sign-off run, which again failed only its record (run 82), its
+power split (run 83), its clock, threshold and floorplan checks (run 84), and
+make ci in five streams in a scratch copy with an empty build and HOME (run
+85, 16 min 50 s). Runs 80 and 81 give the layout tool's timing.
+lp_1200.png is the picture of run 81's layout.
