@@ -22,13 +22,11 @@ Release 3.1, in progress
 Release 3.1 is the power recovery of release 3.0 on its die and pins, a
 drop-in for it, and is not yet released. Its design, checks and targets are
 in the Trierarch-GRD specification, section 18, its power in the
-integration notes, sections 8.1 and 18, and its runs (71 to 78) in Run
-record: release 3.1, power recovery. Its first layout gave 44.41 mW on the
-workload and +10.2 ps of setup at SS, and passed every sign-off check but the
-record (run 75). Leakage (0.863 mW) and idle power (1.315 mW) miss their
-targets, and the spare inventory check fails on that layout, since the
-leakage stage took the spare flops to RVT before it was mended. The layout
-made again with the mended stage passes it (run 79) and was not signed off. Its make
+integration notes, sections 8.1 and 18, and its runs (71 to 85) in Run
+record: release 3.1, power recovery. Its layout with the clock tree built for
+leakage gave 43.55 mW on the workload, 0.757 mW of leakage and +6.6 ps of
+setup at SS, and passed every sign-off check but the record (run 82). It
+draws 1.051 mW at idle without the macros (run 83). Its make
 targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
 idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.
