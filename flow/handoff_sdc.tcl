@@ -45,7 +45,8 @@ proc rising_arrival {pin clock kit_corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Register clock pins that the clock port reaches through buffers alone
+# Register clock pins that the clock port reaches through buffers and delay
+# cells alone
 proc ungated_sinks {clock_port} {
     set sinks {}
     set nets [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
@@ -60,7 +61,7 @@ proc ungated_sinks {clock_port} {
             set port [get_property [sta::db_to_sta_pin $iterm] liberty_port]
             if {[get_property $port is_register_clock]} {
                 lappend sinks [sta::db_to_sta_pin $iterm]
-            } elseif {[string match BUF* [$master getName]]} {
+            } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
                 foreach other [[$iterm getInst] getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend nets [$other getNet]
