@@ -268,9 +268,11 @@ the run records.
    LP-6  minor    Taking the output buffer's beat at its next  The held beat, skid and grid_tvalid are      sign-off setup at SS (run 82); idle
                   state puts grid_tready into engine_active's  taken at their present value; the gate       and wake bench close bound of two
                   input.                                       closes one edge later.                       edges
-   LP-7  minor    Run 64's 4 h 8 min plus the power split, the Power split and rail report on 3.0 and 3.1   open: make signoff over seven
-                  rail report and a seventh sign-off run is    only, 2.1's in targets of their own; make ci releases not run; make ci time (run
-                  about 5 h 10 min.                            aims at 20 minutes.                          78)
+   LP-7  minor    Run 64's 4 h 8 min plus the power split, the Power split and rail report on 3.0 and 3.1   open: make signoff stopped after
+                  rail report and a seventh sign-off run is    only, 2.1's in targets of their own; the     three sign-off runs (run 86); make
+                  about 5 h 10 min.                            sign-off runs, the own checks and release    ci 16 min 50 s (run 85) and 18 min
+                                                               3.1's layout in three streams; make ci in    47 s beside run 86 (run 87)
+                                                               five streams aims at 20 minutes.
    LP-8  minor    No sign-off bench patch can see the gate's   Surviving mutants in the enable logic are    mutants of 3.1: survivors 12 and 21,
                   state, and an enable held open changes no    answered by the idle and wake bench and      each failed by the idle and wake
                   port.                                        listed.                                      bench (run 77)

@@ -26,7 +26,10 @@ integration notes, sections 8.1 and 18, and its runs (71 to 85) in Run
 record: release 3.1, power recovery. Its layout with the clock tree built for
 leakage gave 43.55 mW on the workload, 0.757 mW of leakage and +6.6 ps of
 setup at SS, and passed every sign-off check but the record (run 82). It
-draws 1.051 mW at idle without the macros (run 83). Its make
+draws 1.051 mW at idle without the macros (run 83). make signoff in a fresh
+clone rebuilt releases 1.0 to 3.0 byte for byte and release 3.1's layout, and
+was stopped after three sign-off runs (run 86), so release 3.1 has no row in
+runs/signoff.csv and no release run yet. Its make
 targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
 idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.

@@ -54,6 +54,14 @@ Trierarch-GRD specification, section 18.
         check-vt on run 81's layout                             ps and 37.4 ps at FF, 9.00% SLVT
    85   make ci in five streams in a scratch copy    16 min     passed, beside a layout run
         with an empty build and HOME                 50 s
+   86   make signoff in a fresh clone at the commit  stopped    layouts of 1.0 to 3.0 in 16 min, their final
+        that changed its order, empty HOME and       after      DEFs those of run 64; 3.1's layout that of
+        build folder, in three streams               about 3 h  run 81; own checks of 1.0 to 3.0 and 3.1
+                                                                passed but handoff-3.1; sign-off runs of
+                                                                1.0, 1.1 and 2.0 passed; stopped before 2.1
+   87   make ci in a clean clone with an empty HOME  18 min     passed, beside run 86
+        at the commit that mends the hand-off        47 s
+        constraints
    ==== ============================================ ========== ============================================
 
 1 Sources and cells
@@ -300,7 +308,40 @@ free branch's seven chains of 12 to 14 BUFx2 became one chain of two HB4, and
 leakage falls with the tree's smaller cells. The idle figure is now under
 the 1.3 mW target.
 
-8 What failed on the way
+8 Make signoff
+==============
+
+make signoff now runs in three streams once the layouts of releases 1.0 to
+3.0 are built: the sign-off runs one at a time, the own checks of releases
+1.0 to 3.0, and release 3.1's layout with its own checks and the reports.
+Run 86 ran it in a fresh clone with an empty HOME and build folder. Its
+times, from the start at 00:45:
+
+* patched copies, release 1.0's floorplan and the layouts of releases 1.0 to
+  3.0 in two streams: 16 minutes. Their six final DEFs are byte for byte
+  those of run 64's build, the release run of release 3.0.
+* release 3.1's layout: 29 minutes, its final DEF byte for byte run 81's.
+  Its own checks, the power split (43.643 and 1.051 mW, as run 83) and the
+  rail report followed in about 30 minutes. handoff-3.1 failed: the hand-off
+  constraints follow the clock from its port through buffers to an ungated
+  register, and release 3.1's free branch now starts with two HB4 delay
+  cells. The script now follows delay cells too, and make handoff-3.1 passes
+  on run 81's layout.
+* the own checks of releases 1.0 to 3.0: every one passed, and the last
+  ended about 1 h 15 min after the layouts.
+* the sign-off runs: release 1.0 in 29 minutes and release 1.1 in 30 minutes,
+  both SIGNOFF PASS, and release 2.0 after them, each about twice run 64's
+  time while the other two streams and a make ci ran beside them.
+
+The lock check was not applicable in the first two sign-off runs, because
+the clone was not yet beside the locked copy. The run was stopped after
+release 2.0's sign-off run, so it gives no row of release 3.1 and no whole
+time. A sign-off run alone took 13 to 24 minutes for the earlier releases
+(runs 28 to 30, 47, 57 and 61) and 33 minutes for release 3.1 (run 82), so
+the order of run 86 should end within the 5-hour bound, which a whole run
+must still show. The make ci of run 87 took 18 min 47 s beside it.
+
+9 What failed on the way
 ========================
 
 * The first free branch, one buffer driving both the control unit's gates
@@ -320,9 +361,10 @@ the 1.3 mW target.
 * HB4 delay cells at a 48 ps step, BUFx4f leaves, larger clusters, a higher
   slew aim and BUFx16f in the H-tree each made the tree later (run 80).
 * The leakage stage's pass over every candidate gained nothing (run 80).
+* make signoff failed at handoff-3.1 on the new tree's delay cells (run 86).
 
-9 Weaknesses
-============
+10 Weaknesses
+=============
 
 * Setup at SS is +6.6 ps at sign-off, under the aim of +10 ps, since the
   leakage stage's floor is read on the layout tool's timer.
@@ -332,3 +374,5 @@ the 1.3 mW target.
 * The two surviving mutants are answered by the idle and wake bench, not by
   the sign-off bench, so the mutant figure is 93.3% where release 3.0 had
   30 of 30.
+* make signoff has not run to its end over seven releases, so release 3.1
+  has no row in runs/signoff.csv and no release run.

@@ -101,6 +101,8 @@ macros. The records beside this file give the details.
    83   power by group, 3.1    4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    84   3.1 clock, vt, floor   4       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    85   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   86   make signoff, stopped  8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   87   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -229,5 +231,7 @@ layout of the BUFx4f tree (run 80), the layout with the chosen tree (run 81),
 its whole sign-off run, which again failed only its record (run 82), its
 power split (run 83), its clock, threshold and floorplan checks (run 84), and
 make ci in five streams in a scratch copy with an empty build and HOME (run
-85, 16 min 50 s). Runs 80 and 81 give the layout tool's timing.
+85, 16 min 50 s). Run 86 is make signoff in its three-stream order in a
+fresh clone, stopped after three sign-off runs, and run 87 make ci in a clean
+clone beside it (18 min 47 s). Runs 80 and 81 give the layout tool's timing.
 lp_1200.png is the picture of run 81's layout.
