@@ -329,12 +329,13 @@ times, from the start at 00:45:
   on run 81's layout.
 * the own checks of releases 1.0 to 3.0: every one passed, and the last
   ended about 1 h 15 min after the layouts.
-* the sign-off runs: release 1.0 in 29 minutes and release 1.1 in 30 minutes,
-  both SIGNOFF PASS, and release 2.0 after them, each about twice run 64's
-  time while the other two streams and a make ci ran beside them.
+* the sign-off runs: releases 1.0, 1.1 and 2.0 gave SIGNOFF PASS in 29, 30
+  and 43 minutes, each about twice their earlier time while the other two
+  streams and a make ci ran beside them. Their rows left runs/signoff.csv
+  byte for byte as committed.
 
 The lock check was not applicable in the first two sign-off runs, because
-the clone was not yet beside the locked copy. The run was stopped after
+the clone was not yet beside the locked copy, and passed in the third. The run was stopped after
 release 2.0's sign-off run, so it gives no row of release 3.1 and no whole
 time. A sign-off run alone took 13 to 24 minutes for the earlier releases
 (runs 28 to 30, 47, 57 and 61) and 33 minutes for release 3.1 (run 82), so
