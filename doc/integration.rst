@@ -233,15 +233,16 @@ views.
 
 Each domain has its own active-low reset, asynchronous at the pin and passed
 through a two-stage synchronizer in the engine, and every flop resets
-synchronously. Both clocks must run while a reset is asserted, and rst_n must be
-held low for at least 20 ns. Either reset can be asserted and released alone at
-any time (Trierarch-GRD interface description, section 6). The chip releases
-them in this order, so that the host can follow each engine over the ring:
+synchronously. Both clocks must run while a reset is asserted, rst_n must be
+held low for at least 20 ns, and ring_rst_n for at least 30 ns. Either reset
+can be asserted and released alone at any time (Trierarch-GRD interface
+description, section 6). The chip releases them in this order, so that the
+host can follow each engine over the ring:
 
-1. Start clk and ring_clk, with rst_n and ring_rst_n low at every engine for at
-   least 20 ns.
-2. Release ring_rst_n at all eight engines. An engine drops ring words in reset
-   and at the first three ring_clk edges after the release, and a ring in reset
+1. Start clk and ring_clk, with rst_n low at every engine for at least 20 ns
+   and ring_rst_n low for at least 30 ns.
+2. Release ring_rst_n at all eight engines. An engine drops ring words at
+   every ring_clk edge up to the third after the release, and a ring in reset
    anywhere breaks the chain, so the host sends nothing before the last engine
    is out of reset.
 3. Release rst_n. Each engine clears its slab in 128 clk cycles and then sets

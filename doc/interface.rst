@@ -207,13 +207,13 @@ The header holds the opcode, the hop count and an address, as in Table 4.
 
 .. table:: Table 4. Header word
 
-   ======== ======= ===================================================
+   ======== ======= ===============================================================
    Bits     Field   Use
-   ======== ======= ===================================================
+   ======== ======= ===============================================================
    [15:12]  opcode  Table 5
    [11:8]   hop     0 for this engine; the engine forwards hop - 1 mod 16
-   [7:0]    address register address, or the table phase in [5:0]
-   ======== ======= ===================================================
+   [7:0]    address register address, or the table phase in [5:0], bits 7:6 ignored
+   ======== ======= ===============================================================
 
 A packet is for this engine when its hop field is 0 on arrival. Every engine
 forwards every header with the hop field decremented modulo 16, so a packet sent
@@ -222,13 +222,13 @@ eight takes it again. Table 5 gives the packets.
 
 .. table:: Table 5. Packets
 
-   ====== ============ ====== ============================================================
+   ====== ============ ====== ====================================================================
    Opcode Name         Words  Words after the header
-   ====== ============ ====== ============================================================
+   ====== ============ ====== ====================================================================
    1      WRITE        3      data, status
    2      READ         3      data (replaced by the register's value), status
-   3      TABLE        6      tap 0, tap 1, tap 2, tap 3 (each [13:0]), status
-   ====== ============ ====== ============================================================
+   3      TABLE        6      tap 0, tap 1, tap 2, tap 3 (each [13:0], bits 15:14 ignored), status
+   ====== ============ ====== ====================================================================
 
 The host sends the status word as 0. The target engine replaces it with a
 status code from Table 6. It replaces the data word too for a READ, and in
@@ -264,14 +264,17 @@ sends the command again.
 -------------
 
 Table 7 gives the registers. Reads of clk-domain state return a copy that is
-at most about ten ring_clk cycles old.
+at most about ten ring_clk cycles old, except that a READ whose data word
+passes before the eighth rising edge of ring_clk after ring_rst_n rises can
+return the state as it stood when that reset came.
 
 .. table:: Table 7. Registers
 
    ======= ============= ==== ===================================================================
    Address Name          Type Content
    ======= ============= ==== ===================================================================
-   0x00    CONTROL       R/W  [0] run. Write 1 starts a run, write 0 asks for a stop. Reads running
+   0x00    CONTROL       R/W  [0] run. Write 1 starts a run, write 0 asks for a stop. Reads
+                              running. Bits 15:1 are ignored on a write and read as 0
    0x01    PLANES        R/W  [7:0] first plane, [15:8] last plane. Reset 0x0000
    0x02    STATUS        R    Table 8
    0x03    LATE_COUNT    R    late samples since the run started, saturating at 0xFFFF
@@ -300,16 +303,17 @@ status from its copy of the clk-domain state. A command that needs the clk
 domain is decided on a copy taken after the previous such command was carried
 out (BUSY), and the state that allows a start or a table write changes only by
 such a command or by rst_n, which abandons a command in flight. The clk domain
-therefore carries out every start and table write that was answered OK. A stop
-that reaches the clk domain after the run has ended does nothing, since the
-engine is already stopped.
+therefore carries out every start and table write that was answered OK, unless
+rst_n falls before the clk domain takes it. A stop that reaches the clk domain
+after the run has ended does nothing, since the engine is already stopped.
 
 .. table:: Table 9. Commands
 
    =============================== ========= ===============================================
    Command                         Status    Effect
    =============================== ========= ===============================================
-   WRITE CONTROL 1, ready          OK        start: the clk domain takes PLANES, clears
+   WRITE CONTROL 1, ready          OK        start: the clk domain takes PLANES as it stood
+                                             when the start's status word was taken, clears
                                              LATE_COUNT, SEEK_COUNT and the late flag,
                                              and starts seeking a first sample
    WRITE CONTROL 1, not ready      REFUSED   none
@@ -332,13 +336,17 @@ engine is already stopped.
    other command, clk_reset        CLK_RESET none; a READ returns 0
    =============================== ========= ===============================================
 
+A WRITE PLANES within about ten ring_clk cycles after a start can still be
+answered OK. The run keeps its range, and the new one holds for the next start.
+
 During a clk reset only READs of STATUS and DROP_COUNT, and in release 1.1 a
 WRITE to DROP_COUNT, are answered OK, and the engine's copy of the clk-domain
 state reads as zero. CLK_RESET is checked first, then BUSY, then the other
 cases. A CONTROL or TABLE write is BUSY while an earlier one is in flight
 (section 5.2), and after either reset until a fresh copy of the clk-domain state
-has arrived. A READ is never BUSY, and neither is a WRITE to DROP_COUNT. WRITE
-CONTROL 0 while not running sends nothing to the clk domain.
+has arrived. A READ is never BUSY, and neither is a WRITE to DROP_COUNT. Both
+words of a READ are decided as its data word passes. WRITE CONTROL 0 while not
+running sends nothing to the clk domain.
 
 5.4 Clearing DROP_COUNT
 -----------------------
@@ -414,21 +422,23 @@ two-stage synchronizer. Then:
   cases, so the host writes that phase again after the reset.
 * The ring keeps forwarding. A command that needs the clk domain is answered
   CLK_RESET while the clk domain is in reset, and BUSY after the release until
-  a fresh copy of the clk-domain state has arrived (section 5.3). Any other
-  command that was in flight when the reset came is either carried out before
-  it or not at all.
+  a fresh copy of the clk-domain state has arrived (section 5.3). The ring
+  logic sees rst_n two ring_clk edges late, so a command whose status word is
+  taken at the first or second rising edge of ring_clk after rst_n falls can be
+  answered OK, and is then not carried out. Any other command that was in
+  flight when the reset came is either carried out before it or not at all.
 
 6.2 Reset of the ring domain
 ----------------------------
 
 ring_rst_n resets the ring domain alone, with the same synchronizer. The ring
 stage, the decoder, PLANES and DROP_COUNT reset, with STATUS.dropped in release
-2.2, and ring_out_valid is held low.
-Words on ring_in_* are dropped while the ring domain is in reset and at the
-first three rising edges of ring_clk after ring_rst_n rises. The decoder then
-restarts at the next first word. The clk domain finishes its tile, and runs on,
-with the configuration it has already taken. A command that was in flight when
-the reset came is either carried out completely or not at all.
+2.2, and ring_out_valid is held low. ring_rst_n must be held low for at least
+30 ns (three ring_clk cycles). Words on ring_in_* are dropped from the fourth
+rising edge of ring_clk after ring_rst_n falls to the third after it rises. The
+decoder then restarts at the next first word. The clk domain finishes its tile,
+and runs on, with the configuration it has already taken. A command that was in
+flight when the reset came is either carried out completely or not at all.
 
 6.3 Run, stop and tile boundaries
 ---------------------------------
@@ -442,9 +452,10 @@ whenever the input FIFO has room.
 A stop asked for during a run takes effect at a tile boundary. If a tile is in
 progress at the input, sample_tready falls after its sample_tlast beat; if none
 is, it falls at once. STATUS.running clears once the last plane of that tile has
-left on the grid stream. A stop that reaches the clk domain in the cycle of a
-sample_tlast beat counts as arriving during the tile. That beat is accepted and
-ends the tile, and sample_tready is low from the next cycle on.
+left on the grid stream and every sample of the tile has been processed. A stop
+that reaches the clk domain in the cycle of a sample_tlast beat counts as
+arriving during the tile. That beat is accepted and ends the tile, and
+sample_tready is low from the next cycle on.
 
 Before a start, every plane of the previous run has left and the slab is clear,
 so a new run starts on an empty slab.
@@ -465,10 +476,13 @@ Table 10 gives the outcome wherever two requests meet on one resource.
    same-address read during write in a bank     never issued by the design; the bank models report it and
                                                 scramble the word
    sample_tlast on a dropped sample             the tile ends as usual
-   commands during rst_n                        CLK_RESET, then BUSY until a fresh copy; in flight: done
-                                                before the reset or not at all
+   commands during rst_n                        CLK_RESET, except that a command whose status word is taken
+                                                at the first or second ring_clk edge after the fall can be
+                                                answered OK and is then not carried out (section 6.1); then
+                                                BUSY until a fresh copy; in flight: done before the reset
+                                                or not at all
    TABLE write in flight at rst_n               all four taps written or none; may be answered OK either way
-   commands during ring_rst_n                   dropped with the words that carry them
+   commands during ring_rst_n                   dropped with the words that carry them (section 6.2)
    two commands in quick succession             the second is BUSY until the first is done
    stop and tlast in the same cycle             the tile ends with that beat, sample_tready is low from the
                                                 next cycle, and the engine stops after the tile's planes

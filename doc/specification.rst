@@ -299,9 +299,10 @@ ring domain sees it.
 The clk domain is in one of four states. After rst_n it sweeps the slab to zero
 (128 cycles) and is then stopped. A start takes the configuration (the plane
 range) from the ring and runs tiles back to back. A stop request makes the run
-end at the next tile boundary, and the engine is stopped again once that tile's
-last plane has left. While stopped, sample_tready is low, and only then are
-table writes and starts accepted.
+end at the next tile boundary. STATUS.running clears, and the engine is stopped
+again, once the last plane of that tile has left on the grid stream and every
+sample of the tile has been processed. While stopped, sample_tready is low, and
+only then are table writes and starts accepted.
 
 4.5 Modes and scan
 ------------------
@@ -461,7 +462,8 @@ The peak rate is L/64 samples a cycle. Retiring a plane costs about 40 cycles
 4 x 40 / 16 = 10 samples a plane at L = 4, and 20 at L = 8.
 
 The block is one level, closed flat, so the IR-drop limit of 3% is the block's
-own share. The chip's grid above M7 takes its own share of the chip's budget.
+own share. The chip's M7 grid up to the strap ends takes its own share of the
+chip's budget.
 
 10 Verification
 ===============
