@@ -101,6 +101,7 @@ include tools/tools.mk
 -include flow/trial.mk
 -include flow/dropped.mk
 -include flow/compact.mk
+-include flow/masked.mk
 -include flow/lp.mk
 -include checks/scan.mk
 -include checks/spares.mk
@@ -158,23 +159,23 @@ CI_THREADS     ?= 8
 
 # The bench and its coverage and mutants on the RTL of every release, the
 # bad inputs of the testbench's own checks and of the patched copies, and
-# release 3.1's idle and wake bench with its bad inputs run in four streams.
-# The layouts run in a fifth: every release's flow through global placement
+# release 3.1's idle and wake bench with its bad inputs run in five streams.
+# The layouts run in a sixth: every release's flow through global placement
 # (which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or a loose supply pin), the placed netlist proved equal to
 # the RTL, the constraints and taps of the placed design, and the project's
 # own floorplan, scan, stack and spare checks with their bad inputs.
 # Release 2.2's RTL and bench are release 3.0's, so they run once. The
-# metal-only ECOs of releases 1.1 and 2.2 need a routed base, so they run in
-# make signoff alone.
+# metal-only ECOs of releases 1.1, 2.2 and 3.2 need a routed base, so they
+# run in make signoff alone.
 #
 # The bench streams start with a sign-off run, and one make places the
 # layouts of several releases at once, so that no two makes check the same
 # stage and source hashes as they start.
-.PHONY: ci ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-layouts
+.PHONY: ci ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-bench-5 ci-layouts
 ci: tech
-	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources lp-sources
-	$(MAKE) -j 5 --no-print-directory ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-layouts
+	$(MAKE) -j 1 eco-sources grade-sources dropped-sources compact-sources masked-sources lp-sources
+	$(MAKE) -j 6 --no-print-directory ci-bench-1 ci-bench-2 ci-bench-3 ci-bench-4 ci-bench-5 ci-layouts
 
 # Release 1.0
 ci-bench-1:
@@ -197,6 +198,11 @@ ci-bench-3:
 ci-bench-4:
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
 	$(MAKE) -j 5 --output-sync=target idle-wake check-idle-wake-cases
+
+# Release 3.2
+ci-bench-5:
+	$(SIGNOFF) run $(MASK_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_masked
+	$(MAKE) -j 1 check-masked-patch-cases
 
 # Release 3.1 takes its macro places and pins from release 3.0's base, since
 # make ci routes no layout
@@ -262,9 +268,11 @@ check-scan-routed: finish
 	$(MAKE) check-scan SCAN_NETLIST=$(VIEW_DIR)/$(DESIGN).v SCAN_DIR=$(BACKEND_DIR)/scan
 
 # Hand-off views of each release from its own layout; make handoff gives the
-# newest, release 3.1
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-3.0 handoff-3.1
-handoff: handoff-3.1
+# newest release, 3.2
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-2.2 handoff-3.0 handoff-3.1 handoff-3.2
+handoff: handoff-3.2
+
+handoff-3.2: masked-handoff-layout
 
 handoff-3.1: lp-handoff-layout
 
@@ -314,7 +322,7 @@ pending_step = $(2) || { if grep -q "^$(1) " tb/pending; then echo $(1) >> $(SIG
 # checks and the reports. Release 3.1's sign-off run waits for its layout.
 .PHONY: signoff signoff-layouts-1 signoff-layouts-2 signoff-runs signoff-checks signoff-lp
 signoff:
-	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources lp-sources
+	$(MAKE) -j 1 tech eco-sources grade-sources dropped-sources compact-sources masked-sources lp-sources
 	$(MAKE) -j 1 $(GRADE_PIN_DEF)
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
@@ -329,6 +337,7 @@ signoff-layouts-1:
 	$(MAKE) -j 1 finish views
 	$(MAKE) -j 1 eco-synth eco-layout
 	$(MAKE) -j 1 compact-layout
+	$(MAKE) -j 1 masked-synth masked-layout
 
 signoff-layouts-2:
 	$(MAKE) -j 1 grade-layout
@@ -344,6 +353,7 @@ signoff-runs:
 	@$(call signoff_step,spare-sign-off,$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record)
 	@$(call signoff_step,dropped-sign-off,$(SIGNOFF) run $(DROP_CONFIG) -j $(SIGNOFF_THREADS) --record)
 	@$(call signoff_step,compact-sign-off,$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) --record)
+	@$(call signoff_step,masked-sign-off,$(SIGNOFF) run $(MASK_CONFIG) -j $(SIGNOFF_THREADS) --record)
 	@while [ ! -e $(SIGNOFF_STEPS)/lp-layout.done ]; do sleep 30; done
 	@$(call signoff_step,lp-sign-off,$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --record)
 
@@ -359,7 +369,7 @@ signoff-checks:
 	@for check in $(GRADE_OWN_CHECKS); do \
 	    $(call pending_step,$$check,$(MAKE) $$check); \
 	done
-	@for check in $(SPARE_OWN_CHECKS) $(DROP_OWN_CHECKS) $(COMPACT_OWN_CHECKS); do \
+	@for check in $(SPARE_OWN_CHECKS) $(DROP_OWN_CHECKS) $(COMPACT_OWN_CHECKS) $(MASK_OWN_CHECKS); do \
 	    $(call signoff_step,$$check,$(MAKE) $$check); \
 	done
 
