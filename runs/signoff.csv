@@ -55,6 +55,20 @@ grd_engine_1200_dropped,setup_slack_ns,0.020173
 grd_engine_1200_dropped,synth_cells,38068
 grd_engine_1200_dropped,timed_endpoints,43520
 grd_engine_1200_dropped,wire_length_um,351781
+grd_engine_1200_masked,bench_sample_rate_pct,96.2
+grd_engine_1200_masked,cell_area_um2,7972.27
+grd_engine_1200_masked,core_area_um2,19105.6
+grd_engine_1200_masked,die_area_um2,19744.8
+grd_engine_1200_masked,excepted_endpoints,684
+grd_engine_1200_masked,exceptions,18
+grd_engine_1200_masked,hold_slack_ns,0.007577
+grd_engine_1200_masked,max_delays_ns,1.833
+grd_engine_1200_masked,period_ns,0.833
+grd_engine_1200_masked,power_mw,46.8531
+grd_engine_1200_masked,setup_slack_ns,0.002311
+grd_engine_1200_masked,synth_cells,38091
+grd_engine_1200_masked,timed_endpoints,43520
+grd_engine_1200_masked,wire_length_um,350727
 grd_engine_1200_spares,bench_sample_rate_pct,96.2
 grd_engine_1200_spares,cell_area_um2,7963.2
 grd_engine_1200_spares,core_area_um2,22632.8
