@@ -453,16 +453,18 @@ on registers at the pins and does not pass through a macro.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views of the newest release, 3.0, into
-``build/g1200c/backend/handoff`` from its layout. ``make handoff-2.2``,
-``make handoff-2.1``, ``make handoff-2.0``, ``make handoff-1.1`` and ``make
-handoff-1.0`` build those of the earlier releases from their own layouts into
+``make handoff`` builds the views of the newest release, 3.2, into
+``build/g1200m/backend/handoff`` from its layout. ``make handoff-3.0``,
+``make handoff-2.2``, ``make handoff-2.1``, ``make handoff-2.0``, ``make
+handoff-1.1`` and ``make handoff-1.0`` build those of the earlier releases
+from their own layouts into ``build/g1200c/backend/handoff``,
 ``build/g1200d/backend/handoff``, ``build/g1200s/backend/handoff``,
 ``build/g1200/backend/handoff``, ``build/eco/backend/handoff`` and
 ``build/backend/handoff``. Each checks its views, and ``make signoff`` runs
 each among the project's own checks. Table 12 lists the files, which are the
-same for every release except the spare list, which releases 2.1, 2.2 and 3.0
-have.
+same for every release except the spare list, which releases 2.1, 2.2, 3.0
+and 3.2 have. ``make handoff-3.1`` builds those of release 3.1, which is not
+released, into ``build/g1200lp/backend/handoff``.
 
 .. table:: Table 12. Hand-off files
 
@@ -973,5 +975,36 @@ Table 23 gives the figures that differ from release 3.0's.
 
 The figures of release 3.1 are those of runs 82 to 84.
 
-Its hand-off views are in build/g1200lp/backend/handoff (make handoff), made
-as release 3.0's are.
+Its hand-off views are in build/g1200lp/backend/handoff (make handoff-3.1),
+made as release 3.0's are.
+
+19 Release 3.2
+==============
+
+Release 3.2 is release 3.0 with a READ of STATUS during a clk reset returning
+clk_reset and dropped alone at every ring_clk edge of the clk reset
+(interface description, section 5.3). It was made on release 3.0's routed
+database as a metal-only ECO with 8 of release 3.0's spare cells: no cell was
+added, removed, moved or resized, and V4, M5, V5, M6, V6 and M7 are those of
+release 3.0 (sign-off, frozen, run 94). A chip built on release 3.0's base
+masks takes release 3.2 with new masks for M1 to M4 and V1 to V3. The ports,
+pins, pin order, outline and port budgets are release 3.0's, so
+``grd_engine_pins.txt`` is release 3.0's and release 3.2 is a drop-in for
+release 3.0. The netlist, GDS, SPEF and timing models change with the new
+wires, and the chip must take them from release 3.2 together.
+
+Every sign-off figure is release 3.0's, since the changed nets lie in the
+ring domain at 10 ns: setup +2.3 ps at SS and hold
++7.6 ps at FF, clk insertion 306.8 ps and skew 51.0 ps at SS, 46.85 mW on the
+workload, 2.35% of IR drop, 15.61% SLVT and 52,905 cells (runs 93 and 94).
+
+19.1 Spares used
+----------------
+
+The ECO used the eight logic spares nor0, nor1, aoi21, aoi22, nand0, nand1,
+inv0 and inv1 of cluster t00, which stands 1 um from the copy's flag flops. A
+NOR2, an AOI21 or an AOI22 with joined inputs makes each flag's term with
+clk_in_reset, and an INV, or a NAND2 with joined inputs, its complement. The
+hand-off spare list of release 3.2 marks each as used, with its function. In
+t00 the xor, buf, oai21, dff0 and dff1 spares and the tie cells remain, and
+every other cluster is untouched.

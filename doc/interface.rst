@@ -341,10 +341,13 @@ answered OK. The run keeps its range, and the new one holds for the next start.
 
 During a clk reset only READs of STATUS and DROP_COUNT, and in release 1.1 a
 WRITE to DROP_COUNT, are answered OK, and the engine's copy of the clk-domain
-state reads as zero. CLK_RESET is checked first, then BUSY, then the other
-cases. A CONTROL or TABLE write is BUSY while an earlier one is in flight
-(section 5.2), and after either reset until a fresh copy of the clk-domain state
-has arrived. A READ is never BUSY, and neither is a WRITE to DROP_COUNT. Both
+state reads as zero. In releases 1.0 to 3.0 a READ of STATUS whose data word
+passes at the third rising edge of ring_clk after rst_n falls, the first at
+which the ring logic sees the clk reset, can still return running, stopping,
+ready and late beside clk_reset. CLK_RESET is checked first, then BUSY, then
+the other cases. A CONTROL or TABLE write is BUSY while an earlier one is in
+flight (section 5.2), and after either reset until a fresh copy of the
+clk-domain state has arrived. A READ is never BUSY, and neither is a WRITE to DROP_COUNT. Both
 words of a READ are decided as its data word passes. WRITE CONTROL 0 while not
 running sends nothing to the clk domain.
 

@@ -6,15 +6,125 @@
 Trierarch-GRD release notes
 ==============================
 
-grd_engine, the gridding engine of Trierarch-GRD, has six releases, and each
-is signed off with SIGNOFF PASS. Release 1.0 runs at 1.0 GHz in a die of
+grd_engine, the gridding engine of Trierarch-GRD, has seven releases, and
+each is signed off with SIGNOFF PASS. Release 1.0 runs at 1.0 GHz in a die of
 216 x 108 um. Release 1.1 adds a clear of DROP_COUNT by an ECO on its layout,
 release 2.0 is the 1.2 GHz grade in the same outline, release 2.1 adds spare
-cells, release 2.2 adds STATUS bit 5 by a metal-only ECO on those spares, and
-release 3.0 is the grade laid out afresh in a smaller die. make signoff builds
-every release from its own sources and scripts, each after the release that it
-starts from. The run numbers are those of Trierarch-GRD runs, and the README,
-Table 1, gives the results of all six against the targets.
+cells, release 2.2 adds STATUS bit 5 by a metal-only ECO on those spares,
+release 3.0 is the grade laid out afresh in a smaller die, and release 3.2
+masks the run state in a READ of STATUS during a clk reset by a metal-only ECO
+on release 3.0. make signoff builds every release from its own sources and
+scripts, each after the release that it starts from. The run numbers are
+those of Trierarch-GRD runs, and the README, Table 1, gives the results of all
+seven against the targets.
+
+1 Release 3.2
+=============
+
+Release 3.2 is release 3.0 with the ring logic's copy of the clk-domain state
+read as zero while the ring logic sees the clk domain in reset, so that a READ
+of STATUS during a clk reset returns clk_reset, and dropped where DROP_COUNT is
+not 0, alone (Trierarch-GRD interface description, section 5.3). It is a
+metal-only ECO on release 3.0's routed database with 8 of its spare cells, all
+in cluster t00, and changes wires and vias on M1 to M4 alone, so a chip on
+release 3.0's base masks takes it with new masks for M1 to M4 and V1 to V3. It
+is a drop-in for release 3.0 (Trierarch-GRD integration notes, section 19).
+It carries none of release 3.1's power recovery.
+
+1.1 Release runs
+----------------
+
+The release commit of release 3.2 is "Record release 3.2, release 3.0 with the copy of the clk-domain state read as zero in a clk reset by a metal-only ECO on its spares, signed off from a fresh clone". Table 1 gives the runs behind it.
+
+.. table:: Table 1. Release runs of release 3.2
+
+   ==== ================================================ ============ ==============================================
+   Run  Command                                          Wall time    Outcome
+   ==== ================================================ ============ ==============================================
+   93   ``signoff run                                    15.0 min     SIGNOFF PASS, 30 passed, 5 of 5 faults;
+        signoff/grd_engine_1200_masked.toml --record``                runs/signoff.csv gained release 3.2's rows
+        in the working build
+   94   release 3.0's layout, release 3.2's ECO, its     5.3 min,     SIGNOFF PASS, 31 passed, lock and record
+        own checks and ``signoff run                     14.3 min     passing; 13 own checks and bad inputs pass
+        signoff/grd_engine_1200_masked.toml --release``  and 6.2 min
+        in a fresh clone beside the locked copy, empty
+        HOME and build folder
+   ==== ================================================ ============ ==============================================
+
+In run 94 the final DEFs of releases 3.0 and 3.2 were byte for byte those of
+the working build (run 88). make signoff has not run whole with release 3.2 in it, so the
+rows of releases 1.0 to 3.0 in runs/signoff.csv were not made again; none of
+their sources, scripts or settings changed.
+
+1.2 Changes against release 3.0
+-------------------------------
+
+The RTL and bench changes are the patches eco/masked_rtl.patch and
+eco/masked_bench.patch, applied after release 2.2's to a copy of their own in
+build/g1200m/src. The configuration signoff/grd_engine_1200_masked.toml
+includes release 3.0's locked limits, freezes release 3.0's base layers,
+ports, pins, pin order, outline and layers V4 to M7, binds the cells added,
+removed, resized and moved to 0, and lists five faults of the mask. No flop is
+added, so the scan chains are release 3.0's. The Trierarch-GRD specification,
+section 19, gives the mask, the bench's cases, the mapping onto the spares and
+the faults, and Run record: release 3.2, STATUS masked in a clk reset, gives
+the nets changed and the timing of the new paths.
+
+1.3 Make targets and own targets
+--------------------------------
+
+``make handoff`` collects the views of release 3.2 in
+build/g1200m/backend/handoff, with the spare list marking the spares that it
+uses. Its own targets are ``make masked-sources``, ``make masked-bench`` and
+``make masked-bench-four-state``, ``make masked-synth``, ``make masked-plan``
+(the mapping onto the spares), ``make masked-layout``, ``make masked-timing``
+(the new paths), ``make masked-images`` (pictures around the change, before
+and after, runs/masked_1200_before.png and runs/masked_1200_after.png), ``make
+check-masked-patch-cases``, and release 3.0's checks with the prefix
+``masked-``, such as ``make masked-check-spares``. Table 2 gives the targets
+of release 3.2's ECO.
+
+.. table:: Table 2. Own targets of release 3.2
+
+   =============================== ============== ========================= ===================================
+   Target                          Limit          Result                    Check
+   =============================== ============== ========================= ===================================
+   cells added by the ECO          0              0 (run 94)                sign-off (frozen, goals)
+   3.0's cells removed, resized    0              0, 0 and 0 (run 94)       sign-off (frozen, goals)
+   or moved
+   3.0's V4 to M7 changed          0 shapes       0 changes (run 94)        sign-off (frozen)
+   faults of the mask caught       all            5 of 5 (run 94)           sign-off (faults)
+   spare cells                     3.0's 495      495 cells, 8 used         make masked-check-spares
+                                                  (run 94)
+   cell to nearest spare cluster   <= 30 um       passes (run 94); no cell  make masked-check-spares-distance
+                                                  moved from 3.0's 24.74 um
+   =============================== ============== ========================= ===================================
+
+1.4 Weaknesses
+--------------
+
+Beside those of release 3.0 (section 2.5) but its STATUS fault, these
+weaknesses are known:
+
+* At the ports only STATUS shows the mask. The masked copy in the other reads
+  and in the command decisions changes nothing that the bench can see, since
+  those reads answer CLK_RESET with data 0 and the decisions check the clk
+  reset first, so the equivalence proof alone covers them.
+* The bench sees an unmasked flag at the edge of the data word only where the
+  copy's refresh falls at the edge before the fall of rst_n. It reads each
+  flag with the fall in each of the three phases of the refresh, counted from
+  the previous release of rst_n, and for ready and late one of the three reads
+  carries the catch. It was run with seed 1 and clk at 0.833, 0.9 and 1.0 ns.
+* The fall of rst_n comes 2.6 ns to 3.43 ns before the first ring_clk edge
+  after it, so that it falls at mid clk cycle.
+* The ECO routes the branch of the synchronizer's net against that net's own
+  held wires as another net's, and counts the router's 2 findings there apart
+  (run 88). The sign-off DRC of the merged layout found none.
+* The plan script repeats the netlist and DEF readers of release 2.2's plan,
+  which stays as it is so that release 2.2's build is untouched.
+* The setup and hold of the new paths come from the layout tool's timer
+  (make masked-timing), since the sign-off command reports the worst path of
+  each mode and corner only.
 
 Release 3.1, in progress
 ========================
@@ -34,9 +144,11 @@ targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
 idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.
 ``make clock-sinks`` counts the clk registers of releases 3.0 and 3.1 by
-clock net. The README, section 7, lists its open items.
+clock net. Its sources carry the STATUS fault of releases 1.0 to 3.0
+(section 1), so its layout must take release 3.2's mend before its release.
+The README, section 7, lists its open items.
 
-1 Release 3.0
+2 Release 3.0
 =============
 
 Release 3.0 is release 2.2's function at 0.833 ns in a die of
@@ -46,7 +158,7 @@ its base. It is not a drop-in. Every pin moves, though each port keeps its
 edge, its layer and release 1.0's order along the edge (Trierarch-GRD
 integration notes, section 17).
 
-1.1 Release runs
+2.1 Release runs
 ----------------
 
 The release commit of release 3.0 is "Build and sign off release 3.0 in make
@@ -55,9 +167,9 @@ layouts in two streams and the six sign-off runs one at a time, give its
 views in make handoff, run make ci in three streams with release 3.0 placed,
 proved, signed off early and checked and the ECO layouts left to make
 signoff, and report the hold buffers at each macro input of release 2.1 (make
-hold-count)". Table 1 gives the runs made at that commit.
+hold-count)". Table 3 gives the runs made at that commit.
 
-.. table:: Table 1. Release runs of release 3.0
+.. table:: Table 3. Release runs of release 3.0
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -79,7 +191,7 @@ time of an earlier commit's make ci in two streams are given in Run record:
 release 3.0, the smaller outline, section 9. Runs 58 to 62 built and judged
 the layout in the working build (the same record, Table 1).
 
-1.2 Changes against release 2.2
+2.2 Changes against release 2.2
 -------------------------------
 
 Release 3.0 takes release 2.2's sources unchanged, with a design file of its
@@ -100,7 +212,7 @@ signoff, because each needs a routed base, which the requirements do not ask
 of CI and which had taken make ci to 37 min 8 s (run 55). The bad inputs of
 those releases' patches stay in make ci, since they run on committed cases.
 
-1.3 Make targets
+2.3 Make targets
 ----------------
 
 ``make handoff`` collects the views of release 3.0 in
@@ -128,14 +240,14 @@ is in the Trierarch-GRD integration notes, section 8.1, the channel rails in
 the Trierarch-GRD specification, section 7, and the mended IR trial in the
 same specification, section 17.5.
 
-1.4 Own targets
+2.4 Own targets
 ---------------
 
-Table 2 gives the targets of release 3.0's spares and frozen ports. The die
+Table 4 gives the targets of release 3.0's spares and frozen ports. The die
 area goal of 19,829 um2 and the 63% ceiling on the starting utilization are
 its own as well, and the README, Table 1, gives their figures.
 
-.. table:: Table 2. Own targets of release 3.0
+.. table:: Table 4. Own targets of release 3.0
 
    =============================== ============== ========================= ===================================
    Target                          Limit          Result                    Check
@@ -148,15 +260,16 @@ its own as well, and the README, Table 1, gives their figures.
 
 Run 64 repeated the figures of run 62.
 
-1.5 Weaknesses
+2.5 Weaknesses
 --------------
 
 The weaknesses of release 3.0 are open. The README, section 6, lists them
 and gains any found later. They come beside those of release 2.2 (section
-2.4), and Run record: release 3.0, the smaller outline, section 10, gives the
-figures behind each.
+3.4), and Run record: release 3.0, the smaller outline, section 10, gives the
+figures behind each. Release 3.0 keeps the STATUS fault of section 7.3 with
+its layout, and release 3.2 is its mend.
 
-2 Release 2.2
+3 Release 2.2
 =============
 
 Release 2.2 is release 2.1 with STATUS bit 5, dropped, which reads 1 while
@@ -165,16 +278,16 @@ a metal-only ECO on release 2.1's routed database that uses 19 of release
 2.1's spare cells, in clusters t00, t10 and t01, and changes wires and vias on
 M1 to M4 alone (Trierarch-GRD specification, section 16).
 
-2.1 Release runs
+3.1 Release runs
 ----------------
 
 The release commit of release 2.2 is "Build and sign off release 2.2 in make
 signoff with its metal-only ECO stage, own checks, new-path timing and
 pictures, give its views with the used spares marked in make handoff, and run
 its copy, bench, ECO stage, early sign-off, spare and scan checks and their
-bad inputs in make ci". Table 3 gives the runs made at that commit.
+bad inputs in make ci". Table 5 gives the runs made at that commit.
 
-.. table:: Table 3. Release runs of release 2.2
+.. table:: Table 5. Release runs of release 2.2
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -193,7 +306,7 @@ release 2.2's. Release 2.2's figures equal those of runs 48 to 54 in the
 working build. The final DEFs and the verdict lines are given in Run record:
 release 2.2, dropped flag by ECO, section 6.
 
-2.2 Changes against release 2.1
+3.2 Changes against release 2.1
 -------------------------------
 
 The RTL and bench changes are the patches eco/dropped_rtl.patch and
@@ -208,7 +321,7 @@ the mapping, the nets changed and their layers, and the timing of the new
 paths, and the Trierarch-GRD integration notes, section 16, give the spares
 used and those that remain near the ring logic.
 
-2.3 Make targets and own targets
+3.3 Make targets and own targets
 --------------------------------
 
 ``make handoff-2.2`` collects the views of release 2.2 in
@@ -221,9 +334,9 @@ mapping onto the spares), ``make dropped-layout``, ``make dropped-timing``
 change, before and after), and release 2.1's checks with the prefix
 ``dropped-``, such as ``make dropped-check-spares``.
 
-Table 4 gives the targets of release 2.2's ECO.
+Table 6 gives the targets of release 2.2's ECO.
 
-.. table:: Table 4. Own targets of release 2.2
+.. table:: Table 6. Own targets of release 2.2
 
    =============================== ============== ========================= ===================================
    Target                          Limit          Result                    Check
@@ -237,7 +350,7 @@ Table 4 gives the targets of release 2.2's ECO.
    cell to nearest spare cluster   <= 30 um       26.97 um (run 53)         make dropped-check-spares-distance
    =============================== ============== ========================= ===================================
 
-2.4 Weaknesses
+3.4 Weaknesses
 --------------
 
 Beside those of release 2.1, these weaknesses are known:
@@ -253,25 +366,25 @@ Beside those of release 2.1, these weaknesses are known:
   tool's timer, since the sign-off command reports the worst path of each mode
   and corner only.
 * The ECO keeps release 2.1's power grid, with its one-stack channel rails
-  (section 3.4).
+  (section 4.4).
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is release 2.0 with 495 spare cells in 33 clusters, placed, fixed
 and tied in its base layers, so that a fix found after tape-out needs new
 metal and via masks only (Trierarch-GRD specification, section 15).
 
-3.1 Release runs
+4.1 Release runs
 ----------------
 
 The release commit of release 2.1 is "Build and sign off release 2.1 in make
 signoff with its own checks, give its views in make handoff, and place it with
 its spare stage, early sign-off and spare checks in make ci; make spare-image
-marks the clusters on a picture of the layout". Table 5 gives the runs made at
+marks the clusters on a picture of the layout". Table 7 gives the runs made at
 that commit.
 
-.. table:: Table 5. Release runs of release 2.1
+.. table:: Table 7. Release runs of release 2.1
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -290,7 +403,7 @@ rows of releases 1.0, 1.1 and 2.0 and gained release 2.1's, which are
 committed. Release 2.1's figures equal those of its first sign-off in the
 working build (run 42) and of its own checks (run 44), which run 46 repeated.
 
-3.2 Changes against release 2.0
+4.2 Changes against release 2.0
 -------------------------------
 
 Everything but the spares is release 2.0's, and the configuration
@@ -304,7 +417,7 @@ their figures and how a fix uses the spares, and section 15.3 gives the trial
 that wired the SLVT buffer of the tready cluster ahead of the skid clock
 gate's enable by metal alone (run 43).
 
-3.3 Make targets and own targets
+4.3 Make targets and own targets
 --------------------------------
 
 ``make handoff-2.1`` collects the views of release 2.1 in
@@ -316,9 +429,9 @@ prefix ``spare-``, the spare checks ``make spare-check-spares``,
 grid_tready path on a scratch copy) and ``make spare-image``, which marks the
 clusters on a picture of the layout and needs ImageMagick.
 
-Table 6 gives the targets of the spares.
+Table 8 gives the targets of the spares.
 
-.. table:: Table 6. Own targets of release 2.1
+.. table:: Table 8. Own targets of release 2.1
 
    =============================== ============== ========================= ===================================
    Target                          Limit          Result                    Check
@@ -328,7 +441,7 @@ Table 6 gives the targets of the spares.
    cell to nearest spare cluster   <= 30 um       26.97 um (run 44)         make spare-check-spares-distance
    =============================== ============== ========================= ===================================
 
-3.4 Weaknesses
+4.4 Weaknesses
 --------------
 
 Beside those of release 2.0, these weaknesses are known:
@@ -363,7 +476,7 @@ Beside those of release 2.0, these weaknesses are known:
   sign-off IR drop of 2.42% includes them. The change that a new layout takes
   is given in the Trierarch-GRD specification, section 7.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the 1.2 GHz speed grade, with clk at 0.833 ns, release 1.1's
@@ -371,7 +484,7 @@ function, and release 1.0's die, pins, supply straps and macros, so that the
 chip can swap it in where release 1.x sits (Trierarch-GRD specification,
 section 14).
 
-4.1 Release runs
+5.1 Release runs
 ----------------
 
 The release commit of release 2.0 is "Run the testbench's bad inputs on
@@ -380,11 +493,11 @@ cycle: each case names its releases, make grade-check-bench-cases (in make ci)
 runs those that name 2.0, and a new case that leaves the drift out of
 set_ring_phase's stretch fails the 2 ps phase check there (0.097 ns against
 0.093 ns due), as do the wrong stretch and the sweep phase near a clk edge".
-Table 7 gives the runs made at that commit. Runs 36 to 39 were made in one
+Table 9 gives the runs made at that commit. Runs 36 to 39 were made in one
 fresh clone beside the locked copy, with an empty HOME and an empty build
 folder.
 
-.. table:: Table 7. Release runs of release 2.0
+.. table:: Table 9. Release runs of release 2.0
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -412,7 +525,7 @@ testbench open at 0.833 ns" recorded its first layout and figures, with three
 runs open (runs 22 to 26). The testbench mend followed in runs 27 to 33 (Run
 record: release 2.0, 1.2 GHz, section 9).
 
-4.2 Changes against release 1.1
+5.2 Changes against release 1.1
 -------------------------------
 
 Release 2.0 is built from release 1.1's RTL, 1.0's files in rtl/ and the
@@ -430,7 +543,7 @@ and in Run record: release 2.0, 1.2 GHz, section 9. The lock holds the mended
 testbench and the regenerated patch of release 1.1's testbench, and releases
 1.0 and 1.1 were released again on them (runs 38 and 39).
 
-4.3 Make targets
+5.3 Make targets
 ----------------
 
 ``make handoff-2.0`` collects the views of release 2.0 in
@@ -443,7 +556,7 @@ release 2.0's twelve runs at 0.9 ns and with seed 1 (a 10.013 ns ring period)
 at 0.833 ns, and release 1.0's with seed 1 at 1 ns. Release 2.0 has no target
 beyond those of the README, Table 1.
 
-4.4 Weaknesses
+5.4 Weaknesses
 --------------
 
 Beside those of release 1.1, these weaknesses are known:
@@ -476,7 +589,7 @@ Beside those of release 1.1, these weaknesses are known:
   release 3.0 now take them from one file, and release 1.0's layout stayed
   byte for byte the same when the routing stage did so (run 58).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 lets a WRITE to DROP_COUNT clear the count. The WRITE is answered
@@ -486,15 +599,15 @@ of patches in eco/ that make applies to a copy of the sources, and a scripted
 ECO on the routed layout of release 1.0 (Trierarch-GRD specification, section
 13).
 
-5.1 Release runs
+6.1 Release runs
 ----------------
 
 The release commit of release 1.1 is "Record release 1.1: DROP_COUNT cleared
 by a ring write, as an ECO on the 1.0 layout, signed off from a fresh clone".
-It adds only documents, pictures and the records of the runs in Table 8,
+It adds only documents, pictures and the records of the runs in Table 10,
 runs/signoff.csv among them.
 
-.. table:: Table 8. Release runs of release 1.1
+.. table:: Table 10. Release runs of release 1.1
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -515,7 +628,7 @@ table. Its time at the release commit is given in Run record: release 1.1,
 ECO on 1.0, section 4, which also gives the cells added, the nets rerouted and
 the figures before and after.
 
-5.2 Changes against release 1.0
+6.2 Changes against release 1.0
 -------------------------------
 
 The sign-off configuration of release 1.1, signoff/grd_engine_drop_clear.toml,
@@ -524,7 +637,7 @@ release 1.0's ports, pins, pin order, outline, placement and clock tree. The
 Trierarch-GRD specification, section 13, gives the cases, the ECO stage and
 its bound, and the integration notes, section 13, give the views that changed.
 
-5.3 Make targets and own targets
+6.3 Make targets and own targets
 --------------------------------
 
 ``make handoff-1.1`` collects the views of release 1.1 in
@@ -533,9 +646,9 @@ patched copy in build/eco/src), ``make eco-synth``, ``make eco-bench`` and
 ``make eco-bench-four-state``, ``make eco-layout``, ``make eco-bound`` (the
 bound on the cells added) and ``make eco-images``, which needs ImageMagick.
 
-Table 9 gives the targets of the ECO.
+Table 11 gives the targets of the ECO.
 
-.. table:: Table 9. Own targets of release 1.1
+.. table:: Table 11. Own targets of release 1.1
 
    =============================== ============== ========================= ===================================
    Target                          Limit          Result                    Check
@@ -545,7 +658,7 @@ Table 9 gives the targets of the ECO.
    faults of the new logic caught  all            3 of 3 (run 39)           sign-off (faults)
    =============================== ============== ========================= ===================================
 
-5.4 Weaknesses
+6.4 Weaknesses
 --------------
 
 Nothing is open against a limit or a goal. Beside those of release 1.0, these
@@ -560,7 +673,7 @@ weaknesses are known:
 * Case g (a clearing WRITE as the first packet after ring_rst_n) cannot show
   the clear itself, because the count is already 0 there.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 contains the RTL of grd_engine at LANES = 8 with its testbench,
@@ -570,13 +683,13 @@ checks, and the sign-off configuration with the locked limits. Its RTL is
 frozen (Trierarch-GRD specification, section 12). The hand-off views are not
 committed, and the Trierarch-GRD integration notes describe them.
 
-6.1 Release runs
+7.1 Release runs
 ----------------
 
 The release commit of release 1.0 is "Merge branch 'wip-doc'". It adds only
-the records of the runs in Table 10 and the documents' figures.
+the records of the runs in Table 12 and the documents' figures.
 
-.. table:: Table 10. Release runs of release 1.0
+.. table:: Table 12. Release runs of release 1.0
 
    ==== ================================================ ============ ==============================================
    Run  Command                                          Wall time    Outcome
@@ -589,20 +702,20 @@ the records of the runs in Table 10 and the documents' figures.
         on run 36's build                                             passing and every figure of runs/signoff.csv
    ==== ================================================ ============ ==============================================
 
-Run 38 made the release run again after the testbench's mend (section 4.2).
+Run 38 made the release run again after the testbench's mend (section 5.2).
 Run 20 rebuilt release 1.0's layout with the same figures. No make ci run of
 release 1.0 has a number in the run table, and Run record: release 1.1, ECO
 on 1.0, section 4, gives its time. Run record: release 1.0 gives runs 15 and
 16, and Run record: closure runs the runs before them.
 
-6.2 Make targets
+7.2 Make targets
 ----------------
 
 ``make handoff-1.0`` builds the views of release 1.0 from a checkout into
 build/backend/handoff. Its stages and checks carry no prefix (``make place``,
 ``make check-clock``), and the later releases' own copies of them add one.
 
-6.3 Weaknesses
+7.3 Weaknesses
 --------------
 
 Nothing is open against a limit or a goal. These weaknesses are known, and
@@ -618,6 +731,13 @@ hold for release 1.1 too:
 * In the shift mode a plain timing session on the hand-off constraints leaves
   516 ports and 14,089 register pins untimed, since it passes no edge through a
   clock gate held open. The sign-off command times them.
+* A READ of STATUS whose data word passes at the third ring_clk edge after
+  rst_n falls, the first at which the ring logic sees the clk reset, returns
+  running, stopping, ready and late from the copy of the clk-domain state
+  beside clk_reset, where 0x0008 is due (0x0028 with DROP_COUNT not 0). A host
+  that polls STATUS can then read a running engine and a clk reset in one
+  word, for that ring_clk cycle. Every release from 1.0 to 3.0 keeps this with
+  its layout, and release 3.2 mends it (section 1).
 
 The bench of release 1.0 ran the TABLE write and tlast sweeps at the default
 ring_clk phase only. They now run at four phases of ring_clk against clk in

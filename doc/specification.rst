@@ -550,11 +550,17 @@ those of section 13. Rows marked 2.2 are checks of the testbench of release
                    after it, also in a READ of STATUS as the first packet after the release
    counters 2.2    STATUS.dropped up to and at saturation, where a READ of STATUS cuts a
                    WRITE short, and 0 after the clear at saturation
+   reset_clk 3.2   rst_n falls at mid clk cycle, 2.6 ns to a clk cycle more before ring_clk
+                   edge k, with running, ready, stopping or late set; a READ of STATUS with
+                   its data word taken at k+2 returns clk_reset and dropped alone, with each
+                   flag read in three slots of the copy's refresh (section 19); STATUS at
+                   k+3, and CONTROL, LATE_COUNT and SEEK_COUNT at k+2 (CLK_RESET, data 0);
+                   the edge of the data word and the lead of the fall are checked
    =============== ===========================================================================
 
 The sign-off command runs twelve runs at most, so the counters run took the
-slot of a third random seed, and releases 1.1 and 2.2 add their checks to
-existing runs.
+slot of a third random seed, and releases 1.1, 2.2 and 3.2 add their checks
+to existing runs.
 
 The workload figure is 100 x samples x (64/L) / cycles, counted from the first
 accepted sample to the last grid beat.
@@ -1544,3 +1550,66 @@ section 18.4 met both. The worst setup path at SS, grid_tready into the retire
 unit's grid_tuser register, reads 3.4 ps later at sign-off than on the layout
 tool's timer, on which the leakage stage holds every endpoint at +10 ps, so
 the aim of +10 ps is missed while the target holds.
+
+19 Release 3.2
+==============
+
+Release 3.2 is release 3.0 with the ring logic's copy of the clk-domain state
+read as zero while the ring logic sees the clk domain in reset, so that a READ
+of STATUS during a clk reset returns clk_reset and dropped alone
+(Trierarch-GRD interface description, section 5.3). It is a metal-only ECO on
+release 3.0's routed database, and replaces release 3.0 in the chip's
+floorplan with the same die, pin shapes, port budgets and views.
+
+The ring logic sees the clk domain in reset (clk_in_reset) from the third
+ring_clk edge after rst_n falls, when the second stage of its synchronizer
+has taken the fall. Its copy of the clk-domain state is cleared only at that
+edge, so a read decided there can still find the copy from before the reset.
+Every read value and command decision of the ring logic therefore
+takes the copy through a mask that reads zero while clk_in_reset is high. At
+the ports only the STATUS read value changes, since CONTROL, LATE_COUNT and
+SEEK_COUNT read 0 with CLK_RESET during a clk reset, and every command
+decision checks the clk reset first. In releases 1.0 to 3.0 the STATUS read
+value takes running, stopping, ready and late from the copy unmasked, so a
+READ of STATUS whose data word passes at that first edge returns them beside
+clk_reset.
+
+The RTL and testbench changes are two patches, applied after those of
+release 2.2 to a copy of the sources of its own, so that releases 2.2 and 3.0
+are built from unchanged sources. The rows of Table 8 marked 3.2 give the
+checks, which go into the reset_clk run. The copy is refreshed every third
+ring_clk edge, and an unmasked flag shows at edge k+2 only where a refresh
+falls at k-1, so each flag is read with edge k in each of the three phases
+of the refresh, counted from the previous release of rst_n.
+
+The mask sits at the outputs of the copy's four flag flops. Each flop gives
+its flag's complement on QN, and every load of that net but the scan input
+of the chain's next flop moves to a new net that carries QN OR clk_in_reset,
+the complement of the masked flag. A NOR2 function of QN and the
+synchronizer's QN, which is clk_in_reset, and an INV make that net. Cluster
+t00, 1 um from the four flag flops, serves all eight functions: NOR2x1,
+AOI21 and AOI22 with joined inputs as the NOR2, and INVx1 and NAND2 with
+joined inputs as the INV. No flop is added, so the scan chains are release
+3.0's. The four QN nets and the cluster's tie nets are routed again on M1 to
+M4, and the synchronizer's net keeps its wires and gets a branch. The sign-off
+configuration freezes the base layers and the layers V4 to M7 against release
+3.0's final layout and binds the cells added, removed, resized and moved to
+0. Run record: release 3.2, STATUS masked in a clk reset, gives the stage and
+its figures.
+
+A random draw of mutants may miss the mask, so the sign-off configuration of
+release 3.2 lists the deliberate faults of Table 24, each a patch applied on
+top of the copy, and its faults check passes only if the bench fails on each.
+
+.. table:: Table 24. Faults of release 3.2
+
+   ======== ======================================================== =================================
+   Fault    Change                                                   Caught by
+   ======== ======================================================== =================================
+   status   STATUS takes all four flags from the unmasked copy       reset_clk, every flag's case
+   running  STATUS bit 0 from the unmasked copy                      reset_clk, running, stopping and
+                                                                     late cases
+   stopping STATUS bit 1 from the unmasked copy                      reset_clk, stopping case
+   ready    STATUS bit 2 from the unmasked copy                      reset_clk, ready case
+   late     STATUS bit 4 from the unmasked copy                      reset_clk, late case
+   ======== ======================================================== =================================
