@@ -49,6 +49,8 @@ The release commit of release 3.2 is "Record release 3.2, release 3.0 with the c
         signoff/grd_engine_1200_masked.toml --release``  and 6.2 min
         in a fresh clone beside the locked copy, empty
         HOME and build folder
+   95   make ci in a clean clone with an empty HOME,     9 min 18 s   passed
+        six streams
    ==== ================================================ ============ ==============================================
 
 In run 94 the final DEFs of releases 3.0 and 3.2 were byte for byte those of

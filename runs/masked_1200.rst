@@ -13,8 +13,8 @@ passes at the third ring_clk edge after rst_n falls with the copy's flags
 beside clk_reset (0x0009 for a running engine, where 0x0008 is due), because
 the STATUS read value took the flags unmasked and the copy clears only at
 that edge. Table 1 gives the runs. Runs 88 to 93 were made in the working
-build folder, run 91 in a scratch clone, and run 94 is the release run
-(section 6).
+build folder, run 91 in a scratch clone, and runs 94 and 95 are the release
+runs (section 6).
 
 .. table:: Table 1. Runs of release 3.2
 
@@ -207,6 +207,11 @@ in 14.3 min, and the project's own checks (sources, clock, threshold share,
 stack, scan shift, hand-off, spares, spare distance, the used-spare bad
 input, new-path timing, pictures, the four-state bench and the stale patch
 case) passed in 6.2 min.
+
+Run 95 ran .ci/run, and so make ci in six streams, in a clean clone at the
+release commit with an empty HOME. It passed in 9 min 18 s, with release
+3.2's lock, design, bench, coverage and mutant checks and its stale patch
+case in a stream of their own.
 
 7 Not done and weaknesses
 =========================

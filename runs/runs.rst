@@ -110,6 +110,7 @@ macros. The records beside this file give the details.
    92   partial sign-off       8       n/a       n/a   n/a    n/a      n/a   n/a         masked_1200.rst
    93   whole sign-off, PASS   8       +2.3      0     +7.6   0        0     7,972.3     masked_1200.rst
    94   release sign-off, PASS 8       +2.3      0     +7.6   0        0     7,972.3     masked_1200.rst
+   95   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         masked_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -243,11 +244,12 @@ fresh clone, stopped after three sign-off runs, and run 87 make ci in a clean
 clone beside it (18 min 47 s). Runs 80 and 81 give the layout tool's timing.
 lp_1200.png is the picture of run 81's layout.
 
-Runs 88 to 94 are release 3.2, release 3.0 with the copy of the clk-domain
+Runs 88 to 95 are release 3.2, release 3.0 with the copy of the clk-domain
 state masked in a clk reset, as a metal-only ECO on release 3.0's routed
 database: the ECO stage on release 3.0's layout rebuilt in the working build
 (run 88), the project's own checks (run 89), sign-off runs on its layout,
 logic and timing (run 90) and on its bench and gate-level runs (run 92), the
 bench with and without the mend and on the faults (run 91), the whole
-sign-off run that recorded its figures (run 93) and the release run in a fresh
-clone (run 94).
+sign-off run that recorded its figures (run 93), the release run in a fresh
+clone (run 94) and make ci in a clean clone at the release commit, in six
+streams, which passed in 9 min 18 s (run 95).
