@@ -1,8 +1,10 @@
 # ============================================================================
 # lp.mk - release 3.1, power recovery on the smaller outline
 # ============================================================================
-# Included by the Makefile after compact.mk, whose sources, settings and
-# floorplan release 3.1 takes.
+# Included by the Makefile after compact.mk and masked.mk. Release 3.1 takes
+# release 3.0's settings and floorplan, and release 3.2's sources: release
+# 2.2's with the ring's copy of the clk-domain state read as zero in a clk
+# reset, and the bench that reads STATUS at that edge.
 
 LP_DIR     := $(BUILD)/g1200lp
 LP_DESIGN  := $(LP_DIR)/design.json
@@ -25,10 +27,10 @@ LP_PINS_DEF  ?= $(COMPACT_DIR)/backend/final.def
 
 export LP_THREADS LP_MACRO_DEF
 
-# Release 3.0's sources, each unit of 3.1's own in place of its file of the
+# Release 3.2's sources, each unit of 3.1's own in place of its file of the
 # same name, and the engine gate ahead of the top
 LP_RTL_FILES := $(patsubst $(LP_OWN)/grd_engine.sv,$(LP_GATE) $(LP_OWN)/grd_engine.sv, \
-                    $(foreach file,$(COMPACT_RTL_FILES),$(if $(and $(filter rtl/%,$(file)), \
+                    $(foreach file,$(MASK_RTL_FILES),$(if $(and $(filter rtl/%,$(file)), \
                         $(wildcard $(LP_OWN)/$(notdir $(file)))),$(LP_OWN)/$(notdir $(file)),$(file))))
 
 # ============================================================================
@@ -38,11 +40,13 @@ LP_RTL_FILES := $(patsubst $(LP_OWN)/grd_engine.sv,$(LP_GATE) $(LP_OWN)/grd_engi
 .PHONY: lp-sources
 lp-sources: $(LP_DESIGN)
 
-$(LP_DIR)/sources.hash: $(COMPACT_DESIGN) FORCE
-	$(call update_hash,$(COMPACT_DESIGN) flow/lp_design.py $(LP_RTL_FILES),files=$(LP_RTL_FILES))
+# The copy's own hash takes its patches, so a deliberate fault of release
+# 3.2's (MASK_FAULT) makes the design file again
+$(LP_DIR)/sources.hash: $(MASK_DESIGN) FORCE
+	$(call update_hash,$(MASK_DESIGN) $(MASK_SRC).hash flow/lp_design.py $(LP_RTL_FILES),files=$(LP_RTL_FILES))
 
 $(LP_DESIGN): $(LP_DIR)/sources.hash
-	$(PYTHON_EXE) flow/lp_design.py --design $(COMPACT_DESIGN) --own $(LP_OWN) \
+	$(PYTHON_EXE) flow/lp_design.py --design $(MASK_DESIGN) --own $(LP_OWN) \
 	    --insert $(LP_GATE) $(LP_OWN)/grd_engine.sv --out $@
 
 # ============================================================================

@@ -36,3 +36,33 @@ gds   = "build/g1200lp/backend/grd_engine.gds"
 start  = "build/g1200c/backend/final.def"
 keep   = ["ports", "pins", "outline"]
 reason = "release 3.1 is a drop-in for release 3.0, so the chip swaps the engine's views and nothing else: its ports, every pin shape and place, and the die and core stay those of 3.0's final layout, while its cells and wiring are laid out afresh"
+
+# ----------------------------------------------------------------------------
+# Faults of the ring's masked copy, which release 3.1 takes from release
+# 3.2's sources and which the mutants of the whole design may miss
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "masked_status_unmasked"
+build = "make lp-sources MASK_FAULT=tests/cases/fault_masked_status.patch"
+fails = "bench"
+
+[[fault]]
+name  = "masked_running"
+build = "make lp-sources MASK_FAULT=tests/cases/fault_masked_running.patch"
+fails = "bench"
+
+[[fault]]
+name  = "masked_stopping"
+build = "make lp-sources MASK_FAULT=tests/cases/fault_masked_stopping.patch"
+fails = "bench"
+
+[[fault]]
+name  = "masked_ready"
+build = "make lp-sources MASK_FAULT=tests/cases/fault_masked_ready.patch"
+fails = "bench"
+
+[[fault]]
+name  = "masked_late"
+build = "make lp-sources MASK_FAULT=tests/cases/fault_masked_late.patch"
+fails = "bench"

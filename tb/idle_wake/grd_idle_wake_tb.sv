@@ -1,5 +1,5 @@
 // ============================================================================
-// grd_idle_wake_tb.sv - release 3.1 against release 2.2 in lock step
+// grd_idle_wake_tb.sv - release 3.1 against release 3.2 in lock step
 // ============================================================================
 
 module grd_idle_wake_tb;
@@ -164,7 +164,7 @@ module grd_idle_wake_tb;
   function automatic void mismatch(string name, string lp_value, string reference_value);
     mismatches++;
     if (mismatches <= MISMATCH_LIMIT)
-      $display("MISMATCH at %0.3f ns: %s is %s in 3.1, %s in 2.2", $realtime, name, lp_value, reference_value);
+      $display("MISMATCH at %0.3f ns: %s is %s in 3.1, %s in 3.2", $realtime, name, lp_value, reference_value);
   endfunction
 
   function automatic void fail(string text);
@@ -196,17 +196,17 @@ module grd_idle_wake_tb;
     `SAME_AT(index, path)
 
   // ==========================================================================
-  // Release 2.2's idea of an empty engine
+  // Release 3.2's idea of an empty engine
   // ==========================================================================
 
-  // Bench registers for the two stages that 2.2 marks with no valid of
+  // Bench registers for the two stages that 3.2 marks with no valid of
   // their own: the lanes' stage 6 and each bank's second copy
   logic             stage6_valid;
   logic [BANKS-1:0] copy2_valid;
   logic [BANKS-1:0] bank_busy;
   logic             stop_decided;
 
-  // A stop decided at an edge is held here for the edge after, as 2.2
+  // A stop decided at an edge is held here for the edge after, as 3.2
   // holds a start in run_start and a table write in table_write
   always @(posedge clk) begin
     stage6_valid <= u_reference.u_footprint.stage[5];
@@ -292,7 +292,7 @@ module grd_idle_wake_tb;
 
   // Values are taken at the falling edge of clk, where every register of
   // both designs has settled after the rising edge. A data or address
-  // register is compared only where its valid is set in 2.2. The compare
+  // register is compared only where its valid is set in 3.2. The compare
   // starts once the power-on reset has held for four edges, because both
   // designs start from zero with the reset synchronizer already asserted.
   always @(negedge clk) begin
@@ -849,7 +849,7 @@ module grd_idle_wake_tb;
   int    sink_mode;
   int    sink_percent = 60;
 
-  // A beat with after_empty waits until 2.2's engine has been empty for gap
+  // A beat with after_empty waits until 3.2's engine has been empty for gap
   // edges; any other waits gap edges after the previous transfer. The
   // engine's state at a transfer edge does not yet show that beat, so an
   // after_empty beat is never offered at the edge that takes the one before.
@@ -926,7 +926,7 @@ module grd_idle_wake_tb;
     end
   endtask
 
-  // Until 2.2's engine has been empty for the given number of edges
+  // Until 3.2's engine has been empty for the given number of edges
   task automatic wait_empty(int edges, string what);
     real deadline;
     deadline = $realtime + 50000.0;
@@ -1413,7 +1413,7 @@ module grd_idle_wake_tb;
     $display("close bound: engine_clk last pulsed at edge %0d after the engine emptied, bound %0d", last_pulse_after_empty,
              CLOSE_BOUND);
 `else
-    $display("gate closed: not measured, 2.2 on both sides (%0d edges after an empty state)", gate_closed_edges);
+    $display("gate closed: not measured, 3.2 on both sides (%0d edges after an empty state)", gate_closed_edges);
 `endif
     $display("commands decided with the gate closed: start %0d of %0d, stop %0d of %0d, table %0d of %0d",
              decided_closed_start, decided_start, decided_closed_stop, decided_stop, decided_closed_table,

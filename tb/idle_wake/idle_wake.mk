@@ -1,9 +1,9 @@
 # ============================================================================
-# idle_wake.mk - lock-step bench of release 3.1 against release 2.2
+# idle_wake.mk - lock-step bench of release 3.1 against release 3.2
 # ============================================================================
 
 IDLE_WAKE_DIR       ?= $(BUILD)/idle_wake
-IDLE_WAKE_REFERENCE := $(BUILD)/g1200c/design.json
+IDLE_WAKE_REFERENCE := $(BUILD)/g1200m/design.json
 IDLE_WAKE_LP_DESIGN  = $(if $(LP_DIR),$(LP_DIR),$(BUILD)/g1200lp)/design.json
 IDLE_WAKE_TOP       := grd_idle_wake_tb
 IDLE_WAKE_LANES     ?= 8
@@ -12,7 +12,7 @@ IDLE_WAKE_SCRIPT    := tb/idle_wake/sources.py
 IDLE_WAKE_FILES     := $(wildcard macros/*.sv) tb/cells/ICGx1_ASAP7_75t_SL.sv \
                        tb/idle_wake/ICGx8DC_ASAP7_75t_SL.sv tb/idle_wake/grd_idle_wake_tb.sv
 
-# IDLE_WAKE_SELF_CHECK=1 puts release 2.2 on both sides, in a folder of its
+# IDLE_WAKE_SELF_CHECK=1 puts release 3.2 on both sides, in a folder of its
 # own and without the gate checks, to tell a fault of the bench from one of 3.1
 ifeq ($(IDLE_WAKE_SELF_CHECK),1)
 IDLE_WAKE_RUN_DIR := $(IDLE_WAKE_DIR)/self_check
@@ -30,9 +30,11 @@ endif
 # Sources
 # ============================================================================
 
-# Release 2.2's design file is made only where it is missing, because its
-# rule copies the sources of releases 1.1 to 2.2 again on every change in
-# rtl/ or tb/, and those releases never change. Release 3.1's design file
+# Release 3.2's design file, release 2.2's sources with the ring's copy of
+# the clk-domain state masked in a clk reset as release 3.1's, is made only
+# where it is missing, because its rule copies the sources of releases 1.1
+# to 3.2 again on every change in rtl/ or tb/, and those releases never
+# change. Release 3.1's design file
 # is made first where its make include is present.
 idle-wake-sources: $(if $(wildcard $(IDLE_WAKE_REFERENCE)),,$(IDLE_WAKE_REFERENCE))
 	$(if $(LP_DIR),$(MAKE) --no-print-directory $(LP_DIR)/design.json)

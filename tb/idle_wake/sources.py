@@ -52,7 +52,7 @@ def write_list(path, files):
 
 
 # ============================================================================
-# Release 2.2 with every module renamed
+# Release 3.2 with every module renamed
 # ============================================================================
 
 # The package, the macro models and the cell models stay shared, so only
@@ -92,14 +92,14 @@ def write_reference():
 # Release 3.1
 # ============================================================================
 
-# Its own design file once it exists; before that release 2.2's list with
+# Its own design file once it exists; before that release 3.2's list with
 # each unit that rtl/lp replaces, and the engine gate. The bench's self-check
-# takes release 2.2's list unchanged.
+# takes release 3.2's list unchanged.
 def write_lp():
     root = args.lp_root
     if args.as_reference:
         write_list(args.out, design_files(args.design))
-        print(f"release 2.2 from {args.design} in place of release 3.1 into {args.out}")
+        print(f"release 3.2 from {args.design} in place of release 3.1 into {args.out}")
         return
     if os.path.isfile(args.lp_design):
         files = design_files(args.lp_design)
