@@ -55,6 +55,20 @@ grd_engine_1200_dropped,setup_slack_ns,0.020173
 grd_engine_1200_dropped,synth_cells,38068
 grd_engine_1200_dropped,timed_endpoints,43520
 grd_engine_1200_dropped,wire_length_um,351781
+grd_engine_1200_lp,bench_sample_rate_pct,96.2
+grd_engine_1200_lp,cell_area_um2,8098.91
+grd_engine_1200_lp,core_area_um2,19105.6
+grd_engine_1200_lp,die_area_um2,19744.8
+grd_engine_1200_lp,excepted_endpoints,692
+grd_engine_1200_lp,exceptions,18
+grd_engine_1200_lp,hold_slack_ns,0.008006
+grd_engine_1200_lp,max_delays_ns,1.833
+grd_engine_1200_lp,period_ns,0.833
+grd_engine_1200_lp,power_mw,43.6067
+grd_engine_1200_lp,setup_slack_ns,0.00883
+grd_engine_1200_lp,synth_cells,38376
+grd_engine_1200_lp,timed_endpoints,43704
+grd_engine_1200_lp,wire_length_um,353568
 grd_engine_1200_masked,bench_sample_rate_pct,96.2
 grd_engine_1200_masked,cell_area_um2,7972.27
 grd_engine_1200_masked,core_area_um2,19105.6
