@@ -255,17 +255,17 @@ the run records.
                   late_event while every other term is 0, so   gated register that another register reads   idle stretch, reads; bad input
                   LATE_COUNT is stale or counts every edge.    is covered by one.                           without the term (run 77)
    LP-3  serious  At the plan's idle and leakage figures the   Gate open two edges a command, idle at most  trial 45.25 mW (run 71); sign-off
-                  workload reads about 45.2 mW, over the 45.0  1.3 mW, leakage at most 0.8 mW; the trial    43.55 mW (run 82); idle 1.051 mW and
-                  mW goal.                                     estimates the workload power before routing. leakage 0.756 mW after the tree's
-                                                                                                            change (run 83)
+                  workload reads about 45.2 mW, over the 45.0  1.3 mW, leakage at most 0.8 mW; the trial    43.61 mW and leakage 0.775 mW on
+                  mW goal.                                     estimates the workload power before routing. release 3.2's sources (run 100);
+                                                                                                            idle 1.056 mW (run 101)
    LP-4  serious  At L = 8 release 2.2 loads don't-care        The lock-step bench compares data and        idle and wake bench passes on 3.1
-                  addresses where 3.1's gated stages hold, so  addresses only where 2.2's valid is set.     and fails on its four bad inputs
-                  a compare of every register at every edge                                                 (run 77)
+                  addresses where 3.1's gated stages hold, so  addresses only where the reference's valid   against 3.2 and fails on its four
+                  a compare of every register at every edge    is set.                                      bad inputs (run 98)
                   fails on a correct 3.1.
    LP-5  serious  An ICGx1 at the root would take about 128 ps An ICGx8DC (SLVT) in a wrapper of 3.1's own  tree stage 329.2 ps (run 71); make
                   into the trunk's load and put insertion at   drives the trunk; insertion budgeted at      check-clock on the routed layout
-                  430 to 460 ps.                               about 330 ps.                                (337.8 ps, run 84)
-   LP-6  minor    Taking the output buffer's beat at its next  The held beat, skid and grid_tvalid are      sign-off setup at SS (run 82); idle
+                  430 to 460 ps.                               about 330 ps.                                (341.7 ps, run 101)
+   LP-6  minor    Taking the output buffer's beat at its next  The held beat, skid and grid_tvalid are      sign-off setup at SS (run 100); idle
                   state puts grid_tready into engine_active's  taken at their present value; the gate       and wake bench close bound of two
                   input.                                       closes one edge later.                       edges
    LP-7  minor    Run 64's 4 h 8 min plus the power split, the Power split and rail report on 3.0 and 3.1   open: make signoff stopped after

@@ -384,30 +384,31 @@ Release 3.1 stops the engine's clock at a gate at the root of the tree when
 the engine has nothing to do, gates the registers that no gate stopped, and
 swaps cells with setup slack to slower thresholds after routing. Table 10
 gives its split beside release 3.0's, on the same workload run and idle
-stretch (make power-groups, run 83). The trunk and H-tree stand behind the
+stretch (make power-groups, run 101, whose release 3.0 columns repeat
+run 66's). The trunk and H-tree stand behind the
 engine gate, so they count behind the gates, and ahead of them stand only
 the root buffer, the engine gate and the free branch. In release 3.1 the
-gate is closed at 49% of the workload run's edges.
+gate is closed at 49% of the workload run's edges (run 83).
 
-.. table:: Table 10. Power by group, releases 3.0 and 3.1, SS, runs 66 and 83 (mW)
+.. table:: Table 10. Power by group, releases 3.0 and 3.1, SS, runs 66 and 101 (mW)
 
    ===================================== ============== ============== ============== ==============
    Group                                 3.0, workload  3.1, workload  3.0, idle      3.1, idle
    ===================================== ============== ============== ============== ==============
    macros (estimate)                     31.37          31.38          left out       left out
-   clk tree ahead of the clock gates     2.75           0.22           2.66 (55%)     0.21 (20%)
-   clk tree behind the clock gates       1.55           2.80           0.00           0.00
+   clk tree ahead of the clock gates     2.75           0.20           2.66 (55%)     0.19 (18%)
+   clk tree behind the clock gates       1.55           2.85           0.00           0.00
    ring_clk tree                         0.01           0.01           0.01           0.01
    registers                             5.24           4.19           0.94 (19%)     0.11 (10%)
    combinational logic                   4.40           4.04           0.00           0.00
-   hold buffers                          0.30           0.25           0.00           0.00
-   leakage of the cells                  1.30           0.76           1.23 (25%)     0.72 (68%)
-   total                                 46.92          43.64          4.84           1.05
+   hold buffers                          0.30           0.27           0.00           0.00
+   leakage of the cells                  1.30           0.77           1.23 (25%)     0.74 (70%)
+   total                                 46.92          43.71          4.84           1.06
    ===================================== ============== ============== ============== ==============
 
-At idle release 3.1 draws 1.05 mW without the macros, under its target of
-1.3 mW, and two thirds of it is leakage. Eight engines of release 3.1 draw
-about 349 mW on the workload at SS and about 8.4 mW at idle without the
+At idle release 3.1 draws 1.06 mW without the macros, under its target of
+1.3 mW, and 70% of it is leakage. Eight engines of release 3.1 draw
+about 350 mW on the workload at SS and about 8.4 mW at idle without the
 macros. The macros' clock pins stand behind the engine gate, so their clocks
 stop at idle too, but their specification gives no idle figure.
 
@@ -944,9 +945,10 @@ pin shapes and places, the macro places, the supply straps and their feed
 points, the ports and the port budgets of the hand-off constraints are those
 of release 3.0, so the chip swaps the engine's views and nothing else. The
 sign-off configuration holds the ports, the pins and the outline against
-release 3.0's final DEF (sign-off, frozen, run 82). The function at the ports
-is release 2.2's, cycle for cycle, and the interface description holds
-unchanged.
+release 3.0's final DEF (sign-off, frozen, run 100). The function at the
+ports is release 3.2's, cycle for cycle: release 2.2's with a READ of STATUS
+during a clk reset returning clk_reset and dropped alone (interface
+description, section 5.3).
 
 The engine stops its clk tree at a gate at the root when it has nothing to
 do, about 2 clk edges after the last beat leaves, and wakes on the edge at
@@ -963,17 +965,18 @@ Table 23 gives the figures that differ from release 3.0's.
    ======================================== ================ ================
    Figure                                   3.0              3.1
    ======================================== ================ ================
-   power on the workload at SS, sign-off    46.85 mW         43.55 mW
-   power at idle without the macros, SS     4.84 mW          1.05 mW
-   leakage of the cells on the workload, SS 1.30 mW          0.76 mW
-   clk insertion and skew at SS             306.8, 51.0 ps   337.8, 55.7 ps
-   clk insertion and skew at FF             205.0, 35.5 ps   223.2, 37.4 ps
-   setup at SS, hold at FF (sign-off)       +2.3, +7.6 ps    +6.6, +8.0 ps
-   SLVT share of cells                      15.61%           9.00%
-   cells after routing                      52,905           53,247
+   power on the workload at SS, sign-off    46.85 mW         43.61 mW
+   power at idle without the macros, SS     4.84 mW          1.06 mW
+   leakage of the cells on the workload, SS 1.30 mW          0.77 mW
+   clk insertion and skew at SS             306.8, 51.0 ps   341.7, 58.3 ps
+   clk insertion and skew at FF             205.0, 35.5 ps   220.2, 34.2 ps
+   setup at SS, hold at FF (sign-off)       +2.3, +7.6 ps    +8.8, +8.0 ps
+   SLVT share of cells                      15.61%           9.29%
+   cells after routing                      52,905           54,216
    ======================================== ================ ================
 
-The figures of release 3.1 are those of runs 82 to 84.
+The figures of release 3.1 are those of runs 100 and 101, on its layout
+built from release 3.2's sources.
 
 Its hand-off views are in build/g1200lp/backend/handoff (make handoff-3.1),
 made as release 3.0's are.

@@ -132,22 +132,24 @@ Release 3.1, in progress
 ========================
 
 Release 3.1 is the power recovery of release 3.0 on its die and pins, a
-drop-in for it, and is not yet released. Its design, checks and targets are
-in the Trierarch-GRD specification, section 18, its power in the
-integration notes, sections 8.1 and 18, and its runs (71 to 85) in Run
-record: release 3.1, power recovery. Its layout with the clock tree built for
-leakage gave 43.55 mW on the workload, 0.757 mW of leakage and +6.6 ps of
-setup at SS, and passed every sign-off check but the record (run 82). It
-draws 1.051 mW at idle without the macros (run 83). make signoff in a fresh
-clone rebuilt releases 1.0 to 3.0 byte for byte and release 3.1's layout, and
-was stopped after three sign-off runs (run 86), so release 3.1 has no row in
-runs/signoff.csv and no release run yet. Its make
+drop-in for it, and is not yet released. Its function is release 3.2's:
+release 3.2's patched sources, with the units of ``rtl/lp`` in place of
+their namesakes, so a READ of STATUS during a clk reset returns clk_reset and
+dropped alone, as in release 3.2 (section 1). Its design, checks and targets
+are in the Trierarch-GRD specification, section 18, its power in the
+integration notes, sections 8.1 and 18, and its runs (71 to 87 and 96 to
+102) in Run record: release 3.1, power recovery. Its layout on release 3.2's
+sources gave SIGNOFF PASS with 43.61 mW on the workload, 0.775 mW of leakage
+and +8.8 ps of setup at SS, and recorded release 3.1's row in
+runs/signoff.csv (run 100). It draws 1.056 mW at idle without the macros
+(run 101). make signoff in a fresh clone rebuilt releases 1.0 to 3.0 byte for
+byte and release 3.1's layout of the time, and was stopped after three
+sign-off runs (run 86), so release 3.1 has no release run yet. Its make
 targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
-idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench.
-``make clock-sinks`` counts the clk registers of releases 3.0 and 3.1 by
-clock net. Its sources carry the STATUS fault of releases 1.0 to 3.0
-(section 1), so its layout must take release 3.2's mend before its release.
+idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench
+against release 3.2's RTL. ``make clock-sinks`` counts the clk registers of
+releases 3.0 and 3.1 by clock net.
 The README, section 7, lists its open items.
 
 2 Release 3.0

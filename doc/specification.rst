@@ -1292,8 +1292,9 @@ build, the floorplan check with the fixed die and the 63% ceiling.
 
 Release 3.1 is the power-recovery derivative of release 3.0, the engine that
 the cost-reduced chip carries eight times. Its function at the ports is
-release 2.2's, cycle for cycle on the sample and grid streams, at 0.833 ns,
-and it is a drop-in for release 3.0: the same die of 198.72 x 99.36 um, the
+release 3.2's, cycle for cycle on the sample and grid streams, at 0.833 ns:
+release 2.2's, with a READ of STATUS during a clk reset mended as in
+section 19. It is a drop-in for release 3.0: the same die of 198.72 x 99.36 um, the
 same pin shapes in the same places, the same macro places and the same port
 budgets. It stops the engine's clock when the engine has nothing to do,
 gates the registers that no gate stopped, and swaps cells with setup slack to
@@ -1303,11 +1304,12 @@ buildable as they are.
 18.1 Sources
 ------------
 
-The sources are release 2.2's, exactly as release 3.0's design file lists
-them, with each changed unit in a file of its own in ``rtl/lp`` under the same
-module name (Table 18). Release 3.1's design file, written by
-``flow/lp_design.py`` from release 3.0's, lists them. No port changes, and
-the interface description holds unchanged.
+The sources are release 3.2's, exactly as release 3.2's design file lists
+them: release 2.2's, with release 3.2's RTL and bench patches applied to the
+ring and the bench (section 19). Each changed unit stands in a file of its
+own in ``rtl/lp`` under the same module name (Table 18). Release 3.1's design
+file, written by ``flow/lp_design.py`` from release 3.2's, lists them. No
+port changes, and the interface description holds as for release 3.2.
 
 .. table:: Table 18. Units of release 3.1
 
@@ -1359,8 +1361,8 @@ see the ports and the ring while the gate is closed: the input register at the
 pins with the seek and tile state, the reset synchronizers, engine_active and
 the whole control unit, whose plane, table, counter and snapshot registers sit
 behind gates of their own. A command therefore takes effect on the same edge
-as in release 2.2, and the gated units read run_start and table_write one edge
-later, also as in 2.2. engine_active takes synchronizer outputs only. In shift
+as in release 3.2, and the gated units read run_start and table_write one edge
+later, also as in 3.2. engine_active takes synchronizer outputs only. In shift
 scan_en holds the gate open on its test enable.
 
 18.3 Register gating
@@ -1431,7 +1433,9 @@ trees, built on the same placed database (runs 80 and 81).
 
 Run 80's BUFx4f leaves took insertion over the limit after routing, since
 the weaker leaves meet more wire resistance than the tree stage's estimate
-gives, so run 81 keeps the builder's own leaves.
+gives, so run 81 keeps the builder's own leaves. The layout on release 3.2's
+sources (run 99) has the same tree, 1,872 clock cells, and 341.7 ps of
+insertion and 58.3 ps of skew at SS after routing.
 
 18.5 Power grid
 ---------------
@@ -1467,25 +1471,26 @@ cell that covers each pin, so a trial on release 3.0's tree-built database
 gave 5,469 to 5,485 hold cells whichever set was usable. The choice of cell
 buys leakage, not count. Release 3.1's layout runs with release 3.0's hold
 cells, and the leakage stage takes them to RVT. With the tree of section 18.4
-the layout has 7,343 hold buffers, against 7,558 in release 3.0 (run 81).
+the layout has 8,325 hold buffers, against 7,558 in release 3.0 (run 99).
 
 18.7 Verification
 -----------------
 
-The locked bench's twelve runs, with release 2.2's two bench patches, pass on
-release 3.1's RTL and netlists unchanged. The sign-off bench sees only the
-ports, and an enable held open changes no port, so the gating has a bench of
-its own. The idle and wake bench (make idle-wake) runs release 3.1's RTL
-against release 2.2's (modules prefixed ``ref_``), both driven by the same
+The locked bench's twelve runs, with release 2.2's two bench patches and
+release 3.2's, pass on release 3.1's RTL and netlists unchanged, and release
+3.2's five faults of the masked copy (section 19) each fail its bench
+(run 100). The sign-off bench sees only the ports, and an enable held open
+changes no port, so the gating has a bench of its own. The idle and wake bench (make idle-wake) runs release 3.1's RTL
+against release 3.2's (modules prefixed ``ref_``), both driven by the same
 inputs at clk 0.833 ns and ring_clk 10 ns. It compares Table 22 after every
 rising edge of clk and the memories at six checkpoints. A data or address
-register is compared only where its valid is set in 2.2, whose don't-care
+register is compared only where its valid is set in 3.2, whose don't-care
 loads a gated register of 3.1 skips.
 
 .. table:: Table 22. Values that the idle and wake bench compares
 
    ========= =================================================== =============================================
-   Unit      At every edge                                       Where the valid is set in release 2.2
+   Unit      At every edge                                       Where the valid is set in release 3.2
    ========= =================================================== =============================================
    top       every port, both resets, ring and control registers
    FIFO      input stage, pointers, count, head_valid            beat, head
@@ -1495,7 +1500,7 @@ loads a gated register of 3.1 skips.
    retire    sweep, drain, plane state, beat, held, skid_valid   front, held fields, beat and skid data
    ========= =================================================== =============================================
 
-The engine is empty where 2.2 holds no valid bit, sample or grid beat, retire
+The engine is empty where 3.2 holds no valid bit, sample or grid beat, retire
 is idle and swept, and no start, stop or table write is decided or waits to
 be taken. From the second edge after that engine_clk must not pulse. A run
 passes where nothing differs, the gate closes in time and this stimulus was
@@ -1509,11 +1514,11 @@ reached:
 * grid_tready low with planes pending, and with one beat alone in the engine.
 
 Seed 1 compares 59,185 edges, at 31,534 of which engine_clk does not pulse,
-and seeds 2 to 5 pass too. Four bad inputs in ``tests/cases`` make it fail
+and seeds 2 to 5 pass too (run 98). Four bad inputs in ``tests/cases`` make it fail
 (make check-idle-wake-cases): an enable without the late event's term, an
 enable held at 1, and the two mutants that survived the sign-off mutant run
 (the engine gate's test enable tied to 1, and bank 3 left out of the slab's
-term). Its weaknesses: data is compared only under 2.2's valid, the memories
+term). Its weaknesses: data is compared only under 3.2's valid, the memories
 only at checkpoints, the lanes at 8 only, scan_en at 0, and rst_n is released
 with the gate open, since the reset term opens it.
 
@@ -1521,20 +1526,20 @@ with the gate open, since the reset term opens it.
 ------------------------
 
 Every limit of the grade holds as in release 3.0. Table 23 gives release
-3.1's own targets against the sign-off run on the layout with the tree of
-section 18.4 (run 82), its power split (run 83) and the project's checks
-(run 84).
+3.1's own targets against the sign-off run on its layout on release 3.2's
+sources (run 100), and its power split and the project's checks on the same
+layout (run 101).
 
 .. table:: Table 23. Targets of release 3.1
 
    =========================================== ============ ============== ==================
    Figure                                      3.0          3.1 target     3.1
    =========================================== ============ ============== ==================
-   power on the workload at SS (sign-off)      46.85 mW     <= 45.0 mW     43.55 mW
-   idle power without the macros at SS         4.84 mW      <= 1.3 mW      1.051 mW
-   leakage of the cells at SS (sign-off)       1.30 mW      <= 0.8 mW      0.757 mW
-   clk insertion at SS, every sink             306.8 ps     <= 350 ps      337.8 ps
-   worst setup slack at SS                     +2.3 ps      >= +2.3 ps,    +6.6 ps, aim
+   power on the workload at SS (sign-off)      46.85 mW     <= 45.0 mW     43.61 mW
+   idle power without the macros at SS         4.84 mW      <= 1.3 mW      1.056 mW
+   leakage of the cells at SS (sign-off)       1.30 mW      <= 0.8 mW      0.775 mW
+   clk insertion at SS, every sink             306.8 ps     <= 350 ps      341.7 ps
+   worst setup slack at SS                     +2.3 ps      >= +2.3 ps,    +8.8 ps, aim
                                                             aim +10 ps     missed
    die, pin shapes and places                  3.0's        unchanged      frozen check passes
    workload rate, bench, coverage              96.2%, 12,   unchanged      96.2%, 12, 100%
@@ -1547,7 +1552,7 @@ section 18.4 (run 82), its power split (run 83) and the project's checks
 The first layout (runs 75 and 76) missed leakage at 0.863 mW and idle power
 at 1.315 mW, with 2,236 SLVT cells and 0.38 mW in the clock tree. The tree of
 section 18.4 met both. The worst setup path at SS, grid_tready into the retire
-unit's grid_tuser register, reads 3.4 ps later at sign-off than on the layout
+unit's skid register, reads 1.2 ps later at sign-off than on the layout
 tool's timer, on which the leakage stage holds every endpoint at +10 ps, so
 the aim of +10 ps is missed while the target holds.
 
@@ -1576,7 +1581,8 @@ clk_reset.
 
 The RTL and testbench changes are two patches, applied after those of
 release 2.2 to a copy of the sources of its own, so that releases 2.2 and 3.0
-are built from unchanged sources. The rows of Table 8 marked 3.2 give the
+are built from unchanged sources. Release 3.1 is built from the same copy
+(section 18.1). The rows of Table 8 marked 3.2 give the
 checks, which go into the reset_clk run. The copy is refreshed every third
 ring_clk edge, and an unmasked flag shows at edge k+2 only where a refresh
 falls at k-1, so each flag is read with edge k in each of the three phases

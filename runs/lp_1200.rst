@@ -6,10 +6,13 @@
 Run record: release 3.1, power recovery
 =============================================
 
-Release 3.1 is release 3.0's die, pins and macro places with release 2.2's
-function, an engine clock gate at the root of the clk tree, gated registers
-and a leakage recovery stage after routing. Table 1 gives the runs, all made
-in the working build folder. The design and the checks are in the
+Release 3.1 is release 3.0's die, pins and macro places with release 3.2's
+function (release 2.2's with the copy of the clk-domain state read as zero in
+a clk reset), an engine clock gate at the root of the clk tree, gated
+registers and a leakage recovery stage after routing. Runs 71 to 87 were made
+on release 2.2's function, runs 96 to 102 on release 3.2's (section 10).
+Table 1 gives the runs, all made in the working build folder but runs 87 and
+102, in clean clones. The design and the checks are in the
 Trierarch-GRD specification, section 18.
 
 .. table:: Table 1. Runs of release 3.1
@@ -62,6 +65,27 @@ Trierarch-GRD specification, section 18.
    87   make ci in a clean clone with an empty HOME  18 min     passed, beside run 86
         at the commit that mends the hand-off        47 s
         constraints
+   96   sign-off bench on release 3.1's sources with 33 s       reset_clk fails with 5 errors: STATUS at
+        release 3.2's bench, a scratch configuration            k+2 reads 0009, 000c, 000b (twice) and
+        that names their design file                            0019 where 0008 is due
+   97   sign-off lock, design, bench, coverage and   about      pass: 16 of 16 runs, 100% lines and
+        mutants on release 3.2's sources with the    4 min      branches, 28 of 30 mutants (the same two
+        units of rtl/lp, 8 threads                              survivors), 20 of 20 control
+   98   idle and wake bench on the same sources,     about      pass with either reference: 59,185 edges,
+        against release 2.2 and against release      3 min      0 mismatches; the four bad inputs fail
+        3.2, with its four bad inputs                           with the text that each names
+   99   make lp-layout from synthesis, 8 threads     15 min     +10.0 ps setup SS, +9.0 ps hold FF (layout
+                                                     45 s       tool's timer), 341.7 and 58.3 ps, 8,325
+                                                                hold buffers, 0 router violations
+   100  signoff run signoff/grd_engine_1200_lp.toml  19 min     SIGNOFF PASS, 30 passed, five faults
+        --record on run 99's layout, 8 threads       32 s       caught; 43.61 mW, leakage 0.775 mW, setup
+                                                                +8.8 ps SS, hold +8.0 ps FF, IR 1.38%
+   101  release 3.1's own checks and reports (make   about      all 20 pass; 43.71 mW on the workload and
+        signoff's stream), one at a time, beside run 18 min     1.056 mW at idle by group; 61.73%
+        100                                                     starting utilization; 9.29% SLVT
+   102  make ci in a clean clone with an empty HOME  8 min 17 s passed, in six streams
+        at the commit that builds release 3.1 on
+        release 3.2's sources
    ==== ============================================ ========== ============================================
 
 1 Sources and cells
@@ -228,8 +252,8 @@ and Table 5 gives its report at the default activity.
    SLVT share     21.17%   9.00%    of cells
    ============== ======== ======== ============================
 
-runs/lp_1200.png is run 81's final DEF, drawn with the finish stage's picture
-commands at 0.26 um a pixel. Hold repair left 7,343 hold buffers, against 7,558 in release 3.0 and 8,520
+Run 81's final DEF was drawn with the finish stage's picture commands at 0.26
+um a pixel. Hold repair left 7,343 hold buffers, against 7,558 in release 3.0 and 8,520
 in run 79. The routed insertion is 337.8 ps and the skew 55.7 ps at SS, and
 the stage ended with setup at +10.0 ps at SS and hold at +7.8 ps at FF and
 +16.2 ps at TT on the layout tool's timer.
@@ -364,16 +388,122 @@ must still show. The make ci of run 87 took 18 min 47 s beside it.
 * The leakage stage's pass over every candidate gained nothing (run 80).
 * make signoff failed at handoff-3.1 on the new tree's delay cells (run 86).
 
-10 Weaknesses
+10 Release 3.2's mend
+=====================
+
+Runs 71 to 87 built release 3.1 on release 3.0's sources, release 2.2's
+patched ring without release 3.2's mend (Trierarch-GRD specification,
+section 19). Its ring therefore took running, stopping, ready and late into
+the STATUS read value from the copy of the clk-domain state unmasked beside
+clk_in_reset, and a READ of STATUS whose data word passed at the third
+ring_clk edge after rst_n fell returned them beside clk_reset. Its bench had
+no case at that edge. With release 3.2's bench on release 3.1's sources, the
+reset_clk run failed with five errors (run 96)::
+
+    STATUS at k+2, running set, slot 1: READ 02 with its data word at ring_clk edge k+2 (rst_n fell 2.619 ns before k) answered 0001 with data 0009, expected 0001 with 0008
+    STATUS at k+2, late set, slot 1: READ 02 with its data word at ring_clk edge k+2 (rst_n fell 2.652 ns before k) answered 0001 with data 0019, expected 0001 with 0008
+
+Release 3.1 now takes release 3.2's patched copy of the sources, release
+2.2's with release 3.2's RTL and bench patches, and the units of ``rtl/lp``
+in place of their namesakes. Its sign-off configuration runs release 3.2's
+five faults through its own design file. The idle and wake bench compares it
+in lock step against release 3.2's RTL. Against release 2.2's it passed as
+well (run 98), since its reads in a clk reset come 40 ns after rst_n falls,
+long after the copy has cleared.
+
+The layout was made again from synthesis with the same settings (run 99).
+Table 8 gives its figures against run 81's, on the layout tool's timer and
+the project's checks, and Table 9 the leakage stage's report.
+
+.. table:: Table 8. Layouts of release 3.1 before and after the mend (runs 81, 99 and 101)
+
+   ========================================== ============== ==============
+   Figure                                     run 81         run 99
+   ========================================== ============== ==============
+   cells at synthesis (sign-off count)        38,410         38,366
+   starting utilization                       61.80%         61.73%
+   cells after routing                        53,247         54,216
+   hold buffers                               7,343          8,325
+   setup at SS, hold at FF, layout tool       +10.0, +7.8 ps +10.0, +9.0 ps
+   clk insertion and skew at SS               337.8, 55.7 ps 341.7, 58.3 ps
+   clk insertion and skew at FF               223.2, 37.4 ps 220.2, 34.2 ps
+   SLVT share of cells                        9.00%          9.29%
+   leakage at the default activity, end       0.664 mW       0.679 mW
+   ========================================== ============== ==============
+
+.. table:: Table 9. Leakage at SS by kind before and after the stage, default activity, run 99 (mW)
+
+   ============== ======== ======== ============================
+   Kind           Before   After    Cells swapped
+   ============== ======== ======== ============================
+   clock tree     0.293    0.293    none, 1,872 SLVT cells
+   registers      0.385    0.140    6,359
+   hold buffers   0.021    0.004    7,883, 7,880 of them to RVT
+   logic          0.609    0.233    24,797
+   spares         0.009    0.009    none
+   all            1.317    0.679    39,039
+   SLVT share     20.93%   9.29%    of cells
+   ============== ======== ======== ============================
+
+The mend adds a mask on the copy's reads, a few gates in the ring domain, so
+the netlist differs little, but placement, the tree and hold repair start
+from a different netlist: hold repair left 982 more buffers than in run 81,
+as run 79 had left 1,177 more. runs/lp_1200.png is run 99's final DEF, drawn
+by the finish stage and scaled to 802 pixels across.
+
+The sign-off command on run 99's layout gave SIGNOFF PASS and recorded
+release 3.1's first row in runs/signoff.csv (run 100, 19 min 32 s at 8
+threads, beside run 101)::
+
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  ir           2 of 2 items passed, 871 s
+    PASS  mutants      2 of 2 items passed, 976 s
+    PASS  gatesim      24 of 24 items passed, 990 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 173 s
+    SIGNOFF PASS grd_engine_1200_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Table 10 gives its figures against run 82's.
+
+.. table:: Table 10. Sign-off figures of release 3.1 before and after the mend (runs 82 and 100)
+
+   ==================================== ============== ==============
+   Figure                               run 82         run 100
+   ==================================== ============== ==============
+   power on the workload at SS          43.55 mW       43.61 mW
+   leakage of the cells at SS           0.757 mW       0.775 mW
+   setup at SS, hold at FF              +6.6, +8.0 ps  +8.8, +8.0 ps
+   setup in shift at SS                 +444.6 ps      +413.3 ps
+   IR drop, worst rail                  1.38%          1.38%
+   cells placed                         53,247         54,216
+   workload rate, coverage              96.2%, 100%    96.2%, 100%
+   mutants caught, all and control      93.3%, 100%    93.3%, 100%
+   gate-level runs, faults              24 of 24, n/a  24 of 24, 5 of 5
+   ==================================== ============== ==============
+
+The worst setup path at SS is grid_tready into u_retire.skid_user[2], at
++8.8 ps, 1.2 ps under the layout tool's +10.0 ps. The two surviving mutants
+are those of run 82, the engine gate's test enable tied to 1 and bank 3 left
+out of the slab's term. The own checks and reports of make signoff's third
+stream all passed on run 99's layout (run 101). The power split gave
+43.71 mW on the workload and 1.056 mW at idle without the macros, of which
+0.743 mW is leakage; release 3.0's split repeated run 66's 46.92 mW.
+
+11 Weaknesses
 =============
 
-* Setup at SS is +6.6 ps at sign-off, under the aim of +10 ps, since the
-  leakage stage's floor is read on the layout tool's timer.
-* Insertion is 337.8 ps against the plan's 330 ps and the limit of 350 ps.
-* The leakage stage judges each endpoint's worst path per scene, and takes
-  about 25 minutes.
+* Setup at SS is +8.8 ps at sign-off (run 100), under the aim of +10 ps,
+  since the leakage stage's floor is read on the layout tool's timer.
+* Insertion is 341.7 ps (run 101) against the plan's 330 ps and the limit of
+  350 ps.
+* Hold repair leaves 8,325 hold buffers (run 99), against release 3.0's
+  7,558, and the count moved by about 1,000 between layouts that differ
+  little.
+* The leakage stage judges each endpoint's worst path per scene, and took
+  11 minutes of run 99's 16.
 * The two surviving mutants are answered by the idle and wake bench, not by
   the sign-off bench, so the mutant figure is 93.3% where release 3.0 had
   30 of 30.
-* make signoff has not run to its end over seven releases, so release 3.1
-  has no row in runs/signoff.csv and no release run.
+* make signoff has not run to its end over all releases, so release 3.1's row
+  in runs/signoff.csv comes from a sign-off run in the working build
+  (run 100), and release 3.1 has no release run.

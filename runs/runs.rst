@@ -111,6 +111,13 @@ macros. The records beside this file give the details.
    93   whole sign-off, PASS   8       +2.3      0     +7.6   0        0     7,972.3     masked_1200.rst
    94   release sign-off, PASS 8       +2.3      0     +7.6   0        0     7,972.3     masked_1200.rst
    95   make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         masked_1200.rst
+   96   3.1 bench, old sources 8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   97   3.1 bench and mutants  8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   98   3.1 idle and wake      8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   99   3.1 layout, mended     8       +10.0     0     +9.0   0        0     8,098.9     lp_1200.rst
+   100  whole sign-off, PASS   8       +8.8      0     +8.0   0        0     8,098.9     lp_1200.rst
+   101  3.1 own checks         8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   102  make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -242,7 +249,6 @@ make ci in five streams in a scratch copy with an empty build and HOME (run
 85, 16 min 50 s). Run 86 is make signoff in its three-stream order in a
 fresh clone, stopped after three sign-off runs, and run 87 make ci in a clean
 clone beside it (18 min 47 s). Runs 80 and 81 give the layout tool's timing.
-lp_1200.png is the picture of run 81's layout.
 
 Runs 88 to 95 are release 3.2, release 3.0 with the copy of the clk-domain
 state masked in a clk reset, as a metal-only ECO on release 3.0's routed
@@ -253,3 +259,13 @@ bench with and without the mend and on the faults (run 91), the whole
 sign-off run that recorded its figures (run 93), the release run in a fresh
 clone (run 94) and make ci in a clean clone at the release commit, in six
 streams, which passed in 9 min 18 s (run 95).
+
+Runs 96 to 102 build release 3.1 on release 3.2's sources, so that its ring
+takes the copy of the clk-domain state as zero in a clk reset: release 3.2's
+bench on release 3.1's old sources, which fails reset_clk (run 96), the
+sign-off bench, coverage and mutants (run 97) and the idle and wake bench
+(run 98) on the new sources, the layout made again from synthesis (run 99),
+its whole sign-off run, which passed and recorded release 3.1's row
+(run 100), its own checks and reports (run 101), and make ci in a clean clone
+(run 102, 8 min 17 s). Run 99 gives the layout tool's timing. lp_1200.png is the picture
+of run 99's layout.
