@@ -12,7 +12,7 @@ a clk reset), an engine clock gate at the root of the clk tree, gated
 registers and a leakage recovery stage after routing. Runs 71 to 87 were made
 on release 2.2's function, runs 96 to 102 on release 3.2's (section 10).
 Table 1 gives the runs, all made in the working build folder but runs 87 and
-102, in clean clones. The design and the checks are in the
+102 and 103, in clean clones. The design and the checks are in the
 Trierarch-GRD specification, section 18.
 
 .. table:: Table 1. Runs of release 3.1
@@ -86,6 +86,10 @@ Trierarch-GRD specification, section 18.
    102  make ci in a clean clone with an empty HOME  8 min 17 s passed, in six streams
         at the commit that builds release 3.1 on
         release 3.2's sources
+   103  fresh clone beside the locked copy, empty    31 min     final DEFs of releases 3.0 and 3.1 byte for
+        HOME and build: release 3.0's and 3.1's      27 s       byte run 99's build; SIGNOFF PASS, 31
+        layouts, then signoff run signoff/grd_engine            passed, lock and record passing
+        _1200_lp.toml, 8 threads
    ==== ============================================ ========== ============================================
 
 1 Sources and cells
@@ -481,6 +485,13 @@ Table 10 gives its figures against run 82's.
    gate-level runs, faults              24 of 24, n/a  24 of 24, 5 of 5
    ==================================== ============== ==============
 
+Run 103 rebuilt release 3.0's layout and then release 3.1's in a fresh
+clone beside the locked copy, with an empty HOME and build folder: both final
+DEFs were byte for byte those of the working build (sha256 8db2bd10... and
+4152a1dd...), release 3.1's layout took 13 minutes, and the sign-off command
+on it gave SIGNOFF PASS with 31 checks passed, the lock and the record
+against run 100's row among them, in 14.5 minutes.
+
 The worst setup path at SS is grid_tready into u_retire.skid_user[2], at
 +8.8 ps, 1.2 ps under the layout tool's +10.0 ps. The two surviving mutants
 are those of run 82, the engine gate's test enable tied to 1 and bank 3 left
@@ -506,4 +517,5 @@ stream all passed on run 99's layout (run 101). The power split gave
   30 of 30.
 * make signoff has not run to its end over all releases, so release 3.1's row
   in runs/signoff.csv comes from a sign-off run in the working build
-  (run 100), and release 3.1 has no release run.
+  (run 100), matched by a run in a fresh clone (run 103), and release 3.1
+  has no release run.

@@ -118,6 +118,7 @@ macros. The records beside this file give the details.
    100  whole sign-off, PASS   8       +8.8      0     +8.0   0        0     8,098.9     lp_1200.rst
    101  3.1 own checks         8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    102  make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   103  clone sign-off, PASS   8       +8.8      0     +8.0   0        0     8,098.9     lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -260,12 +261,14 @@ sign-off run that recorded its figures (run 93), the release run in a fresh
 clone (run 94) and make ci in a clean clone at the release commit, in six
 streams, which passed in 9 min 18 s (run 95).
 
-Runs 96 to 102 build release 3.1 on release 3.2's sources, so that its ring
+Runs 96 to 103 build release 3.1 on release 3.2's sources, so that its ring
 takes the copy of the clk-domain state as zero in a clk reset: release 3.2's
 bench on release 3.1's old sources, which fails reset_clk (run 96), the
 sign-off bench, coverage and mutants (run 97) and the idle and wake bench
 (run 98) on the new sources, the layout made again from synthesis (run 99),
 its whole sign-off run, which passed and recorded release 3.1's row
-(run 100), its own checks and reports (run 101), and make ci in a clean clone
-(run 102, 8 min 17 s). Run 99 gives the layout tool's timing. lp_1200.png is the picture
+(run 100), its own checks and reports (run 101), make ci in a clean clone
+(run 102, 8 min 17 s), and the layouts of releases 3.0 and 3.1 and release
+3.1's sign-off run in a fresh clone, which gave the same final DEFs and
+SIGNOFF PASS with the record passing (run 103). Run 99 gives the layout tool's timing. lp_1200.png is the picture
 of run 99's layout.
