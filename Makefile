@@ -159,7 +159,8 @@ CI_THREADS     ?= 8
 
 # The bench and its coverage and mutants on the RTL of every release, the
 # bad inputs of the testbench's own checks and of the patched copies, and
-# release 3.1's idle and wake bench with its bad inputs run in five streams.
+# release 3.1's idle and wake bench and one-plane run with their bad inputs
+# run in five streams.
 # The layouts run in a sixth: every release's flow through global placement
 # (which fails on an unconstrained endpoint, an unmatched constraint, an
 # illegal macro or a loose supply pin), the placed netlist proved equal to
@@ -194,10 +195,11 @@ ci-bench-3:
 	$(SIGNOFF) run $(DROP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_dropped
 
 # Release 3.1, with the five models of the idle and wake bench built side by
-# side
+# side, then the one-plane run and its bad inputs, which share its bench
 ci-bench-4:
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff_ci_lp
-	$(MAKE) -j 5 --output-sync=target idle-wake check-idle-wake-cases
+	$(MAKE) -j 5 --output-sync=target idle-wake check-idle-wake-cases lp-bench-one-plane
+	$(MAKE) -j 1 check-lp-one-plane-cases
 
 # Release 3.2
 ci-bench-5:

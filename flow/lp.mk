@@ -187,12 +187,69 @@ check-clock-sinks-cases: flow/clock_sinks.py
 # Bench
 # ============================================================================
 
-LP_BENCH = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(LP_DESIGN) TB_DIR=$(LP_DIR)/tb \
-    TB_CELL_FILES="tb/cells/ICGx1_ASAP7_75t_SL.sv tb/idle_wake/ICGx8DC_ASAP7_75t_SL.sv"
+LP_TB_CELLS := tb/cells/ICGx1_ASAP7_75t_SL.sv tb/idle_wake/ICGx8DC_ASAP7_75t_SL.sv
+LP_BENCH     = $(MAKE) --no-print-directory TB_DESIGN_JSON=$(LP_DESIGN) TB_DIR=$(LP_DIR)/tb \
+    TB_CELL_FILES="$(LP_TB_CELLS)"
 
 .PHONY: lp-bench-four-state
 lp-bench-four-state: $(LP_DESIGN)
 	$(LP_BENCH) bench-four-state
+
+# ============================================================================
+# One-plane run
+# ============================================================================
+
+# None of the design file's twelve bench runs starts a run whose first and
+# last planes are equal. Release 3.1's sign-off configuration names one more
+# run of the bench as an extra bench of the same top, the random test at
+# seed 3, whose second run takes planes 156 to 156; sign-off's coverage and
+# mutants count it, and this target runs it on its own. The run is read from
+# the configuration, which must name exactly one.
+LP_ONE_PLANE_RUN = $(shell python3 -c "import tomllib, sys; \
+    runs = [run for bench in tomllib.load(open('$(LP_CONFIG)', 'rb')).get('extra_bench', []) \
+            for run in bench['plusargs']]; \
+    print(runs[0]) if len(runs) == 1 else print('$(LP_CONFIG) names', len(runs), 'extra runs', file=sys.stderr)")
+
+LP_ONE_PLANE_CASES := $(LP_DIR)/one_plane_cases
+
+.PHONY: lp-bench-one-plane check-lp-one-plane-cases
+lp-bench-one-plane: $(LP_DESIGN)
+	@$(LP_BENCH) bench-one-plane TB_ONE_PLANE_RUN="$(LP_ONE_PLANE_RUN)"
+
+# Bad inputs: each tests/cases/one_plane_*.args names in a line "# run:
+# ARGS" a run of the bench built; each tests/cases/fault_lp_*.patch changes
+# a copy of release 3.1's files in rtl/lp, and the configuration's run goes
+# on a bench built from that copy. Each case names in a line "# message:
+# TEXT" a text that the target must print as it fails.
+check-lp-one-plane-cases: $(LP_DESIGN)
+	@cases="$(wildcard tests/cases/one_plane_*.args) $(wildcard tests/cases/fault_lp_*.patch)"; \
+	test -n "$$(echo $$cases)" || { echo "no one-plane cases in tests/cases"; exit 1; }; \
+	for case in $$cases; do \
+	    name=$$(basename $$case | sed 's/\.[a-z]*$$//'); dir=$(LP_ONE_PLANE_CASES)/$$name; \
+	    message=$$(sed -n 's/^# message: //p' $$case); \
+	    [ -n "$$message" ] || { echo "$$case names no message"; exit 1; }; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    case $$case in \
+	    *.args) \
+	        run=$$(sed -n 's/^# run: //p' $$case); \
+	        [ -n "$$run" ] || { echo "$$case names no run"; exit 1; }; \
+	        $(LP_BENCH) bench-one-plane TB_ONE_PLANE_RUN="$$run" TB_ONE_PLANE_LOG=$$dir/run.log > $$dir/said.log 2>&1;; \
+	    *.patch) \
+	        grep -o '^+++ b/rtl/lp/[^[:space:]]*' $$case | sed 's/^+++ b\///' | xargs -r cp --parents -t $$dir; \
+	        patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $$dir -i $(abspath $$case) \
+	            > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "$$case does not apply"; exit 1; }; \
+	        $(PYTHON_EXE) -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
+	            d['files'] = [os.path.join(sys.argv[2], f) if os.path.isfile(os.path.join(sys.argv[2], f)) else f \
+	                          for f in d['files']]; json.dump(d, open(sys.argv[3], 'w'), indent=1)" \
+	            $(LP_DESIGN) $$dir $$dir/design.json || exit 1; \
+	        $(MAKE) --no-print-directory TB_DESIGN_JSON=$$dir/design.json TB_DIR=$$dir/tb \
+	            TB_CELL_FILES="$(LP_TB_CELLS)" bench-one-plane TB_ONE_PLANE_RUN="$(LP_ONE_PLANE_RUN)" > $$dir/said.log 2>&1;; \
+	    esac \
+	    && { cat $$dir/said.log; echo "$$case: FAIL the target passed a bad input"; exit 1; }; \
+	    found=$$(grep -F -m 1 -- "$$message" $$dir/said.log) \
+	        || { cat $$dir/said.log; echo "$$case: FAIL the target stopped, but not on '$$message'"; exit 1; }; \
+	    echo "$$name: $$found"; \
+	done
 
 # ============================================================================
 # Checks of the release
@@ -203,7 +260,7 @@ LP_CI_CHECKS    := lp-check-floorplan lp-check-scan $(LP_SPARE_CHECKS)
 LP_OWN_CHECKS   := lp-check-sources lp-check-floorplan lp-check-clock lp-check-vt \
                    lp-check-stack-views handoff-3.1 lp-check-scan-routed \
                    $(LP_SPARE_CHECKS) lp-bench-four-state lp-check-pins lp-check-rail-ends \
-                   lp-check-leakage-cases clock-sinks
+                   lp-check-leakage-cases clock-sinks lp-bench-one-plane check-lp-one-plane-cases
 
 # ============================================================================
 # Leakage recovery, bad inputs

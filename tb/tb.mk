@@ -136,3 +136,30 @@ check-bench-cases:
 	  count=$$((count + 1)); \
 	done; \
 	[ $$count -gt 0 ] || { echo "no bench case names release $(BENCH_CASE_RELEASE)"; exit 1; }
+
+# ============================================================================
+# One-plane run
+# ============================================================================
+
+# One run of the bench, TB_ONE_PLANE_RUN, that must start a run whose first
+# and last planes are equal, and pass. The design file's twelve runs, as
+# many as sign-off allows, start no such run. TB_ONE_PLANE_BIN names the
+# bench built, where a bad input builds its own.
+TB_ONE_PLANE_RUN ?=
+TB_ONE_PLANE_BIN ?= $(TB_DIR)/lanes_$(TB_LANES)/V$(TB_TOP)
+TB_ONE_PLANE_LOG  = $(TB_DIR)/one_plane/run.log
+
+.PHONY: bench-one-plane
+bench-one-plane: $(TB_ONE_PLANE_BIN)
+	@test -n "$(TB_ONE_PLANE_RUN)" || { echo "one-plane run: FAIL no run named"; exit 1; }
+	@mkdir -p $(dir $(TB_ONE_PLANE_LOG))
+	@$< $(TB_ONE_PLANE_RUN) +period_ns=$(TB_PERIOD) > $(TB_ONE_PLANE_LOG) 2>&1 || true; \
+	result=$$(grep -v '^- ' $(TB_ONE_PLANE_LOG) | tail -1); \
+	runs=$$(grep -c 'run started, planes [0-9]* to [0-9]*$$' $(TB_ONE_PLANE_LOG) || true); \
+	single=$$(grep -m 1 -E 'run started, planes ([0-9]+) to \1$$' $(TB_ONE_PLANE_LOG) || true); \
+	[ -n "$$single" ] || { echo "one-plane run $(TB_ONE_PLANE_RUN): FAIL it starts no run of one plane in its $$runs runs"; exit 1; }; \
+	echo "one-plane run $(TB_ONE_PLANE_RUN): $$single, $$runs runs in all"; \
+	[ "$$result" = "BENCH PASS" ] || { grep -m 3 -E '^(ERROR|BENCH FAIL)' $(TB_ONE_PLANE_LOG) || true; \
+	    echo "one-plane run $(TB_ONE_PLANE_RUN): FAIL the run ended '$$result'"; exit 1; }; \
+	grep -E 'grid beats \([0-9]+ planes\)' $(TB_ONE_PLANE_LOG) | sed 's/^\[[^]]*\] /  /' || true; \
+	echo "one-plane run $(TB_ONE_PLANE_RUN): BENCH PASS"
