@@ -138,18 +138,21 @@ their namesakes, so a READ of STATUS during a clk reset returns clk_reset and
 dropped alone, as in release 3.2 (section 1). Its design, checks and targets
 are in the Trierarch-GRD specification, section 18, its power in the
 integration notes, sections 8.1 and 18, and its runs (71 to 87 and 96 to
-103) in Run record: release 3.1, power recovery. Its layout on release 3.2's
+111) in Run record: release 3.1, power recovery. Its layout on release 3.2's
 sources gave SIGNOFF PASS with 43.61 mW on the workload, 0.775 mW of leakage
 and +8.8 ps of setup at SS, and recorded release 3.1's row in
 runs/signoff.csv (run 100); a fresh clone rebuilt the same layout and passed
-with that record (run 103). It draws 1.056 mW at idle without the macros
-(run 101). make signoff in a fresh clone rebuilt releases 1.0 to 3.0 byte for
+with that record (run 103). Its configuration now adds a run of the bench
+that starts a run of one plane and a sixth fault that this run catches, and
+the same layout gave SIGNOFF PASS with them (run 110). It draws 1.056 mW at
+idle without the macros (run 101). make signoff in a fresh clone rebuilt releases 1.0 to 3.0 byte for
 byte and release 3.1's layout of the time, and was stopped after three
 sign-off runs (run 86), so release 3.1 has no release run yet. Its make
 targets carry the prefix ``lp-`` (``make lp-layout``, ``make lp-leakage``,
 ``make lp-trial-power``, ``make lp-check-leakage-cases``), and ``make
 idle-wake`` and ``make check-idle-wake-cases`` run its idle and wake bench
-against release 3.2's RTL. ``make clock-sinks`` counts the clk registers of
+against release 3.2's RTL, and ``make lp-bench-one-plane`` and ``make
+check-lp-one-plane-cases`` its one-plane run with its bad inputs. ``make clock-sinks`` counts the clk registers of
 releases 3.0 and 3.1 by clock net.
 The README, section 7, lists its open items.
 

@@ -1479,7 +1479,7 @@ the layout has 8,325 hold buffers, against 7,558 in release 3.0 (run 99).
 The locked bench's twelve runs, with release 2.2's two bench patches and
 release 3.2's, pass on release 3.1's RTL and netlists unchanged, and release
 3.2's five faults of the masked copy (section 19) each fail its bench
-(run 100). The sign-off bench sees only the ports, and an enable held open
+(runs 100 and 110). The sign-off bench sees only the ports, and an enable held open
 changes no port, so the gating has a bench of its own. The idle and wake bench (make idle-wake) runs release 3.1's RTL
 against release 3.2's (modules prefixed ``ref_``), both driven by the same
 inputs at clk 0.833 ns and ring_clk 10 ns. It compares Table 22 after every
@@ -1522,6 +1522,26 @@ term). Its weaknesses: data is compared only under 3.2's valid, the memories
 only at checkpoints, the lanes at 8 only, scan_en at 0, and rst_n is released
 with the gate open, since the reset term opens it.
 
+None of the design file's twelve runs, as many as the sign-off command
+allows, starts a run whose first and last planes are equal: they take 3 to
+256 planes, or none where the first is above the last. Release 3.1's sign-off
+configuration therefore names one more run of the locked bench as an extra
+bench of the same top, the random test at seed 3, whose three runs take planes
+157 to 166, 156 to 156 and 129 to 130. Seed 3 is the first past the design
+file's seeds 1 and 2 whose runs include one of one plane; of seeds 1 to 40,
+seeds 3, 7, 18 and 24 draw one (run 104). Sign-off's coverage and mutants
+count the run, and make lp-bench-one-plane runs it on its own: it fails
+unless the run starts a run of one plane and ends in BENCH PASS. A retire
+unit that sets planes_done at the start of a run whose first plane equals its
+last retires no plane of it, and the run stops on the bench's stall check; the
+configuration lists that fault, which the target catches (run 109), and with
+it release 3.1's stream of make ci fails in coverage and mutants (run 108). make
+check-lp-one-plane-cases shows the target failing on two bad inputs in
+``tests/cases``: the random test at seed 1, whose runs hold no run of one
+plane, and the fault. The benches of releases 1.0 to 3.0 and 3.2 have no such
+run; the same fault in their retire unit passed those of releases 1.0 and 3.2
+(run 105), and the others were not run with it.
+
 18.8 Targets and results
 ------------------------
 
@@ -1542,8 +1562,8 @@ layout (run 101).
    worst setup slack at SS                     +2.3 ps      >= +2.3 ps,    +8.8 ps, aim
                                                             aim +10 ps     missed
    die, pin shapes and places                  3.0's        unchanged      frozen check passes
-   workload rate, bench, coverage              96.2%, 12,   unchanged      96.2%, 12, 100%
-                                               100%
+   workload rate, bench, coverage              96.2%, 12,   unchanged      96.2%, 12 and one
+                                               100%                        extra, 100%
    mutants, gate-level runs                    30 of 30, 24 unchanged      93.3% (two answered
                                                                            by the idle and
                                                                            wake bench), 24

@@ -10,9 +10,9 @@ Release 3.1 is release 3.0's die, pins and macro places with release 3.2's
 function (release 2.2's with the copy of the clk-domain state read as zero in
 a clk reset), an engine clock gate at the root of the clk tree, gated
 registers and a leakage recovery stage after routing. Runs 71 to 87 were made
-on release 2.2's function, runs 96 to 102 on release 3.2's (section 10).
-Table 1 gives the runs, all made in the working build folder but runs 87 and
-102 and 103, in clean clones. The design and the checks are in the
+on release 2.2's function, runs 96 to 111 on release 3.2's (sections 10 and
+11). Table 1 gives the runs, all made in the working build folder but runs
+87, 102, 103, 108 and 111, in clean clones or scratch copies. The design and the checks are in the
 Trierarch-GRD specification, section 18.
 
 .. table:: Table 1. Runs of release 3.1
@@ -90,6 +90,27 @@ Trierarch-GRD specification, section 18.
         HOME and build: release 3.0's and 3.1's      27 s       byte run 99's build; SIGNOFF PASS, 31
         layouts, then signoff run signoff/grd_engine            passed, lock and record passing
         _1200_lp.toml, 8 threads
+   104  the bench's random test at seeds 1 to 40 on  about      seeds 3, 7, 18 and 24 start a run of one
+        release 3.1's RTL, and at seeds 1, 2, 3, 7,  1 min      plane and pass; with the fault, seeds 1
+        18 and 24 with planes_done set on                       and 2 pass and the four stall
+        plane_first >= plane_last
+   105  sign-off bench of releases 1.0 and 3.2 with  31 s each  16 of 16 pass on each
+        the same fault in rtl/grd_retire.sv, 4
+        threads, in a scratch copy
+   106  sign-off lock, design, bench, coverage and   3 min      pass: 16 of 16, 100% lines and branches,
+        mutants with the extra run, 6 threads, in a  38 s       28 of 30 (survivors 12 and 21), 20 of 20
+        scratch copy
+   107  make lp-bench-one-plane and check-lp-one-    26 s       planes 156 to 156, BENCH PASS; both bad
+        plane-cases                                             inputs fail with their text
+   108  make ci-bench-4 with the fault, 4 threads,   2 min      coverage and mutants fail on the extra run
+        in a scratch copy                            14 s       (engine stalled), bench 16 of 16
+   109  signoff run ... --only faults, 4 threads,    3 min      6 of 6 faults caught
+        in a scratch copy                            52 s
+   110  signoff run signoff/grd_engine_1200_lp.toml  18 min     SIGNOFF PASS, 31 passed, 6 of 6 faults,
+        on the layout built again (final DEF         20 s       record passing; 43.61 mW, leakage
+        4152a1dd...), 8 threads                                 0.775 mW, setup +8.8 ps SS, hold +8.0 ps
+   111  make ci in a clean clone with an empty HOME  10 min     passed, in six streams
+        at the commit that adds the one-plane run    35 s
    ==== ============================================ ========== ============================================
 
 1 Sources and cells
@@ -500,7 +521,72 @@ stream all passed on run 99's layout (run 101). The power split gave
 43.71 mW on the workload and 1.056 mW at idle without the macros, of which
 0.743 mW is leakage; release 3.0's split repeated run 66's 46.92 mW.
 
-11 Weaknesses
+11 One-plane run
+================
+
+A retire unit that sets planes_done at the start of a run whose first and last
+planes are equal (``plane_first >= plane_last`` for ``plane_first >
+plane_last`` in rtl/lp/grd_retire.sv) retires no plane of such a run. The
+design file's twelve runs, as many as the sign-off command allows, start runs
+of 3 to 256 planes, and runs whose first plane is above the last, but none of
+one plane, so they pass with that fault. The random test draws each
+run's last plane 0 to 15 planes above its first; of seeds 1 to 40, four start
+a run of one plane (run 104)::
+
+    1: 51 to 62;3 to 9;42 to 55; BENCH PASS
+    2: 174 to 182;71 to 70;10 to 25; BENCH PASS
+    3: 157 to 166;156 to 156;129 to 130; BENCH PASS
+    7: 97 to 98;55 to 60;143 to 143; BENCH PASS
+    18: 95 to 95;238 to 250;154 to 155; BENCH PASS
+    24: 193 to 200;141 to 156;47 to 47; BENCH PASS
+
+With the fault, seeds 1 and 2 pass and seeds 3, 7, 18 and 24 stop on the
+bench's stall check::
+
+    seed 3: ERROR at 18982.821 ns: no sample or grid beat for 6000 cycles|BENCH FAIL: engine stalled in test random|
+
+Release 3.1's sign-off configuration names seed 3, the first past the design
+file's seeds, as an extra bench of the same top, so that coverage and mutants
+run it; with it, they give the figures of run 97 (run 106). make
+lp-bench-one-plane runs it alone and fails unless it starts a run of one plane
+and ends in BENCH PASS (run 107)::
+
+    one-plane run +test=random +seed=3: [11867.690 ns] run started, planes 156 to 156, 3 runs in all
+      1156 samples accepted, 8 tiles, 54 late, 960 grid beats (30 planes), 32 BUSY answers
+    one-plane run +test=random +seed=3: BENCH PASS
+    one_plane_no_single: one-plane run +test=random +seed=1: FAIL it starts no run of one plane in its 3 runs
+    fault_lp_one_plane: one-plane run +test=random +seed=3: FAIL the run ended 'BENCH FAIL: engine stalled in test random'
+
+With the fault in a scratch copy, release 3.1's stream of make ci fails
+(run 108)::
+
+    ERROR coverage     1 of 2 items passed, 90 s
+            error run: run test=random,seed=3 of grd_tb does not pass: BENCH FAIL: engine stalled in test random, ...
+    PASS  bench        16 of 16 items passed, 115 s
+    ERROR mutants      0 of 1 items passed, 131 s
+            error run: with no mutant on, run test=random,seed=3 of grd_tb does not pass on the RTL as Yosys reads it: ...
+
+The fault is the configuration's sixth (lp_one_plane), caught by make
+lp-bench-one-plane (run 109). Releases 3.0 and 3.1 were laid out again in the
+working build, whose final DEFs came out byte for byte those of runs 99 and
+103 (sha256 8db2bd10... and 4152a1dd...), and the sign-off command on release
+3.1's gave SIGNOFF PASS with the record passing (run 110, 18 min 20 s at 8
+threads)::
+
+    PASS  bench        16 of 16 items passed, 633 s
+    PASS  mutants      2 of 2 items passed, 962 s
+    PASS  faults       6 of 6 items passed, 128 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS grd_engine_1200_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures are run 100's: 43.61 mW, 0.775 mW of leakage, +8.8 ps of setup at
+SS and +8.0 ps of hold at FF, IR drop 1.38%, 28 of 30 mutants with the same
+two survivors. The bench item count stays 16, since sign-off's bench check
+runs the design file's runs alone. The same fault in rtl/grd_retire.sv, the
+retire unit of releases 1.0 to 3.0 and 3.2, passes the sign-off bench of
+releases 1.0 and 3.2 (run 105), whose configurations add no run.
+
+12 Weaknesses
 =============
 
 * Setup at SS is +8.8 ps at sign-off (run 100), under the aim of +10 ps,
@@ -519,3 +605,10 @@ stream all passed on run 99's layout (run 101). The power split gave
   in runs/signoff.csv comes from a sign-off run in the working build
   (run 100), matched by a run in a fresh clone (run 103), and release 3.1
   has no release run.
+* The one-plane run is a seed of the random test, the only input that the
+  locked bench takes beside the test's name: a change to the bench's draws
+  could move it off a run of one plane, which make lp-bench-one-plane then
+  reports. Sign-off's bench check does not run it, and at a release its
+  coverage and mutants do not count it.
+* The benches of releases 1.0 to 3.0 and 3.2 start no run of one plane (run
+  105).

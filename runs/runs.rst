@@ -119,6 +119,14 @@ macros. The records beside this file give the details.
    101  3.1 own checks         8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    102  make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    103  clone sign-off, PASS   8       +8.8      0     +8.0   0        0     8,098.9     lp_1200.rst
+   104  3.1 one-plane seeds    8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   105  1.0, 3.2 bench, fault  8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   106  3.1 bench and mutants  8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   107  3.1 one-plane run      8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   108  3.1 ci stream, fault   8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   109  3.1 faults, PASS       8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
+   110  whole sign-off, PASS   8       +8.8      0     +8.0   0        0     8,098.9     lp_1200.rst
+   111  make ci, PASS          8       n/a       n/a   n/a    n/a      n/a   n/a         lp_1200.rst
    ==== ====================== ======= ========= ===== ====== ======== ===== =========== ==================================
 
 (*) with the macros' Liberty area. (s) standard cells of synthesis alone. (t) with taps. Runs 1 to 6 give the flow's
@@ -272,3 +280,12 @@ its whole sign-off run, which passed and recorded release 3.1's row
 3.1's sign-off run in a fresh clone, which gave the same final DEFs and
 SIGNOFF PASS with the record passing (run 103). Run 99 gives the layout tool's timing. lp_1200.png is the picture
 of run 99's layout.
+
+Runs 104 to 111 add a run of one plane to release 3.1's bench: the random
+test's seeds 1 to 40, with and without a retire unit that retires no plane of
+such a run (run 104), the same fault on the sign-off bench of releases 1.0 and
+3.2, which passes (run 105), the sign-off bench, coverage and mutants with the
+extra run (run 106), make lp-bench-one-plane and its bad inputs (run 107),
+release 3.1's stream of make ci with the fault, which fails (run 108), the
+sign-off faults check (run 109), the whole sign-off run on the layout built
+again byte for byte (run 110) and make ci in a clean clone (run 111, 10 min 35 s).
